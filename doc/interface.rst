@@ -1,0 +1,473 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and behaviour at the boundary
+.. ===========================================================================
+
+=====================================
+Alliston-PBS interface specification
+=====================================
+
+1. Design
+=========
+
+Alliston-PBS (top module ``pbs_shredder``) turns a stream of length-delimited
+Protocol Buffers records into column tuples. Records enter on a 256-bit
+AXI4-Stream at the west edge, are decoded by ``N_LANES`` field lanes (8 in
+this revision), and leave on a 640-bit valid/ready link at the east edge as
+eight 80-bit slots per beat, one slot for each of eight column groups. The
+schema is loaded over a daisy-chained register ring at the north edge. Every
+figure below is for ``N_LANES = 8`` unless a formula is given.
+
+2. Ports
+========
+
+All ports are listed in the table below. Directions are seen from the block.
+
+=====================  =====  ======  =========  =======================================================
+Port                   Dir    Width   Clock      Function
+=====================  =====  ======  =========  =======================================================
+``clk_core``           in     1       --         Core clock, 1.35 GHz in func mode
+``core_rst_n``         in     1       async      Core reset, active low
+``clk_ring``           in     1       --         Ring clock, 100 MHz, asynchronous to clk_core
+``ring_rst_n``         in     1       async      Ring reset, active low
+``test_mode``          in     1       static     Reset synchronizer bypass and clock gate test enable
+``scan_en``            in     1       clk_core   Scan enable of every chain
+``scan_in``            in     16      clk_core   Scan chain inputs, one chain in clk_ring (section 3.3)
+``scan_out``           out    16      clk_core   Scan chain outputs, one chain in clk_ring (section 3.3)
+``s_axis_tdata``       in     256     clk_core   Input stream data, byte 0 in bits 7:0
+``s_axis_tkeep``       in     32      clk_core   Input stream byte enables
+``s_axis_tlast``       in     1       clk_core   End of a transfer
+``s_axis_tvalid``      in     1       clk_core   Input beat valid
+``s_axis_tready``      out    1       clk_core   Input beat accepted, driven from a flop
+``tuple_data``         out    640     clk_core   Eight output slots, slot g in bits 80g+79:80g
+``tuple_valid``        out    1       clk_core   Output beat valid, driven from a flop
+``tuple_ready``        in     1       clk_core   Output beat accepted
+``ring_in_data``       in     16      clk_ring   Ring word from the previous node
+``ring_in_valid``      in     1       clk_ring   Ring word valid
+``ring_out_data``      out    16      clk_ring   Ring word to the next node, driven from a flop
+``ring_out_valid``     out    1       clk_ring   Ring word valid, driven from a flop
+=====================  =====  ======  =========  =======================================================
+
+Every output is driven from a flop. In func mode ``scan_en`` and
+``test_mode`` are 0 and ``scan_out`` carries no function.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are given in the table below.
+
+=============  =========  ==========  =======================================
+Clock          Func       Shift       Domain
+=============  =========  ==========  =======================================
+``clk_core``   0.7407 ns  10 ns       Everything except the ring side of the ring node
+``clk_ring``   10 ns      10 ns       Ring side of the ring node
+=============  =========  ==========  =======================================
+
+The only crossing between the clocks is the request and acknowledge
+handshake inside the ring node (section 8.4).
+
+3.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is
+synchronized into its own clock by two flops, and every flop of the domain is
+reset synchronously from the synchronized reset. While a domain's
+synchronized reset is asserted, every clock gate of that domain is forced
+open so that gated flops see the reset. SRAM contents are not reset.
+
+The minimum assertion lengths are given in the table below. A shorter pulse
+may leave the domain partly reset and is not allowed.
+
+===============  ==============================  ==========================================
+Reset            Minimum low time                Made up of
+===============  ==============================  ==========================================
+``core_rst_n``   16 clk_core cycles              2 synchronizer, 1 distribution register,
+                                                 1 clock gate latch, 1 reset cycle, margin
+``ring_rst_n``   4 clk_ring cycles               2 synchronizer, 1 reset cycle, margin
+===============  ==============================  ==========================================
+
+Both resets may be asserted and released in any order and at any time
+relative to each other and to traffic.
+
+Behaviour while ``core_rst_n`` is asserted, and after it ends:
+
+* ``s_axis_tready`` and ``tuple_valid`` are 0. No input beat is accepted.
+* Every record in the block is lost. Sequence numbering restarts at 0.
+* The schema kind copies and the group column tables are cleared, so every
+  field is unknown and no null is inserted until the schema is loaded again.
+  The schema SRAM contents are kept, but they are not used for entries
+  marked absent.
+* ``CTRL.LOAD`` is cleared.
+* A ring access that is waiting for the core is carried out after the reset
+  ends, so its frame returns normally. An access that had already completed
+  in the core before the reset may be carried out a second time. Every
+  register access is idempotent, so this is harmless.
+* ``s_axis_tready`` may rise in the first cycle after the synchronized reset
+  ends, and a beat offered in that cycle is accepted normally.
+
+Behaviour while ``ring_rst_n`` is asserted, and after it ends:
+
+* ``ring_out_valid`` is 0 and ring input words are ignored. A frame that was
+  being received or held is lost and is not returned.
+* The core domain is not affected. A register access already handed to the
+  core is completed there, but its result is discarded.
+* The node accepts a new frame from the first ring cycle after its
+  synchronized reset ends. If the core is still finishing the discarded
+  access, the new frame waits for it (section 8.4).
+
+3.3 Modes
+---------
+
+In func mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1,
+both clocks run at 10 ns, the reset synchronizers are bypassed (the raw reset
+ports act as the synchronized resets), and the clock gates are held open
+through their test enable. The block holds 16 scan chains, ``scan_in[i]`` to
+``scan_out[i]``. The ``clk_ring`` flops form one of these chains on their
+own, so that chain's ``scan_in`` and ``scan_out`` bits are timed to
+``clk_ring``.
+
+4. Input stream
+===============
+
+4.1 Beats and transfers
+-----------------------
+
+A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+Byte ``k`` of a beat is ``s_axis_tdata[8k+7:8k]``. Only the beat with
+``s_axis_tlast`` set may be partial; its valid bytes are the low ones, as
+``s_axis_tkeep`` gives them. ``s_axis_tkeep`` is ignored on other beats, which
+count as full. A transfer is the sequence of beats up to and including the
+``tlast`` beat.
+
+A transfer is a concatenation of records. Each record is a varint length
+``L`` followed by ``L`` bytes of Protocol Buffers message encoding. A record
+may start at any byte of a beat, and several records may start in one beat.
+The framer starts at most one record per cycle, so a beat that holds ``k``
+record starts is held for at least ``k`` cycles, with ``s_axis_tready`` low
+behind it.
+
+4.2 Record framing errors
+-------------------------
+
+Each record receives the next sequence number and is retired in order, with
+or without an error. The framer detects the errors in the table below. Such a
+record produces no tuples, only the error slots of section 6.5.
+
+================================  ===============================================
+Case                              Handling
+================================  ===============================================
+``L`` greater than 2048           The ``L`` bytes are consumed and discarded
+Length prefix of 4 or more bytes  The rest of the transfer is discarded
+``tlast`` before ``L`` bytes      The record ends at ``tlast``
+``tlast`` inside a length prefix  The partial prefix counts as a record
+================================  ===============================================
+
+A record of length 0 is legal. It produces no tuples, and each group inserts
+a null for every column that its column table marks valid (section 6.3).
+
+5. Field decoding
+=================
+
+5.1 Schema
+----------
+
+Each lane holds a schema table of 64 entries of 28 bits (section 9.3). All
+lanes must hold the same table. A field is looked up by its entry index,
+``(base + field_number) mod 64``, where ``base`` is 0 for the fields of the
+record's top message and the entry's ``column`` field (the child base) for
+the fields of a nested message. Field numbers 64 and above are unknown.
+
+The entry kinds are given in the table below.
+
+=========  ======  ============================================================
+Kind       Code    Meaning
+=========  ======  ============================================================
+absent     0       Unknown field, skipped
+scalar     1       One tuple; ``encoding`` selects varint, zigzag, fixed32 or fixed64
+bytes      2       A length tuple, then one tuple for each 8-byte chunk
+message    3       Nested message; ``column`` is the child base
+=========  ======  ============================================================
+
+The wire type of a known field must match its entry: varint and zigzag take
+wire type 0, fixed64 takes 1, bytes and message take 2, and fixed32 takes 5.
+Packed repeated scalars (wire type 2 on a scalar entry) are not supported and
+are an error. An unknown field is skipped by its wire type (0, 1, 2 and 5).
+
+5.2 Values
+----------
+
+The tuple value of each encoding is given in the table below.
+
+================  =============================================================
+Encoding          Tuple value
+================  =============================================================
+varint            The low 64 bits of the varint
+zigzag            ``(n >> 1) ^ -(n & 1)`` of the varint ``n``, as 64 bits
+fixed32           The 4 bytes, little-endian, zero-extended
+fixed64           The 8 bytes, little-endian
+bytes length      The value's byte count, also when it is 0
+bytes chunk       Up to 8 value bytes, little-endian, with zero above the end
+================  =============================================================
+
+Every tuple carries the entry's column and definition level. Its repetition
+level is 0 for the first value of its column in the record and the entry's
+``rep`` for every later value. A bytes value's length tuple and its chunks
+all carry the value's repetition level.
+
+5.3 Nesting
+-----------
+
+A message field opens a nested message that ends after its length. The stack
+holds four levels below the top message. A fifth level is an error.
+
+5.4 Decoding errors
+-------------------
+
+The lane stops decoding a record at the first error below and marks the
+record's token with the error. Tuples already sent stay in the output.
+
+* A varint longer than 10 bytes, or a tag with field number 0.
+* Wire type 3, 4, 6 or 7, or a wire type that does not match the entry.
+* A field or nested message that runs past the end of its enclosing message
+  or of the record.
+* A fifth nesting level.
+
+6. Output link
+==============
+
+6.1 Handshake
+-------------
+
+A beat is taken when ``tuple_valid`` and ``tuple_ready`` are both 1. The
+output register loads a new beat whenever ``tuple_ready`` is 1 or
+``tuple_valid`` is 0, so an empty register fills whatever the state of
+``tuple_ready``, and a column writer may wait for ``tuple_valid`` before it
+raises ``tuple_ready``. Each beat is presented until it is taken, and is
+taken exactly once. ``tuple_valid`` is 1 whenever at least one slot of the
+beat is valid.
+
+6.2 Slot format
+---------------
+
+Slot ``g`` holds tuples of group ``g``, the columns whose low three bits
+equal ``g``. Its fields are given in the table below.
+
+==========  ======  ==================================================
+Bits        Field   Meaning
+==========  ======  ==================================================
+79          last    Last slot of this record in this group
+78          error   Record error (section 6.5)
+77          null    Inserted null
+76          valid   The slot holds a tuple
+75:73       def     Definition level
+72:70       rep     Repetition level
+69:64       column  Column
+63:0        value   Value (section 5.2), 0 for a null or an error slot
+==========  ======  ==================================================
+
+6.3 Order within a group
+------------------------
+
+Each group retires records in sequence order. For one record it gives, in
+this order, the record's tuples of its columns in the order the fields appear
+in the record, then one null for each column of the group that the column
+table marks valid and that the record lacks, in ascending column order. A
+null carries ``rep = 0`` and the column table's definition level. The last
+slot of the record in the group has ``last`` set. A group with no valid
+column and no tuples for a record gives no slot for it.
+
+A value inside one element of a repeated message that lacks the column gets
+no null, because nulls are inserted only for columns that the whole record
+lacks.
+
+6.4 Order across groups
+-----------------------
+
+Groups advance independently. The slots of one beat may belong to different
+records, and a column writer follows each slot's stream on its own.
+
+6.5 Error records
+-----------------
+
+For a record with an error, each group gives the tuples that were decoded
+before the error, then one slot with ``valid``, ``error`` and ``last`` set
+and all other fields 0. No nulls are inserted for it.
+
+7. Dispatch and ordering
+========================
+
+7.1 Released rule
+-----------------
+
+Each record gets a 5-bit sequence number, counting from 0 after reset. A
+record is in flight from its dispatch until every group has retired it, and
+at most 16 records are in flight. Each lane holds at most two records, one
+for each buffer half. A record is dispatched to the eligible lane with the
+fewest outstanding bytes, the lowest lane number on a tie. A lane's
+outstanding bytes are the lengths of the records in its halves. A lane is
+eligible when it has a free half and no schema access holds dispatch
+(section 10).
+
+7.2 ECO rule
+------------
+
+The ECO revision adds two conditions. Dispatch holds at 14 records in flight.
+A lane that holds a record is ineligible while its oldest record's sequence
+number is 8 or more ahead of the merge head, the sequence number of the
+oldest record not yet retired by every group. A lane that holds no record is
+not subject to the distance rule.
+
+8. Register ring
+================
+
+8.1 Frames
+----------
+
+A frame is four 16-bit words on consecutive ``clk_ring`` cycles with
+``ring_in_valid`` set. The word layout is given in the table below.
+
+====  ========  ===========================================================
+Word  Bits      Field
+====  ========  ===========================================================
+0     15:12     Opcode: 1 write, 2 read
+0     11:8      Hop count
+0     7         Done
+0     6         Error
+0     5:0       Reserved, 0
+1     15:0      Register address
+2     15:0      Data bits 31:16
+3     15:0      Data bits 15:0
+====  ========  ===========================================================
+
+8.2 Forwarding
+--------------
+
+A frame with ``done`` set, or with a hop count other than 0, is forwarded
+with its hop count decremented (unless ``done`` is set) and a latency of one
+``clk_ring`` cycle per word. A frame with ``done`` clear and a hop count of 0
+is addressed to this node.
+
+8.3 Access
+----------
+
+The node holds an addressed frame, carries out the access in the core, and
+then sends the frame on with ``done`` set, ``error`` set for a failed access,
+and words 2 and 3 holding the read data of a read or the write data of a
+write. Only one frame may be outstanding on the ring: the ring master sends
+the next frame only after the previous one has returned. A frame that
+arrives while the node holds a frame is dropped.
+
+8.4 Crossing
+------------
+
+The access crosses into clk_core through a four-phase request and
+acknowledge handshake whose address and data are held stable while the
+request is raised. The node raises a request only when the acknowledge, as
+synchronized into clk_ring, is low.
+
+9. Registers
+============
+
+9.1 Map
+-------
+
+The register map is given in the table below. Unused bits read as 0 and are
+ignored on writes. An access to an unmapped address, a write to a read-only
+register or a read of a write-only address returns with ``error`` set.
+
+================  =========  ======  ==================================================
+Address           Name       Access  Fields
+================  =========  ======  ==================================================
+``0x0000``        ID         RO      [31:16] 0x5042, [7:0] N_LANES
+``0x0001``        CTRL       RW      [0] LOAD
+``0x0002``        STATUS     RO      [4:0] records in flight, [12:8] merge head,
+                                     [16] LOAD, [17] quiescent
+``0x0003``        COUNTS     RO      [15:0] records started, [31:16] error records,
+                                     both wrapping
+``0x0100``        LANE_STAT  RO      Plus lane (bits 3:0): [4:0] oldest sequence number,
+                                     [9:8] records held, [28:16] outstanding bytes
+``0x1000``        SCHEMA     RW      Plus lane (bits 9:6) and entry (bits 5:0);
+                                     lane 15 writes every lane and cannot be read
+``0x2000``        COLUMN     RW      Plus column (bits 5:0): [3] valid, [2:0] null def level
+================  =========  ======  ==================================================
+
+9.2 Lane status
+---------------
+
+``LANE_STAT`` shows the dispatch state that the released rule uses and the
+ECO rule reads. The oldest sequence number is that of the lane's oldest held
+record, and is meaningful only while the lane holds a record.
+
+9.3 Schema entry
+----------------
+
+The fields of a schema entry are given in the table below.
+
+==========  ===========  ===========================================================
+Bits        Field        Meaning
+==========  ===========  ===========================================================
+27:26       kind         0 absent, 1 scalar, 2 bytes, 3 message
+25:23       encoding     Scalar only: 0 varint, 1 zigzag, 2 fixed32, 3 fixed64
+22:17       column       Column of a scalar or bytes entry, child base of a message
+16:14       rep          Repetition level of the column
+13:11       def          Definition level of a present value
+10:0        reserved     0
+==========  ===========  ===========================================================
+
+10. Schema loading
+==================
+
+Every record is shredded under one complete schema. Writing ``CTRL.LOAD = 1``
+opens a load window. The framer finishes writing the record it has started
+and then starts no other. The write of ``CTRL`` returns only once no record
+is in flight, so every later access sees an idle block. While the window is
+open, ``SCHEMA`` and ``COLUMN`` accesses are carried out at once. Writing
+``CTRL.LOAD = 0`` closes the window, and dispatch resumes in the next cycle.
+
+An access to ``SCHEMA`` or ``COLUMN`` outside a load window opens an implicit
+window for itself alone: dispatch stops, the access waits until no record is
+in flight, and dispatch resumes after it. Dispatch therefore never sees a
+half-written table, but a change of several entries should use ``CTRL.LOAD``.
+
+11. Meeting requests
+====================
+
+The outcome where requests can meet on one address or resource is given in
+the table below.
+
+=========================================  ===============================================
+Requests                                   Outcome
+=========================================  ===============================================
+Schema write and a lane's schema read      Cannot meet: writes wait until no record is in
+                                           flight, and lanes read only while decoding
+Two records in one beat                    The second starts in the next cycle; the beat
+                                           is held until its last record start
+Tuple and token of one record at a group   The token closes the record only after every
+                                           tuple of the record from that lane has left
+                                           the lane's holding entry and queue
+Tuples of several lanes for one group      One enters the group's bank each cycle; the
+                                           order between lanes is free, because the
+                                           merger reorders by sequence number
+Ring write and a core reset                The access is carried out after the reset,
+                                           possibly twice (section 3.2)
+Dispatch and the in-flight limit           A record that would be the 17th in flight (15th
+                                           in the ECO revision) waits; its beats are held
+                                           at the input
+Dispatch and a lane releasing a half       The released half is eligible in the next cycle
+=========================================  ===============================================
+
+12. Performance
+===============
+
+The performance limits are given in the table below.
+
+============================================  =========  =====================================
+Figure                                        Limit      Condition
+============================================  =========  =====================================
+Fields decoded per lane and cycle             >= 0.85    Sustained dense workload, ready high
+First tuple after a record's last byte        <= 14      Single-field record, no contention,
+                                                         clk_core cycles between handshakes
+============================================  =========  =====================================
