@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv
+// Behavioral model of the integrated clock gate cell
+// ============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
