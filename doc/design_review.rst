@@ -1,0 +1,247 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ===========================================================================
+
+==========================
+Alliston-PBS design review
+==========================
+
+1. Findings
+===========
+
+The design plan was reviewed against the requirements before design work, by
+readers with no part in it, who worked concrete cases through it and
+recomputed its budgets. They reported the faults R1 to R15, each with a
+failing case. A second reading of the plan against the requirements, by
+reading alone, found the cases C1 to C6. Every fix below is in the design
+plan and, where it shows at the boundary, in the interface specification.
+
+The severities are used as follows:
+
+* Blocking: the design misses a requirement or gives wrong output in normal
+  operation.
+* Serious: the design fails in a legal special case, a mode change, a budget
+  or the ECO.
+* Minor: a count or a placement in the plan is wrong, with no effect on
+  function.
+
+A cover marked planned has not run yet. Apart from the validation of the
+limits file and the lock check, no cover has run, so the table records what
+will show each fix rather than a result.
+
+The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - R1
+     - Each record's token took a write on the group's single bank port. A
+       dense record of 64 steps then costs each group 8 tuple writes and a
+       token write, so the rate cannot pass 64/72 = 0.889 fields per lane
+       and cycle, and falls to 0.81 with one two-chunk bytes column.
+     - Blocking
+     - Tokens go on a bus of their own into a token FIFO per lane at each
+       group, and the bank port takes tuples only.
+     - Planned: run ``workload``, model ``dispatch_messages`` (token FIFOs)
+   * - R2
+     - With stall-on-loss arbitration, a lane on the second chunk of a bytes
+       value holds a group that the lane one phase behind also wants. The
+       loser moves onto the next lane's phase and the collisions cascade,
+       to 0.82 to 0.84 in a cycle model.
+     - Blocking
+     - Each group holds one incoming tuple per lane in flops, and a lane
+       stalls only when its entry at the target group is full (0.94 in the
+       same model).
+     - Planned: run ``workload`` (bytes of 1 to 16 bytes), run ``hotspot``
+   * - R3
+     - A length-delimited field is either a nested message or a chunked
+       bytes value, but the schema macro's kind is captured two edges after
+       the tag is decoded. Each such field costs a bubble, 73 steps in 82
+       cycles (0.89).
+     - Serious
+     - The lane keeps flop copies of each entry's kind and child base,
+       written with the table and read inside the recurrence.
+     - Planned: run ``workload`` (nested and bytes fields), lane trace
+       comparison, placed timing of the recurrence in runs/
+   * - R4
+     - The latency count left out the capture of the schema read data, which
+       must happen before the tuple is built. The first tuple takes 13
+       cycles, not 12.
+     - Minor
+     - The count is 13 against the limit of 14. If the crossbar needs a
+       second stage, the lane loads its window from the write bus as the
+       last row is written.
+     - Planned: run ``latency`` (``latency_cycles`` at most 14)
+   * - R5
+     - For ``repeated Item { optional int64 price }`` and the record
+       Item{price 5}, Item{}, Item{price 7}, a full stripe would hold a null
+       for the middle element, and record-level insertion gives none. A
+       record whose first element lacks the column would start that column
+       at repetition level 1.
+     - Serious
+     - Nulls stay per record, as the requirements define them. The first
+       tuple of each column in a record carries repetition level 0, and the
+       interface specification states the rule for repeated messages.
+     - Planned: run ``repeated``, against the reference model
+   * - R6
+     - Eight groups and eight slots retire at most eight tuples per cycle,
+       so at 10 lanes the rate cannot pass 0.80, and two rows of five lane
+       tiles with 12 µm channels need about 393 µm against a core near
+       350 µm.
+     - Serious
+     - ``N_LANES`` is chosen from 4 to 8, and the plan states the reason.
+     - Planned: trial synthesis record in runs/ that sets ``N_LANES``,
+       sign-off check ``size``
+   * - R7
+     - The first draft of the limits disagreed with the plan, with 4 fF port
+       loads against 10 fF, a throughput bound of 0.90 against 0.85, and the
+       ring ports bound at 3 ns in shift mode against 5 ns each way.
+     - Serious
+     - Loads are 10 fF, the bound is 0.85 in both, and the ring budget holds
+       in every mode. The cell setting stays at twice the 80,000 estimate as
+       a ceiling against gross growth, because synthesis settings alone move
+       the count by half. The project's cell count holds the design to its
+       size.
+     - Validation of the limits file and sign-off check ``lock``, both
+       passing. Planned: ``lock`` on each landing in CI
+   * - R8
+     - With reset held, a lane's gate enable is 0 and its gated flops get no
+       edge. The lane's valid and stack registers leave reset unknown, and
+       ``tuple_valid`` is X.
+     - Serious
+     - Each clock gate is forced open while its domain's synchronized reset
+       is asserted, and the minimum reset length counts the gate's latch
+       cycle.
+     - Planned: four-state reset simulation, sign-off check ``gatesim``
+       (random start states), run ``reset_min``
+   * - R9
+     - At full input rate each lane always holds a record, so a schema write
+       that waits for an empty lane does not land, and the next ring frame
+       overruns the single crossing.
+     - Serious
+     - A pending schema access holds dispatch (extended to the load window
+       of C4), and the node reports completion in the returning frame, so the
+       ring master sends the next frame only after that.
+     - Planned: run ``schema`` (load during the workload, completion of each
+       frame, tuples before and after)
+   * - R10
+     - After records 0 to 13 retire, the oldest-sequence registers of the
+       idle lanes hold stale values 18 to 31 ahead of the head. With the ECO
+       rule each lane is then ineligible and ``s_axis_tready`` stays low.
+     - Serious
+     - The distance rule applies only to a lane that holds an unretired
+       record.
+     - Planned: model ``dispatch_pipeline`` with the ECO rule and stale
+       registers, run ``workload`` on the ECO revision with a pause in
+       mid-stream
+   * - R11
+     - Two 64x256 halves bring 1,042 M4 pins into a 12 µm channel. At least
+       528 nets cross its mouth on 770 vertical tracks, and a 14.63 µm schema
+       table in the mouth leaves 437 tracks.
+     - Serious
+     - Channels of about 18 µm (1,156 tracks) with the read data captured and
+       selected inside, schema tables beside the tile, clear of the mouth,
+       and an outline near 343 x 214 µm.
+     - Planned: congestion record of the first placed trial in runs/,
+       floorplan and scan check
+   * - R12
+     - The 6,816 macro inputs each need 50 ps of hold from typical-only
+       views, and a scan flop gives about 30 ps at FF. That takes 3 to 5
+       buffers per input, 20,000 to 34,000 cells that the cell estimate left
+       out.
+     - Serious
+     - The macro clock pins are reached about 35 ps ahead of the register
+       tree, and the remaining hold buffers are counted in the placed-cell
+       projection that sets ``N_LANES``.
+     - Planned: clock tree record in runs/ (hold buffer count, FF hold
+       slack), sign-off check ``slack``
+   * - R13
+     - With ``tuple_ready`` only into a flop, the output register still holds
+       beat A in the cycle after its handshake. A is taken twice, or valid
+       must drop every other cycle and the link carries four tuples per
+       cycle.
+     - Blocking
+     - The output register drives the pins and loads under ``tuple_ready``,
+       with about 240 ps from the pin to its 641 enables. A one-entry skid
+       register gives the groups a registered ready.
+     - Planned: run ``ready`` (each tuple taken once), sign-off check
+       ``slack`` on the ``tuple_ready`` paths
+   * - R14
+     - With realigned writes, a 277-byte record needs 9 write cycles where
+       the link delivers it in 8.7 beats, and a beat that ends one record
+       and starts another needs two rows. The workload is capped near 0.875.
+     - Serious
+     - The framer writes raw beats. Records keep their start offset and wrap
+       within their half, one bus writes both lanes in the same cycle, and
+       the last row of a wrapping record is merged with its saved first row.
+       The workload keeps steps under 4.5 bytes.
+     - Planned: runs ``workload``, ``beats`` and ``errors`` (several records
+       in one beat, a 2048-byte record at each start offset)
+   * - R15
+     - The ECO may change only cells of the framer, and the plan placed
+       ``pbs_dispatch`` beside it.
+     - Minor
+     - ``pbs_dispatch`` is instantiated inside ``pbs_framer``.
+     - Planned: sign-off check ``frozen`` of the ECO configuration
+   * - C1
+     - A column writer that waits for ``tuple_valid`` before it raises
+       ``tuple_ready`` hangs the link, because with ``tuple_ready`` as the
+       only load enable an empty output register does not load.
+     - Blocking
+     - The output register loads when ``tuple_ready`` is 1 or
+       ``tuple_valid`` is 0. The gate is counted in the 240 ps path.
+     - Planned: run ``ready`` (receiver waits for valid, also after idle
+       gaps)
+   * - C2
+     - A two-byte value and a three-byte value that ends in a zero byte give
+       identical slots, and a zero-length bytes value gives no tuple while
+       its column is marked present, which shifts that column's rows.
+     - Blocking
+     - Each bytes value sends its length in a tuple of its own ahead of its
+       chunks, also for length 0. The slot stays 80 bits.
+     - Planned: run ``beats`` (bytes of length 0, 1, 8, 9 and 16)
+   * - C3
+     - A parity bit cannot separate records when a record sends no tuple to
+       a group. Lane 0 holds records 1 and 7 (both parity 0) with column 0,
+       record 4 between them has no column of group 0, and lane 1 decodes
+       the long record 0. The merger retires both as record 1.
+     - Blocking
+     - Each tuple and token carries the 5-bit sequence number. The merger
+       takes only entries that match its current record, and finds the lane
+       by sequence number.
+     - Planned: run ``beats`` (sparse records), models
+       ``dispatch_messages`` and ``dispatch_pipeline``
+   * - C4
+     - A schema load under traffic mixes old and new schemas, because the
+       writes to each lane land at different times and the group tables have
+       no drain rule.
+     - Serious
+     - A ``CTRL.LOAD`` window stops dispatch after the current record, the
+       write of ``CTRL`` returns when no record is in flight, and
+       ``LOAD = 0`` resumes dispatch. A single table access outside a window
+       is carried out under an implicit window.
+     - Planned: run ``schema``
+   * - C5
+     - The oldest sequence numbers of the lanes, which the ECO depends on,
+       are read by nothing in the released design, so synthesis removes
+       their registers.
+     - Serious
+     - ``LANE_STAT`` makes them readable over the ring, so they serve a
+       function. A check before netlist freeze confirms that their flops
+       are in the netlist.
+     - Planned: run ``status``, netlist check in the flow
+   * - C6
+     - An end-of-record token can overtake the record's last tuple while
+       that tuple waits in its crossbar holding entry.
+     - Blocking
+     - The merger closes record h on a lane only when the lane's token for h
+       is at its FIFO head and neither its queue nor its holding entry holds
+       a tuple of h.
+     - Planned: run ``hotspot``, model ``dispatch_pipeline``

@@ -1,0 +1,883 @@
+.. ===========================================================================
+.. plan.rst
+.. Design plan, floorplan and clocking of the shredder
+.. ===========================================================================
+
+========================
+Alliston-PBS design plan
+========================
+
+1. Design
+=========
+
+Alliston-PBS (top module ``pbs_shredder``) is a Protocol Buffers columnar
+shredder, one of four in a data-center ingest accelerator, placed between the
+ingest DMA and a shared column writer. It is built in ASAP7 for 1.35 GHz
+(``clk_core`` period 740.7 ps) at the SS corner (0.63 V, 100 C).
+
+Length-delimited records arrive on a 256-bit AXI4-Stream at 32 bytes per
+cycle. A framer writes each record into the ping-pong buffer of one of
+``N_LANES`` field lanes, and each lane decodes one field per cycle against its
+schema table. A crossbar takes each tuple to one of eight column groups. Each
+group keeps the tuples of up to 16 records in flight in a reorder bank, and
+its merger retires them in record order and inserts a null for each column
+that a record lacks. Tuples leave on a 640-bit valid/ready link as eight
+80-bit slots. The schema is loaded over a register ring at 100 MHz.
+
+The block is one flat level. At ``N_LANES = 8`` it contains 40 macros and an
+estimated 80,000 standard cells as placed. Ports, registers and the behaviour
+seen at them are given in the Alliston-PBS interface specification, and are
+not repeated here.
+
+The targets are given in the table below.
+
+==============================  ================================================
+Target                          Value
+==============================  ================================================
+``clk_core``                    740.7 ps at SS (0.63 V, 100 C), hold also at FF
+Uncertainty                     22 ps setup, 8 ps hold
+On-chip variation               5% early and late
+``clk_ring``                    10 ns, asynchronous to ``clk_core``
+Modes                           func, shift (both clocks 10 ns)
+Fields per lane and cycle       at least 0.85, sustained dense workload
+First-tuple latency             at most 14 ``clk_core`` cycles
+Threshold voltage               LVT, SLVT at most 28% of cells
+Outline                         rectangle about 1.6:1, 60% starting utilization
+Routing layers                  signals M1 to M7, power M8 and M9
+Static IR drop                  within 3% per rail
+==============================  ================================================
+
+2. Units and data flow
+======================
+
+2.1 Units
+---------
+
+The units are listed in the table below in data-flow order. Module and
+instance names are fixed, because the floorplan scripts find the macros by
+master and instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 8 42
+
+   * - Unit
+     - Module
+     - Instance
+     - Count
+     - Function
+   * - Input stage
+     - ``pbs_input``
+     - ``u_input``
+     - 1
+     - Registered beat, registered ``s_axis_tready`` from a two-entry skid
+       buffer
+   * - Record framer
+     - ``pbs_framer``
+     - ``u_framer``
+     - 1
+     - Record starts, length prefix, sequence numbers, raw-beat write bus,
+       framing errors
+   * - Dispatch
+     - ``pbs_dispatch``
+     - ``u_framer.u_dispatch``
+     - 1
+     - Least-loaded lane choice, in-flight count, lane occupancy, oldest
+       sequence numbers, outstanding bytes, merge head copy
+   * - Field lane
+     - ``pbs_lane``
+     - ``gen_lane[i].u_lane``
+     - 8
+     - Window over the buffer, tag and value decode, nesting stack of four
+       levels, schema lookup, tuple build, end-of-record token
+   * - Record buffer
+     - ``pbs_record_buffer``
+     - ``u_half0``, ``u_half1``
+     - 16
+     - One ``fakeram7_64x256`` behind a clock gate
+   * - Schema table
+     - ``pbs_schema_table``
+     - ``u_schema``
+     - 8
+     - One ``fakeram7_64x28``
+   * - Crossbar
+     - ``pbs_crossbar``
+     - ``u_crossbar``
+     - 1
+     - Holding entry per group and lane, registered entry-full and
+       token-full flags
+   * - Group merger
+     - ``pbs_group``
+     - ``gen_group[g].u_group``
+     - 8
+     - Lane queues, token FIFOs, in-order retirement, null insertion, output
+       slot
+   * - Reorder bank
+     - ``pbs_reorder_bank``
+     - ``u_bank``
+     - 8
+     - Two ``fakeregfile_128x64`` (``u_ram_lo``, ``u_ram_hi``) used as one
+       128 x 128-bit store
+   * - Output stage
+     - ``pbs_output``
+     - ``u_output``
+     - 1
+     - 640-bit output register, one-entry skid register, registered ready
+       toward the groups
+   * - Ring node
+     - ``pbs_ring_node``
+     - ``u_ring``
+     - 1
+     - Ring stage in ``clk_ring``, frame decode, handshake into ``clk_core``
+   * - Configuration
+     - ``pbs_config``
+     - ``u_config``
+     - 1
+     - ``CTRL`` and status registers, pipelined bus to the schema and column
+       tables
+   * - Reset and test
+     - ``pbs_reset_sync``, ``pbs_sync_bit``, ``pbs_clock_gate``
+     - ``u_core_rst``, ``u_ring_rst``
+     - as needed
+     - Reset synchronizers with test bypass, bit synchronizers, clock gate
+       wrapper
+
+The first lane RTL is kept unchanged as ``pbs_lane_ref``. It is the reference
+for any restructuring of the lane (section 11.2).
+
+2.2 Data flow
+-------------
+
+The input stage registers each beat. The framer finds the record starts,
+decodes each length prefix and gives the record the next 5-bit sequence
+number. It starts at most one record per cycle. Beats are written raw,
+without realignment, on one 256-bit write bus. A record keeps the byte offset
+at which it starts in its first row, and its bytes wrap modulo 2048 within its
+buffer half, so a beat that ends one record and starts the next is written
+into two lanes in the same cycle. The macros have no byte write mask, so the
+last row of a record that wraps is merged with the saved bytes of its first
+row before it is written. A record with a framing error is dispatched like any
+other, with its error flag set and nothing written.
+
+Dispatch chooses the eligible lane with the fewest outstanding bytes, and the
+lowest lane number on a tie. It keeps each lane's occupancy, oldest sequence
+number and outstanding bytes, the in-flight count and a copy of the merge
+head. The ECO rule (section 10) reads only these registers.
+
+A lane decodes one field step per cycle, which is a scalar field, the length
+of a bytes value or one 8-byte chunk. The field-advance recurrence computes
+the start of the next field from the current tag and length, and selects a
+32-byte window from registered buffer words. The lane keeps a flop copy of
+the kind and child base of each schema entry, written with the table, so the
+recurrence knows in the same cycle whether a length-delimited field opens a
+nested message or is read out in chunks. The rest of the entry is read from
+the schema macro and captured a cycle later. After the last tuple of a record
+the lane sends one token, holding the sequence number, a present bit for each
+column and the error flag, and then releases the half.
+
+Group ``g`` takes the columns whose low three bits equal ``g``. Fields
+usually arrive in ascending field number, so a lane visits the groups in
+rotation. The crossbar holds one tuple for each group and lane in flops, and a
+lane stalls only when its entry at the target group is still full. A group
+writes one held tuple per cycle into its bank, which is split into one queue
+per lane, or passes it straight to its output slot when it is the next tuple
+of the head record. Tokens travel on a separate bus from each lane register to
+a token FIFO per lane in each group, so the single bank write port carries
+tuples only.
+
+Every tuple and token carries its record's sequence number, and the merger
+finds the lane that holds the head record by matching it. Record ``h`` on lane
+``l`` is closed only when the token of ``h`` is at the head of ``l``'s token
+FIFO and neither ``l``'s queue nor its holding entry still holds a tuple of
+``h``. This keeps a token from overtaking the last tuple of its record. The
+merger then inserts a null for each valid column of the group that the token
+marks absent, in ascending column order, and sets ``last`` on the final slot.
+A tuple is held back until the next entry or the token shows whether it is
+the last.
+
+The output stage drives the pins from a 640-bit output register and keeps a
+one-entry skid register, so the groups see a registered ready. The ring node
+decodes frames in ``clk_ring`` and hands each access to ``pbs_config``
+through a four-phase handshake. ``pbs_config`` holds ``CTRL`` and the status
+registers and drives a pipelined write and read-back bus to the schema tables
+and the column tables of the groups.
+
+2.3 Sizes
+---------
+
+The main sizes are given in the table below, for ``N_LANES = 8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Records in flight
+     - 16 (ECO 14)
+     - Interface specification, section 7
+   * - Sequence number
+     - 5 bits
+     - Twice the in-flight limit, so the distance of a record from the merge
+       head is unambiguous
+   * - Buffer half
+     - 2048 bytes
+     - 64 rows of 32 bytes, the longest legal record
+   * - Records per lane
+     - 2
+     - One for each buffer half
+   * - Lane queue in a group
+     - 16 entries
+     - 128 bank words divided by ``N_LANES`` rounded up to a power of two
+       (32 entries at 4 lanes)
+   * - Bank word
+     - 128 bits
+     - Holds one 81-bit ``tuple_t``
+   * - Holding entries
+     - 64
+     - One 81-bit tuple for each group and lane, 5,184 data flops
+   * - Token FIFO
+     - 4 tokens
+     - One FIFO for each group and lane (``TOKEN_DEPTH``)
+   * - Nesting stack
+     - 4 levels
+     - Interface specification, section 5.3
+
+A dense record of 64 steps gives each group about 8 tuples, so a 16-entry
+queue lets a lane run about two dense records ahead of a group before it
+stalls.
+
+The token-full flag that reaches a lane is registered, and each group sets
+it early by the tokens that can be sent while it is stale, so a lane stalls
+before a FIFO overflows. The depth is a throughput choice and cannot deadlock
+the block. The oldest record in flight is the oldest record of its lane, so
+that lane has no older token waiting in any FIFO and can always send the
+token of this record. Its tuples go to queues that each group still holding
+the record drains first, because it is that group's head record.
+
+3. Memories
+===========
+
+All macros are the kit's. The record buffers and schema tables are
+single-port, and the 1R1W macro of the reorder bank is ``fakeregfile_128x64``,
+which has separate read and write ports. The macros are given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 7 15 12 10 7 9
+
+   * - Role
+     - Macro
+     - Count
+     - Size (µm)
+     - Area (µm²)
+     - Total (µm²)
+     - Ports
+     - Power
+   * - Record buffer half
+     - ``fakeram7_64x256``
+     - 16
+     - 33.25 x 46.80
+     - 1,556.1
+     - 24,898
+     - 1RW
+     - 3 mW
+   * - Schema table
+     - ``fakeram7_64x28``
+     - 8
+     - 14.63 x 6.00
+     - 87.8
+     - 702
+     - 1RW
+     - 1 mW
+   * - Reorder bank half
+     - ``fakeregfile_128x64``
+     - 16
+     - 8.36 x 33.60
+     - 280.9
+     - 4,494
+     - 1R1W
+     - 2 mW
+   * - Total
+     -
+     - 40
+     -
+     -
+     - 30,094
+     -
+     - 88 mW
+
+The pins sit on M4 along one edge of each macro, and the macros block M1 to
+M4 only, so signals can cross them on M5 to M7. The macros have a single
+typical timing view. Sign-off derates them by 10%, and any figure in this
+plan that rests on their clock-to-output of 218 ps or their setup and hold of
+50 ps is an estimate. The macro models in the testbench are written by the
+project, because the kit ships none that match the LEF.
+
+The following rules apply to the macros:
+
+* Read data is captured in a flop before any logic uses it.
+* The framer writes a buffer half only while its lane is not reading it, so a
+  single-port buffer never sees a read and a write in one cycle.
+* A schema table is written only inside a load window, while no record is in
+  flight.
+* The bank macros have ``rclk`` and ``wclk`` on ``clk_core`` and their write
+  masks tied high.
+
+The macros have 6,816 data and control inputs (264 on each buffer half, 36 on
+each schema table and 144 on each bank half). The 1,024 write-mask inputs are
+constant and need no hold repair, which leaves 5,792 driven inputs for the
+hold budget of section 8.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, given in the table below. The names are used
+unchanged in the constraints, the sign-off configuration and the RTL.
+
+=============  =========  =========  =================  ===================================
+Clock          Func       Shift      Uncertainty        Domain
+=============  =========  =========  =================  ===================================
+``clk_core``   740.7 ps   10 ns      22 ps / 8 ps       Everything but the ring side of
+                                                        ``pbs_ring_node``
+``clk_ring``   10 ns      10 ns      22 ps / 8 ps       Ring side of ``pbs_ring_node``
+=============  =========  =========  =================  ===================================
+
+The clocks are asynchronous to each other in both modes. The only crossing is
+the request and acknowledge handshake inside ``pbs_ring_node``, built from
+``pbs_sync_bit`` in each direction, with the address and data held stable
+while the request is raised. Each crossing path is bounded to one
+``clk_core`` period in the constraints, with a written reason.
+
+4.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
+synchronized by two plain flops of ``pbs_reset_sync`` into its clock, and
+every flop of the domain resets synchronously from the result. ASAP7 has no
+scan flop with an asynchronous reset, so synchronous resets are used
+throughout and the synchronizer flops stay scannable. While a synchronized
+reset is asserted, ``pbs_clock_gate`` forces the clock gates of its domain
+open, so gated flops see the reset. SRAM contents are not reset. The clocks
+must run while a reset is asserted.
+
+The minimum lengths are derived in the table below. They match the interface
+specification, section 3.2.
+
+===============  ==========  =====================================================
+Reset            Minimum     Derivation
+===============  ==========  =====================================================
+``core_rst_n``   16 cycles   Two synchronizer stages, one distribution register,
+                             one clock gate latch and one reset cycle take 5
+                             ``clk_core`` cycles, and the other 11 are margin
+``ring_rst_n``   4 cycles    Two synchronizer stages and one reset cycle take 3
+                             ``clk_ring`` cycles, and the fourth is margin
+===============  ==========  =====================================================
+
+The core margin covers an asynchronous edge that lands just after a clock
+edge, and a second distribution stage if the layout needs one. Neither length
+has to cover the other clock. A reset of one side leaves the handshake in a
+state that its four-phase rule completes, at the cost of an access that may
+be carried out twice. Register accesses are idempotent, so this is
+harmless.
+
+The effect of a reset of one domain alone is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every record in the block is lost and sequence numbering restarts at 0.
+       The schema kind copies, the column tables and ``CTRL.LOAD`` are
+       cleared, so the schema must be loaded again. The ring keeps forwarding
+       frames, and an access that waits for the core is carried out after
+       the reset ends.
+   * - ``ring_rst_n``
+     - A frame being received or held is lost. An access already handed to
+       the core completes there and its result is discarded. The core keeps
+       running traffic, and the node accepts a new frame from the first ring
+       cycle after its reset ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``tuple_valid`` are 0 during a core reset, and
+``ring_out_valid`` is 0 and ring input words are ignored during a ring reset.
+``s_axis_tready`` may rise in the first cycle after the core reset ends.
+
+4.3 Modes and scan
+------------------
+
+The two modes are given in the table below.
+
+=======  =============  ===========  ============  ============
+Mode     ``test_mode``  ``scan_en``  ``clk_core``  ``clk_ring``
+=======  =============  ===========  ============  ============
+func     0              0            740.7 ps      10 ns
+shift    1              1            10 ns         10 ns
+=======  =============  ===========  ============  ============
+
+The block is full scan. In shift mode ``test_mode`` bypasses both reset
+synchronizers, so the reset ports act as the synchronized resets, and holds
+the clock gates open through their test enable. Each flop is swapped for its
+scan twin after the floorplan, and 16 chains (``scan_in[i]`` to
+``scan_out[i]``) are stitched by location after the first global placement,
+balanced in length. The ``clk_ring`` flops form one chain alone. No chain
+ends on the first stage of a synchronizer. The kit's scan flop has only an
+inverted output, so the chains invert from flop to flop, and the scan shift
+simulation follows the chain order that the layout writes. The macros are not
+in the chains, and their read data is captured in scan flops.
+
+5. Timing plan
+==============
+
+5.1 Cycle budget
+----------------
+
+Every path must close at SS with scan flops, clock gates, 5% on-chip
+variation and 22 ps of setup uncertainty. The logic budget per cycle is
+derived in the table below. The flop figures are read from the kit's SS
+tables for the LVT scan flop at light load.
+
+=====================================  ==========
+Item                                   ps
+=====================================  ==========
+Period                                 740.7
+Setup uncertainty                      -22
+Scan flop clock to output              about -60
+Scan flop setup                        about -30
+5% late derate on 600 ps of logic      -30
+Logic and wire                         about 600
+=====================================  ==========
+
+At about 30 ps a gate at SS this is 18 to 20 levels of logic. The table
+leaves out the derate on the clock paths below their common point, which a
+path near the budget must cover from its slack.
+
+5.2 Hard paths
+--------------
+
+The known hard paths and their plan are given in the table below. Budgets
+that involve a macro pin rest on the typical macro view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Path
+     - Plan
+     - Budget
+   * - Field-advance recurrence
+     - Position register to window select, tag and value length, and next
+       position in one cycle. The window is selected from registered buffer
+       words, never from macro outputs, and the entry kind comes from flops.
+       Any restructuring is cycle-exact against ``pbs_lane_ref``.
+     - 600 ps, 18 to 20 levels
+   * - Least-loaded choice
+     - The 13-bit outstanding-byte counters feed a one-level pairwise
+       comparison matrix (28 comparators at 8 lanes), and the choice updates
+       the counters in the same cycle. The ECO adds about 100 gates and one
+       flop on this loop, so the released loop must leave room for them.
+     - 600 ps
+   * - Register to macro
+     - The macro clock pins are reached about 35 ps early (section 8), which
+       the register-to-macro paths give up. With the 50 ps setup derated to
+       55 ps, 740.7 - 22 - 60 - 35 - 55 leaves about 570 ps.
+     - 570 ps, estimate
+   * - Macro to register
+     - Clock to output is 218 ps, 240 ps derated, from a clock 35 ps early,
+       so data leaves 205 ps after the register edge. It is captured within
+       30 µm of the pins, and 740.7 - 22 - 205 - 30 leaves about 480 ps.
+     - 480 ps, estimate
+   * - Late ready
+     - ``tuple_valid`` and ``tuple_data`` come straight from the output
+       register. ``tuple_ready`` arrives 480 ps after the edge and enters the
+       load enable (``tuple_ready`` or not ``tuple_valid``) of the 641
+       output flops through a buffer tree at the east edge. The skid register
+       gives the groups a registered ready.
+     - 740.7 - 480 - 22, about 240 ps
+   * - Ports
+     - Port flops sit within 20 µm of their pins. The clock tree balances them
+       to the mean arrival, and sign-off allows 5% of the period (37 ps) at
+       port registers.
+     - Section 5.3
+   * - Long buses
+     - A bus that crosses more than about 150 µm gets a register stage, such
+       as the write bus at each lane tile and the crossbar at each group. Long
+       buses are registered at both ends.
+     - One cycle per stage
+
+5.3 Ports
+---------
+
+The port budgets are the input and output delays of the constraints against
+the mean clock arrival. The time left inside the block is derived in the
+table below for func mode. Each port is driven by ``BUFx4_ASAP7_75t_L`` and
+loaded with 10 fF.
+
+==================  ======  ==============  ==============  ===================
+Interface           Edge    Input delay     Output delay    Left inside
+==================  ======  ==============  ==============  ===================
+Input stream        west    330 ps          330 ps          388.7 ps
+Output link         east    480 ps          480 ps          238.7 ps
+Register ring       north   5 ns            5 ns            4,978 ps
+Clock, reset, test  south   370 ps          370 ps          348.7 ps
+==================  ======  ==============  ==============  ===================
+
+Each figure inside is the period less the external delay and the 22 ps of
+uncertainty. In shift mode the ring keeps its 5 ns and the other ports get
+3 ns of the 10 ns period.
+
+5.4 Latency
+-----------
+
+The first tuple of a single-field record must leave within 14 cycles of the
+record's last byte, counted between the handshakes with no contention. The
+planned count is 13 cycles, given stage by stage in the table below.
+
+=====  ======================================  ======================
+Cycle  Stage                                   Unit
+=====  ======================================  ======================
+1      Input register                          ``pbs_input``
+2      Length and record end                   ``pbs_framer``
+3      Dispatch                                ``pbs_dispatch``
+4      Write bus register                      lane tile
+5      Buffer write                            ``pbs_record_buffer``
+6      Buffer read                             ``pbs_record_buffer``
+7      Window register                         ``pbs_lane``
+8      Decode and schema address               ``pbs_lane``
+9      Schema capture                          ``pbs_lane``
+10     Tuple build and lane output register    ``pbs_lane``
+11     Crossbar entry at the group             ``pbs_crossbar``
+12     Merger bypass                           ``pbs_group``
+13     Output register                         ``pbs_output``
+=====  ======================================  ======================
+
+This leaves one cycle of margin. The count assumes that the lane sends the
+token in the same cycle as the record's only tuple, because the merger holds
+a tuple back until it knows whether the tuple is the last. A token one cycle
+later costs that margin. If the crossbar needs a second register stage, the
+lane saves a cycle by loading its window from the write bus as the last row
+is written.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1, wide along the west-to-east data
+flow. The macros take 30,094 µm² (section 3), about 30,100 µm². The cells
+are estimated at 14,000 µm², which counts the hold buffers at the macro inputs
+and the 64 holding entries of the crossbar. At 60% utilization the core is
+
+   (30,100 + 14,000) / 0.60 = 73,500 µm²,
+
+and at 1.6:1 this gives a core near 343 x 214 µm. The cell area is an
+estimate, so the outline is recomputed from the cell area of the first
+placement and then fixed at RTL freeze.
+
+The height holds two macro rows of 46.80 µm and a center band of about
+110 µm, 203.6 µm in all, which leaves about 10 µm for halos and the core
+edges. The width holds four lane tiles of 84.5 µm, 338 µm in all, which
+leaves about 5 µm. Neighbouring tiles meet at macro edges without pins, so
+the halos there stay narrow.
+
+6.2 Regions
+-----------
+
+The regions of the core are given in the table below, from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Region
+     - Contents
+   * - North row
+     - Lane tiles 0 to 3 from west to east. Each schema table sits beside its
+       tile at the band edge, clear of the channel mouth.
+   * - Center band
+     - About 110 µm tall. The framer and dispatch sit at the west end beside
+       the input pins, with about 10% of the placement sites in the dispatch
+       region left free for the ECO. Lane logic runs along both edges of the
+       band below the tiles, and the crossbar bus along its middle. The eight
+       groups sit in the east part as two rows of four, each group's two bank
+       macros mirrored to face a logic channel. The output stage fills a
+       strip along the east edge.
+   * - South row
+     - Lane tiles 4 to 7, flipped so that their channels open north onto the
+       center band.
+   * - Edges
+     - The ring pins sit at the middle of the north edge, and the ring node in
+       the band below them, because the lane tiles fill the north row. Clock,
+       reset and scan pins sit at the middle of the south edge.
+
+Macros are placed by script on the manufacturing grid, in R0, MY, MX or R180
+only, with halos, and with soft placement blockages over the channel mouths.
+The nets of the north and south pins cross the macro rows on M5 to M7, and
+the ring budget of 5 ns leaves ample time for that length.
+
+6.3 Lane tile
+-------------
+
+A lane tile is buffer half 0 (mirrored, pins east), a logic channel of 18 µm
+and buffer half 1 (pins west), 84.5 µm wide in all. The two halves bring
+1,042 signal pins on M4 into the channel. The read data of both halves is
+captured and selected inside the channel, so about 530 nets leave through
+the channel mouth onto the band. The vertical tracks across an 18 µm mouth
+are derived in the table below.
+
+=====  =========  ===============  ===============
+Layer  Pitch      Tracks at 18 µm  Tracks at 12 µm
+=====  =========  ===============  ===============
+M3     36 nm      500              333
+M5     48 nm      375              250
+M7     64 nm      281              187
+Total             1,156            770
+=====  =========  ===============  ===============
+
+The mouth nets take about 46% of the tracks. The capture flops of both halves
+(512 scan flops of 0.36 µm²) take about 190 µm² of the 842 µm² channel. A
+schema table in the mouth would block the M3 tracks under it, which is why
+the tables sit beside the tiles.
+
+6.4 Pins
+--------
+
+The pins are placed by edge, as given in the table below.
+
+======  ==================  =====  ===============================
+Edge    Interface           Pins   Placement
+======  ==================  =====  ===============================
+West    Input stream        291    Along the band, 0.38 µm a pin
+East    Output link         642    Along the band, 0.17 µm a pin
+North   Register ring       36     Middle of the edge
+South   Clock, reset, test  36     Middle of the edge
+======  ==================  =====  ===============================
+
+The east pins, at 0.17 µm a pin, take one track in three or four of the
+48 nm horizontal pin layer, or a second pin layer.
+
+7. Power grid
+=============
+
+The power grid is given in the table below.
+
+========  ===================================================================
+Layer     Use
+========  ===================================================================
+M1, M2    Standard-cell rails
+M5        Straps crossing the M4 supply pins of each macro
+M8, M9    Main mesh, joined to the rails by via stacks
+M9        Block power pins (``VDD``, ``VSS``)
+========  ===================================================================
+
+Signals use M1 to M7 only. The static IR drop must stay within 3% per rail.
+The power of the sustained workload is simulated on the final netlist with
+its parasitics, and the macro powers of section 3 (88 mW in all) are added.
+The 3% is the block's share and is measured from its M9 pins.
+
+8. Clock tree
+=============
+
+``clk_core`` enters at the middle of the south edge and drives one balanced
+tree over the flops, the clock gates and the macro clock pins. The skew is at
+most 40 ps at SS and the insertion delay at most 350 ps at SS.
+
+The macro clock pins are reached about 35 ps ahead of the register tree,
+because each macro input needs 50 ps of hold from a typical-only view. The
+hold budget at FF is derived as follows. A scan flop gives about 30 ps of
+clock to output at FF (kit table), and the early macro clock adds 35 ps,
+65 ps in all. The hold requirement is 55 ps derated plus 8 ps of
+uncertainty, 63 ps. The margin of about 2 ps is less than the local skew, so
+hold buffers remain on part of the 5,792 driven macro inputs. They are
+counted in the placed-cell projection of section 9. These figures are
+estimates.
+
+Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
+each lane, each group and each buffer half (the half's macro clock). Each
+gate is forced open during its domain's reset and takes its test enable from
+``test_mode``. The lanes are LVT, and SLVT is used on critical paths only, at
+most 28% of the cells.
+
+9. Lane count
+=============
+
+``N_LANES`` is the sizing parameter. It is set after the first synthesis to
+the value from 4 to 8 whose projected placed cell count comes nearest 80,000,
+counting the hold buffers at the macro inputs, scan and the clock tree. The
+requirements accept 4 to 10, but the eight groups and eight output slots
+retire at most eight tuples per cycle. At 10 lanes this caps the fields per
+lane and cycle at 0.80, below the limit of 0.85, and at 9 or 10 lanes a row
+of five tiles needs about 423 µm against a core near 343 µm. The synthesized
+count must also stay within the sign-off capacity of about 110,000 cells in
+one level, and if trial synthesis gives more, ``N_LANES`` may go below 4.
+The record of the trial synthesis in runs/ holds the projection and the
+choice.
+
+10. ECO
+=======
+
+After netlist freeze the dispatch rule changes in two ways, as stated in the
+interface specification, section 7.2:
+
+* A lane that holds a record is ineligible while its oldest record is 8 or
+  more sequence numbers ahead of the merge head.
+* Dispatch holds at 14 records in flight instead of 16.
+
+The rule applies only to a lane that holds an unretired record, because the
+oldest-sequence register of an empty lane is stale and would make every lane
+ineligible once the block goes idle. With at most 14 records in flight the
+distance from the merge head is 0 to 13, which 5 bits hold without
+ambiguity.
+
+``pbs_dispatch`` already holds the occupancy, the oldest sequence number of
+each lane and the merge head. ``LANE_STAT`` reads them, so synthesis must keep
+them, and a check before netlist freeze confirms that their flops are in the
+released netlist. The change adds about 100 gates and one flop inside
+``pbs_dispatch`` and no wire from elsewhere. Both revisions are
+delivered.
+
+The ECO follows these rules:
+
+* The frozen design's RTL and scripts stay as they are, so the released
+  database rebuilds. The RTL and test changes are a patch in eco/, applied
+  to a copy.
+* The ECO is a script on the routed database. It adds, resizes or moves at
+  most 300 instances.
+* The SRAMs, the power grid, the clock tree and all cells outside the
+  framer stay fixed. The new flop joins an existing clock leaf and scan
+  chain.
+* The ECO netlist is proved equal to the patched RTL and signed off under a
+  configuration of its own, with the same limits and a ``[frozen]`` table.
+
+11. Verification and sign-off
+=============================
+
+11.1 Reference model and testbench
+----------------------------------
+
+The interface specification and a reference model come before the RTL. The
+model takes a schema, a column table and a list of transfers, and gives the
+slot stream of each group in record order. The self-checking top-level
+testbench is written from the specification by an author other than the
+RTL's. It compares each group's slot stream with the model, checks that each
+beat is taken once and held stable while it waits, that no output is unknown
+after reset, that ``s_axis_tready`` and ``tuple_valid`` are 0 during reset,
+and that each ring frame returns with the expected flags and data.
+
+The runs are selected by name and are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Stimulus and check
+   * - ``workload``
+     - Sustained dense workload with ``tuple_ready`` high. Prints
+       ``FIGURE fields_per_lane_cycle``, with a limit of at least 0.85, and
+       gives the activity for the power analysis.
+   * - ``latency``
+     - Single-field record without contention. Prints
+       ``FIGURE latency_cycles``, with a limit of at most 14.
+   * - ``errors``
+     - Records of 2048 and 2049 bytes, a 2048-byte record at each start
+       offset, malformed prefixes and varints, a fifth nesting level,
+       ``tlast`` inside a record and inside a prefix, wire type mismatches,
+       fields that run past their message.
+   * - ``ready``
+     - Random ``tuple_ready``, and a receiver that raises ``tuple_ready``
+       only after it sees ``tuple_valid``, also after idle gaps.
+   * - ``schema``
+     - Schema load over the ring in a ``CTRL.LOAD`` window during traffic, a
+       single table write outside a window, forwarding and error responses.
+   * - ``reset``
+     - Each reset alone in mid-traffic and in mid-access, then an access in
+       the first cycle after the reset ends.
+   * - ``reset_min``
+     - Resets at their minimum length, alone and together, from a random
+       start state, and at each cycle of a ring crossing.
+   * - ``beats``
+     - Several records in one beat, zero-length records, bytes values of 0,
+       1, 8, 9 and 16 bytes, sparse records that send nothing to a group.
+   * - ``repeated``
+     - The null and repetition rules for a repeated message that lacks a
+       column in some elements.
+   * - ``hotspot``
+     - All columns in one group, so all lanes send to it in the same
+       cycles. Checks order and that no token overtakes a tuple.
+   * - ``status``
+     - ``LANE_STAT``, ``STATUS`` and ``COUNTS`` read over the ring during and
+       after traffic.
+
+The dense workload has every schema column present, fields in ascending
+field number from 1 to 15 in each message, and one nesting level, sent back
+to back. Most fields are one- and two-byte varints, with a few longer ones
+and some fixed32, fixed64 and short bytes fields. The figure is the field
+decode steps (scalar fields, bytes lengths and chunks) divided by
+``N_LANES`` and by the cycles of the steady window. At 8 lanes the input
+carries 32 / 8 = 4 bytes per lane and cycle, so at 0.85 a step may take at
+most 4.7 bytes with its share of tags, headers and prefixes. The workload
+keeps each step under 4.5 bytes. The latency
+figure counts ``clk_core`` cycles from the handshake of the beat with the
+record's last byte to the handshake of the beat with its first tuple.
+
+11.2 Lane trace comparison
+--------------------------
+
+A restructured lane must be cycle-exact against ``pbs_lane_ref``. Both lanes
+run the sustained workload, and their tuple and token traces must match cycle
+for cycle. Where the flop mapping allows, the two are also proved equal.
+
+11.3 Protocol models
+--------------------
+
+The dispatch and in-order retirement rules are model-checked in Murphi at two
+lanes and two groups, with a sequence space scaled down so that it still
+wraps, for both the released rule and the ECO rule. ``dispatch_messages``
+models the messages, and a message that a state does not expect is an error.
+``dispatch_pipeline`` models the pipeline cycle by cycle, with each register
+as it is built, stale values included. Both check ownership of the buffer
+halves, the tuples retired for each record, retirement order and deadlock.
+Each counterexample becomes a testbench case. The models run under
+``make model``, outside CI. A model that runs past five minutes is cut down,
+and its documentation says what it leaves out.
+
+11.4 Sign-off
+-------------
+
+Sign-off uses the installed sign-off command, configured for the released
+design and for the ECO, against the locked limits, in both modes at
+the slow and fast corners. The design is signed off when one rebuild from a
+clean checkout gives a pass for both and the project's scripts pass. Until
+then each miss is listed in signoff/pending with its figure.
+
+The project's own scripts measure what the command does not, as given in the
+table below.
+
+==================================  =============================================
+Script                              Check
+==================================  =============================================
+Scan shift simulation               A pattern shifted through each chain
+Four-state reset simulation         No control output unknown after reset
+Floorplan and scan check            Utilization, halos, pin sides, macro
+                                    orientation and grid, chains, routing layers
+Clock tree figures                  Skew and insertion at SS
+Cell mix                            SLVT share of the cells
+Lane trace comparison               Section 11.2
+==================================  =============================================
+
+CI runs the lock, design and bench checks, the flow at full size through
+detailed routing, the equivalence proof of the last netlist of that flow, the
+early check on the placed design, and the floorplan and scan check. No run
+of the testbench, the models or the layout has been recorded yet for this
+revision. Results go into runs/ as they come, and each budget in this plan is
+checked there against the figure that a run measures.
