@@ -1,0 +1,124 @@
+# ============================================================================
+# pbs_shredder_func.sdc
+# Functional mode constraints, units ps and fF
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period   740.7 [get_ports clk_core]
+create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 22 [get_clocks {clk_core clk_ring}]
+set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_ring}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memory macros have a typical view only, so their delays are widened by
+# 10% at every corner. An empty list would derate the whole design instead.
+set macros [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_64x28 */fakeregfile_128x64}]
+if {[llength $macros]} {
+  set_timing_derate -cell_delay -early 0.90 $macros
+  set_timing_derate -cell_delay -late  1.10 $macros
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode keeps the reset synchronizers in the path and the clock
+# gates under their own enables.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan chains hold their functional data paths in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets against the mean register clock arrival
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# Input stream, west edge
+set stream_in  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}]
+set stream_out [get_ports s_axis_tready]
+set_input_delay  {*}$core -max 330 $stream_in
+set_input_delay  {*}$core -min   0 $stream_in
+set_output_delay {*}$core -max 330 $stream_out
+set_output_delay {*}$core -min   0 $stream_out
+
+# Output link, east edge
+set link_in  [get_ports tuple_ready]
+set link_out [get_ports {tuple_data[*] tuple_valid}]
+set_input_delay  {*}$core -max 480 $link_in
+set_input_delay  {*}$core -min   0 $link_in
+set_output_delay {*}$core -max 480 $link_out
+set_output_delay {*}$core -min   0 $link_out
+
+# Register ring, north edge
+set ring_in  [get_ports {ring_in_data[*] ring_in_valid}]
+set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
+set_input_delay  {*}$ring -max 5000 $ring_in
+set_input_delay  {*}$ring -min    0 $ring_in
+set_output_delay {*}$ring -max 5000 $ring_out
+set_output_delay {*}$ring -min    0 $ring_out
+
+# Test and scan, south edge
+set test_in [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core -max 370 $test_in
+set_input_delay  {*}$core -min   0 $test_in
+
+# A scan output carries the chain of either clock once the chains are
+# stitched, so it is timed against both. The path from the other clock is the
+# bounded crossing below.
+set scan_out [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 370 $scan_out
+set_output_delay {*}$core -min   0 $scan_out
+set_output_delay {*}$ring -max 370 $scan_out -add_delay
+set_output_delay {*}$ring -min   0 $scan_out -add_delay
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asynchronous and reach only the first stage of their
+# synchronizer. Their delay counts from the clock source and not from the
+# tree, so that the bound below covers the path from the port alone.
+set resets [get_ports {core_rst_n ring_rst_n}]
+set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+set_input_delay -clock clk_ring 0 [get_ports ring_rst_n]
+
+# A reset edge may come at any time, so its path gets a bounded delay into the
+# synchronizer in place of a clocked check.
+set_max_delay 740.7 -ignore_clock_latency -from $resets
+
+# Hold has no meaning for an input with no clock relation.
+set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Ring node crossing
+# ----------------------------------------------------------------------------
+
+# The clocks meet only in the ring node, as a request and acknowledge
+# handshake through two-flop synchronizers with held address and data words.
+# Each direction is bounded to one core period so that the held words settle
+# before the synchronized request or acknowledge can sample them.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# The handshake samples each crossing word only after it has been held for
+# several cycles, so no hold relation exists between the clocks.
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
