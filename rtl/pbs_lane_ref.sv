@@ -1,6 +1,6 @@
 // ============================================================================
 // pbs_lane_ref.sv
-// Reference field lane for cycle comparison
+// Field lane: record window, field decode, tuple build
 // ============================================================================
 
 module pbs_lane_ref
@@ -99,6 +99,7 @@ module pbs_lane_ref
   // ==========================================================================
 
   logic         wr_en_q;
+  logic         wr_kept_q;
   logic         wr_half_q;
   logic [5:0]   wr_row_q;
   logic [255:0] wr_data_q;
@@ -113,12 +114,14 @@ module pbs_lane_ref
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_en_q       <= 1'b0;
+      wr_kept_q     <= 1'b0;
       rec_valid_q   <= 1'b0;
       cfg_wr_q      <= 1'b0;
       cfg_rd_q      <= 1'b0;
       cfg_rd_data_q <= 1'b0;
     end else begin
       wr_en_q       <= wr_en;
+      wr_kept_q     <= wr_kept_q | wr_en;
       rec_valid_q   <= rec_valid;
       cfg_wr_q      <= cfg_schema_wr;
       cfg_rd_q      <= cfg_schema_rd;
@@ -126,14 +129,16 @@ module pbs_lane_ref
     end
   end
 
+  // The last row written stays here with its place, for the window bypass
   always_ff @(posedge clk) begin
-    wr_half_q   <= wr_half;
-    wr_row_q    <= wr_row;
     rec_q       <= rec;
     cfg_addr_q  <= cfg_schema_addr;
     cfg_wdata_q <= cfg_schema_wdata;
-    if (wr_en)
+    if (wr_en) begin
+      wr_half_q <= wr_half;
+      wr_row_q  <= wr_row;
       wr_data_q <= wr_data;
+    end
   end
 
   // ==========================================================================
@@ -221,11 +226,16 @@ module pbs_lane_ref
   logic         fetch_pend_valid;
   logic         fetch_pend_half;
   logic [6:0]   fetch_pend_rows;
+  logic         fetch_pend_any;
 
   assign fetch_wait       = desc_valid & ~desc_fetched;
   assign fetch_pend_valid = (|fetch_wait) | rec_valid_q;
   assign fetch_pend_half  = fetch_wait[0] ? 1'b0 : fetch_wait[1] ? 1'b1 : rec_q.half;
   assign fetch_pend_rows  = (|fetch_wait) ? desc_rows[fetch_pend_half] : arrival_rows;
+
+  // Taken from the length, to keep the row count's adders off the read path
+  assign fetch_pend_any   = (|fetch_wait) ? (desc_rows[fetch_pend_half] != 7'd0)
+                                          : (rec_q.length != 12'd0);
 
   // ==========================================================================
   // Record buffer halves
@@ -288,6 +298,12 @@ module pbs_lane_ref
   logic         fetch_free;
   logic         fetch_start;
   logic [6:0]   fetch_rows;
+  logic         fetch_want;
+  logic         fetch_bypass;
+  logic         fetch_take;
+  logic         bypass_take;
+  logic [1:0]   count_gain;
+  logic [1:0]   landed_gain;
 
   assign fetch_free  = ~fetch_active_q | (fetch_row_q == fetch_rows_q);
   assign fetch_start = fetch_free & fetch_pend_valid;
@@ -295,9 +311,20 @@ module pbs_lane_ref
   assign fetch_row   = fetch_start ? 7'd0 : fetch_row_q;
   assign fetch_rows  = fetch_start ? fetch_pend_rows : fetch_rows_q;
 
-  // A read never meets the tile write of the same half
-  assign fetch_read = (fetch_start | fetch_active_q) & (fetch_row < fetch_rows)
-                    & (count_q != 2'd3) & ~(wr_en_q & (wr_half_q == fetch_half));
+  assign fetch_want = (fetch_start ? fetch_pend_any : (fetch_active_q & (fetch_row_q < fetch_rows_q)))
+                    & (count_q != 2'd3);
+
+  // The tile register holds the word that the macro holds at the last place
+  // written, so a row found there is taken without a read, also in the cycle
+  // of its write. Any other read waits while the tile writes the same half.
+  assign fetch_bypass = wr_kept_q & (wr_half_q == fetch_half) & (wr_row_q == fetch_row[5:0]);
+  assign fetch_take   = fetch_want & (fetch_bypass | ~(wr_en_q & (wr_half_q == fetch_half)));
+  assign fetch_read   = fetch_take & ~fetch_bypass;
+  assign bypass_take  = fetch_take & fetch_bypass;
+
+  // Slot counts before the row advance, which comes late and only selects
+  assign count_gain  = count_q + {1'b0, fetch_take};
+  assign landed_gain = landed_q + {1'b0, inflight_q} + {1'b0, bypass_take};
 
   // ==========================================================================
   // Window
@@ -642,6 +669,7 @@ module pbs_lane_ref
   logic         abort_same;
   logic         token_load;
   logic         tuple_load;
+  logic         token_with_tuple;
 
   assign tuple_held = tuple_valid_q & entry_full[tuple_q.column[2:0]];
   assign token_held = token_valid_q & token_full;
@@ -657,9 +685,17 @@ module pbs_lane_ref
   // later items of the same record, wherever they are
   assign stage_abort     = advance & staged_mismatch;
   assign abort_same      = stage_abort & (mode_q != MODE_IDLE) & (record_half_q == p2_half);
-  assign token_load      = advance & needs_token;
   assign tuple_load      = advance & ~staged_mismatch
                          & ((p2_item == ITEM_SCALAR) | (p2_item == ITEM_LENGTH) | (p2_item == ITEM_CHUNK));
+
+  // The token of a record that ends behind this tuple is loaded with it, but
+  // only while the tuple's group shows room and gets nothing from this lane.
+  // The crossbar's full flag rises only after a tuple from this lane, so the
+  // tuple cannot then be held while its token leaves.
+  assign token_with_tuple = tuple_load & (p1_item == ITEM_END) & ~token_held
+                          & ~entry_full[entry_q.column[2:0]]
+                          & ~(tuple_valid_q & (tuple_q.column[2:0] == entry_q.column[2:0]));
+  assign token_load       = (advance & needs_token) | token_with_tuple;
 
   // ==========================================================================
   // Decode step
@@ -939,22 +975,25 @@ module pbs_lane_ref
         fetch_half_q   <= fetch_pend_half;
         fetch_rows_q   <= fetch_pend_rows;
       end
-      fetch_row_q     <= fetch_row + {6'd0, fetch_read};
-      count_q         <= count_q + {1'b0, fetch_read} - {1'b0, row_advance_now};
-      landed_q        <= landed_q + {1'b0, inflight_q} - {1'b0, row_advance_now};
+      fetch_row_q     <= fetch_row + {6'd0, fetch_take};
+      count_q         <= row_advance_now ? count_gain - 2'd1 : count_gain;
+      landed_q        <= row_advance_now ? landed_gain - 2'd1 : landed_gain;
       head_q          <= row_advance_now ? rotate(head_q) : head_q;
-      tail_q          <= fetch_read ? rotate(tail_q) : tail_q;
+      tail_q          <= fetch_take ? rotate(tail_q) : tail_q;
       inflight_q      <= fetch_read;
       inflight_slot_q <= tail_q;
       inflight_half_q <= fetch_half;
     end
   end
 
-  // Capture macro read data before any use
+  // Capture macro read data before any use. A read in flight and a bypass
+  // never share a slot, because the tail has moved on since the read.
   always_ff @(posedge lane_clk) begin
     for (int s = 0; s < 3; s++) begin
       if (inflight_q & inflight_slot_q[s])
         slot_row[s] <= half_rdata[inflight_half_q];
+      else if (bypass_take & tail_q[s])
+        slot_row[s] <= wr_data_q;
     end
   end
 
@@ -1091,7 +1130,7 @@ module pbs_lane_ref
       p2_seq  <= '0;
       p2_wire <= '0;
     end else if (advance) begin
-      p2_item <= (kill_staged | (stage_abort & (p1_half == p2_half))) ? ITEM_NONE : staged_item;
+      p2_item <= (kill_staged | token_with_tuple | (stage_abort & (p1_half == p2_half))) ? ITEM_NONE : staged_item;
       p2_half <= p1_half;
       p2_seq  <= p1_seq;
       p2_wire <= p1_wire;
@@ -1118,6 +1157,7 @@ module pbs_lane_ref
   // ==========================================================================
 
   logic [63:0] present_q;
+  logic [63:0] present_next;
   logic [2:0]  value_rep_q;
   logic [2:0]  tuple_rep;
   logic [63:0] tuple_value;
@@ -1136,6 +1176,12 @@ module pbs_lane_ref
   assign tuple_next.column = entry_q.column;
   assign tuple_next.value  = tuple_value;
 
+  always_comb begin
+    present_next = present_q;
+    if (tuple_load)
+      present_next[entry_q.column] = 1'b1;
+  end
+
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       tuple_valid_q <= 1'b0;
@@ -1151,15 +1197,12 @@ module pbs_lane_ref
         tuple_q <= tuple_next;
       token_valid_q <= token_load | token_held;
       if (token_load) begin
-        token_q.error   <= (p2_item != ITEM_END);
+        token_q.error   <= needs_token & (p2_item != ITEM_END);
         token_q.seq     <= p2_seq;
-        token_q.present <= present_q;
+        token_q.present <= present_next;
       end
       release_q <= token_load;
-      if (token_load)
-        present_q <= '0;
-      else if (tuple_load)
-        present_q[entry_q.column] <= 1'b1;
+      present_q <= token_load ? '0 : present_next;
       if (tuple_load & (p2_item == ITEM_LENGTH))
         value_rep_q <= tuple_rep;
     end
