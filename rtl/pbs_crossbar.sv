@@ -1,6 +1,6 @@
 // ============================================================================
 // pbs_crossbar.sv
-// Lane-to-group holding entries and token-full merge
+// Lane-to-group holding FIFOs and token-full merge
 // ============================================================================
 
 module pbs_crossbar
@@ -17,6 +17,7 @@ module pbs_crossbar
 
   output logic [N_GROUPS-1:0][N_LANES-1:0]   hold_valid,
   output tuple_t [N_GROUPS-1:0][N_LANES-1:0] hold_tuple,
+  output logic [N_GROUPS-1:0][N_LANES-1:0]   hold_more,
   input  logic [N_GROUPS-1:0][N_LANES-1:0]   hold_take,
 
   input  logic [N_GROUPS-1:0][N_LANES-1:0]   group_token_full,
@@ -24,34 +25,59 @@ module pbs_crossbar
 );
 
   // ==========================================================================
-  // Holding entries
+  // Holding FIFOs
   // ==========================================================================
 
-  // The full flag is the entry's own valid flop, so a lane never overwrites
-  // an entry. A lane that holds its tuple while the entry is full is accepted
-  // in the first cycle the flag is clear.
+  // Each (group, lane) pair has a head entry, which the group sees, and a
+  // second entry behind it. The second entry is only ever valid behind a
+  // valid head, so its valid flop is the exact full flag. hold_more marks a
+  // second entry of the same record as the head, which the group needs
+  // before it lets the head close the record.
 
   for (genvar g = 0; g < N_GROUPS; g++) begin : gen_group
     for (genvar l = 0; l < N_LANES; l++) begin : gen_lane
-      logic load;
+      logic   push;
+      logic   take;
+      logic   head_load;
+      logic   second_load;
+      logic   second_valid;
+      tuple_t second_tuple;
 
-      assign load = lane_tuple_valid[l] && lane_tuple[l].column[2:0] == 3'(g) && !hold_valid[g][l];
+      assign push = lane_tuple_valid[l] && lane_tuple[l].column[2:0] == 3'(g) && !second_valid;
+      assign take = hold_take[g][l];
+
+      assign head_load   = (take || !hold_valid[g][l]) && (push || second_valid);
+      assign second_load = push && hold_valid[g][l];
 
       always_ff @(posedge clk) begin
-        if (rst)
+        if (rst) begin
           hold_valid[g][l] <= 1'b0;
-        else if (load)
-          hold_valid[g][l] <= 1'b1;
-        else if (hold_take[g][l])
-          hold_valid[g][l] <= 1'b0;
+          second_valid     <= 1'b0;
+          hold_more[g][l]  <= 1'b0;
+        end else begin
+          hold_valid[g][l] <= second_valid || push || (hold_valid[g][l] && !take);
+          second_valid     <= hold_valid[g][l] && !take && (second_valid || push);
+          if (take)
+            hold_more[g][l] <= 1'b0;
+          else if (second_load)
+            hold_more[g][l] <= lane_tuple[l].seq == hold_tuple[g][l].seq;
+        end
       end
 
       always_ff @(posedge clk) begin
-        if (load)
-          hold_tuple[g][l] <= lane_tuple[l];
+        if (head_load)
+          hold_tuple[g][l] <= second_valid ? second_tuple : lane_tuple[l];
+        if (second_load)
+          second_tuple <= lane_tuple[l];
       end
 
-      assign entry_full[l][g] = hold_valid[g][l];
+      assign entry_full[l][g] = second_valid;
+
+      take_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(take && !hold_valid[g][l]));
+
+      more_exact : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        hold_more[g][l] == (second_valid && second_tuple.seq == hold_tuple[g][l].seq));
     end
   end
 

@@ -15,6 +15,7 @@ module pbs_group
 
   input  logic [N_LANES-1:0]    hold_valid,
   input  tuple_t [N_LANES-1:0]  hold_tuple,
+  input  logic [N_LANES-1:0]    hold_more,
   output logic [N_LANES-1:0]    hold_take,
 
   input  logic [N_LANES-1:0]    token_valid,
@@ -314,7 +315,8 @@ module pbs_group
   assign issue_ok = buffer_count != 2'(BUFFER_DEPTH);
 
   // A record's entries and token come from one lane, so each lane decides
-  // its own end from its own entry.
+  // its own end from its own entries. The head entry carries the end only
+  // when the entry behind it holds no tuple of the same record.
   assign read_go  = issue_ok && fetch_count != '0;
   assign entry_go = issue_ok && !fetch_queued && !read_valid_2 && |entry_match;
 
@@ -322,7 +324,7 @@ module pbs_group
     assign token_pop[l] = issue_ok && token_match[l]
                        && (fetch_queued ? fetch_count == COUNT_BITS'(1) && !commit_fetch
                                           && fetch_lane_hot[l] && !entry_match[l]
-                                        : !entry_match[l] || !read_valid_2);
+                                        : !entry_match[l] || (!read_valid_2 && !hold_more[l]));
   end
 
   assign item_end  = |token_pop;

@@ -6,7 +6,7 @@
 module pbs_shredder
   import pbs_pkg::*;
 #(
-  parameter int N_LANES = 8
+  parameter int N_LANES = 4
 ) (
   input  logic         clk_core,
   input  logic         core_rst_n,
@@ -121,6 +121,7 @@ module pbs_shredder
   // Crossbar to groups
   logic [N_GROUPS-1:0][N_LANES-1:0]   hold_valid;
   tuple_t [N_GROUPS-1:0][N_LANES-1:0] hold_tuple;
+  logic [N_GROUPS-1:0][N_LANES-1:0]   hold_more;
   logic [N_GROUPS-1:0][N_LANES-1:0]   hold_take;
   logic [N_GROUPS-1:0][N_LANES-1:0]   group_token_full;
 
@@ -258,6 +259,7 @@ module pbs_shredder
     .entry_full       (entry_full),
     .hold_valid       (hold_valid),
     .hold_tuple       (hold_tuple),
+    .hold_more        (hold_more),
     .hold_take        (hold_take),
     .group_token_full (group_token_full),
     .token_full       (token_full)
@@ -273,6 +275,7 @@ module pbs_shredder
       .test_mode     (test_mode),
       .hold_valid    (hold_valid[g]),
       .hold_tuple    (hold_tuple[g]),
+      .hold_more     (hold_more[g]),
       .hold_take     (hold_take[g]),
       .token_valid   (token_send),
       .token         (lane_token),
