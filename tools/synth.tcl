@@ -77,6 +77,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Register enables become clock gates where eight or more bits share one. The
+# gates' test enables are tied low here; layout connects them to test_mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
+
 # Every clock gate is the u_icg cell of a pbs_clock_gate. They all stay, the
 # always-enabled ones too, for the clock tree and the scan test enable.
 set_dont_touch [get_cells *.u_icg]
