@@ -385,8 +385,8 @@ Address           Name       Access  Fields
 ``0x0001``        CTRL       RW      [0] LOAD
 ``0x0002``        STATUS     RO      [4:0] records in flight, [12:8] merge head,
                                      [16] LOAD, [17] quiescent
-``0x0003``        COUNTS     RO      [15:0] records started, [31:16] error records,
-                                     both wrapping
+``0x0003``        COUNTS     RO      [15:0] records started, [31:16] records with a
+                                     framing error (section 4.2), both wrapping
 ``0x0100``        LANE_STAT  RO      Plus lane (bits 3:0): [4:0] oldest sequence number,
                                      [9:8] records held, [28:16] outstanding bytes
 ``0x1000``        SCHEMA     RW      Plus lane (bits 9:6) and entry (bits 5:0);
