@@ -1,0 +1,82 @@
+# ============================================================================
+# config.mk
+# Layout settings of pbs_shredder
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design and inputs
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = pbs_shredder
+export DESIGN_NICKNAME = pbs_shredder
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/pbs_shredder.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# LVT first, so flops, ties and clock buffers come from it
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_MASTERS = fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
+MACRO_LEFS    = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS    = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns this list after the design settings are read, so
+# only an override keeps it. DFFHQx4 and DFFLQx4 have no scan twin with the
+# same output, and the ICG cells are placed by the RTL alone.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+
+export GDS_ALLOW_EMPTY = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core 309.960 x 194.400 um (5740 sites, 720 rows), 1.59:1, 1.08 um inside
+# the die. At N_LANES = 4 the netlist's 14,570 um2 of cells, about 3,000 um2
+# more for the scan flops and the 28 macros' 17,293 um2 fill 58% of it.
+export DIE_AREA  = 0 0 312.120 196.560
+export CORE_AREA = 1.080 1.080 311.040 195.480
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
