@@ -1,0 +1,102 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off targets of Alliston-PBS
+# ============================================================================
+
+SHELL := /bin/bash
+
+SIGNOFF_CONFIG := signoff/pbs_shredder.toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: help ci cases cases-check bench lane-trace synth place early \
+        check-floorplan model signoff picture clean
+
+help:
+	@echo "ci            what continuous integration runs"
+	@echo "cases         regenerate tests/cases from the reference model"
+	@echo "bench         lock, design and bench checks with mutants"
+	@echo "lane-trace    lane against its reference, cycle by cycle"
+	@echo "synth         netlist in build/synth"
+	@echo "place         layout flow to detailed placement"
+	@echo "early         early sign-off on the placed layout"
+	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
+	@echo "model         protocol models (outside CI)"
+	@echo "signoff       full sign-off run"
+
+# ----------------------------------------------------------------------------
+# Tool includes
+# ----------------------------------------------------------------------------
+
+include tools/synth.mk
+include tools/flow.mk
+include scripts/check_floorplan.mk
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	python3 model/gen_cases.py --out build/cases-check
+	diff -r tests/cases build/cases-check
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out build/signoff/function
+
+LANE_TRACE_DIR := build/lane_trace
+
+lane-trace:
+	rm -rf $(LANE_TRACE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lane_trace_tb --Mdir $(LANE_TRACE_DIR) \
+	  rtl/pbs_pkg.sv rtl/pbs_clock_gate.sv rtl/pbs_record_buffer.sv \
+	  rtl/pbs_schema_table.sv rtl/pbs_lane.sv rtl/pbs_lane_ref.sv \
+	  tb/models/*.sv tb/lane_trace_tb.sv > $(LANE_TRACE_DIR).log 2>&1
+	$(LANE_TRACE_DIR)/Vlane_trace_tb | tee -a $(LANE_TRACE_DIR).log | tail -n 3
+	grep -v -e '^- ' $(LANE_TRACE_DIR).log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+place: synth
+	$(MAKE) flow-place
+
+picture:
+	$(MAKE) flow-picture
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
+	  --early $(FLOW_RESULTS)/3_5_place_dp.def --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+model:
+	model/murphi/run_models.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: cases-check lane-trace bench early check-floorplan check-floorplan-selftest
+
+clean:
+	rm -rf build/*
