@@ -5,6 +5,9 @@
 
 SHELL := /bin/bash
 
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
 SIGNOFF_CONFIG := signoff/pbs_shredder.toml
 SIGNOFF_JOBS   ?= 8
 

@@ -24,8 +24,9 @@ its merger retires them in record order and inserts a null for each column
 that a record lacks. Tuples leave on a 640-bit valid/ready link as eight
 80-bit slots. The schema is loaded over a register ring at 100 MHz.
 
-The block is one flat level. At ``N_LANES = 8`` it contains 40 macros and an
-estimated 80,000 standard cells as placed. Ports, registers and the behaviour
+The block is one flat level. The plan was sized at ``N_LANES = 8``, with 40
+macros and an estimated 80,000 standard cells as placed. The first synthesis
+set ``N_LANES = 4`` (section 9), with 28 macros. Ports, registers and the behaviour
 seen at them are given in the Alliston-PBS interface specification, and are
 not repeated here.
 
@@ -721,6 +722,14 @@ count must also stay within the sign-off capacity of about 110,000 cells in
 one level, and if trial synthesis gives more, ``N_LANES`` may go below 4.
 The record of the trial synthesis in runs/ holds the projection and the
 choice.
+
+Synthesis gave about 17,700 cells a lane and 103,436 cells at 4 lanes, so
+every value of the range lies above 80,000 and ``N_LANES`` is 4. Clock gates
+inferred from register enables bring 4 lanes to 93,579 synthesized cells.
+The two rows of the floorplan then hold two lane tiles each, packed from the
+west, and the outline follows from the placed cell area (run P1): a die of
+312.1 x 196.6 µm at 59% utilization. The sizes of sections 3 and 6 are those
+of the 8-lane plan and are kept for reference.
 
 10. ECO
 =======
