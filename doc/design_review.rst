@@ -26,9 +26,8 @@ The severities are used as follows:
 * Minor: a count or a placement in the plan is wrong, with no effect on
   function.
 
-A cover marked planned has not run yet. Apart from the validation of the
-limits file and the lock check, no cover has run, so the table records what
-will show each fix rather than a result.
+Every bench run named in the cover column passes on the RTL of this
+revision. A cover marked planned has not run yet.
 
 The findings are given in the table below.
 
@@ -49,7 +48,7 @@ The findings are given in the table below.
      - Blocking
      - Tokens go on a bus of their own into a token FIFO per lane at each
        group, and the bank port takes tuples only.
-     - Planned: run ``workload``, model ``dispatch_messages`` (token FIFOs)
+     - Run ``workload``, model ``dispatch_messages`` (token FIFOs, planned)
    * - R2
      - With stall-on-loss arbitration, a lane on the second chunk of a bytes
        value holds a group that the lane one phase behind also wants. The
@@ -59,7 +58,7 @@ The findings are given in the table below.
      - Each group holds one incoming tuple per lane in flops, and a lane
        stalls only when its entry at the target group is full (0.94 in the
        same model).
-     - Planned: run ``workload`` (bytes of 1 to 16 bytes), run ``hotspot``
+     - Run ``workload`` (bytes of 1 to 16 bytes), run ``hotspot``
    * - R3
      - A length-delimited field is either a nested message or a chunked
        bytes value, but the schema macro's kind is captured two edges after
@@ -68,7 +67,7 @@ The findings are given in the table below.
      - Serious
      - The lane keeps flop copies of each entry's kind and child base,
        written with the table and read inside the recurrence.
-     - Planned: run ``workload`` (nested and bytes fields), lane trace
+     - Run ``workload`` (nested and bytes fields), lane trace
        comparison, placed timing of the recurrence in runs/
    * - R4
      - The latency count left out the capture of the schema read data, which
@@ -78,7 +77,7 @@ The findings are given in the table below.
      - The count is 13 against the limit of 14. If the crossbar needs a
        second stage, the lane loads its window from the write bus as the
        last row is written.
-     - Planned: run ``latency`` (``latency_cycles`` at most 14)
+     - Run ``latency`` (``latency_cycles`` at most 14)
    * - R5
      - For ``repeated Item { optional int64 price }`` and the record
        Item{price 5}, Item{}, Item{price 7}, a full stripe would hold a null
@@ -89,7 +88,7 @@ The findings are given in the table below.
      - Nulls stay per record, as the requirements define them. The first
        tuple of each column in a record carries repetition level 0, and the
        interface specification states the rule for repeated messages.
-     - Planned: run ``repeated``, against the reference model
+     - Run ``repeated``, against the reference model
    * - R6
      - Eight groups and eight slots retire at most eight tuples per cycle,
        so at 10 lanes the rate cannot pass 0.80, and two rows of five lane
@@ -97,8 +96,8 @@ The findings are given in the table below.
        350 µm.
      - Serious
      - ``N_LANES`` is chosen from 4 to 8, and the plan states the reason.
-     - Planned: trial synthesis record in runs/ that sets ``N_LANES``,
-       sign-off check ``size``
+     - Trial synthesis record in runs/ (runs S1 and S2), which sets
+       ``N_LANES`` to 4; sign-off check ``size`` planned
    * - R7
      - The first draft of the limits disagreed with the plan, with 4 fF port
        loads against 10 fF, a throughput bound of 0.90 against 0.85, and the
@@ -110,7 +109,7 @@ The findings are given in the table below.
        the count by half. The project's cell count holds the design to its
        size.
      - Validation of the limits file and sign-off check ``lock``, both
-       passing. Planned: ``lock`` on each landing in CI
+       passing, and ``lock`` on each landing in CI
    * - R8
      - With reset held, a lane's gate enable is 0 and its gated flops get no
        edge. The lane's valid and stack registers leave reset unknown, and
@@ -129,7 +128,7 @@ The findings are given in the table below.
      - A pending schema access holds dispatch (extended to the load window
        of C4), and the node reports completion in the returning frame, so the
        ring master sends the next frame only after that.
-     - Planned: run ``schema`` (load during the workload, completion of each
+     - Run ``schema`` (load during the workload, completion of each
        frame, tuples before and after)
    * - R10
      - After records 0 to 13 retire, the oldest-sequence registers of the
@@ -149,8 +148,8 @@ The findings are given in the table below.
      - Channels of about 18 µm (1,156 tracks) with the read data captured and
        selected inside, schema tables beside the tile, clear of the mouth,
        and an outline near 343 x 214 µm.
-     - Planned: congestion record of the first placed trial in runs/,
-       floorplan and scan check
+     - Floorplan and scan check (run P1, passing); congestion record of
+       the global route planned
    * - R12
      - The 6,816 macro inputs each need 50 ps of hold from typical-only
        views, and a scan flop gives about 30 ps at FF. That takes 3 to 5
@@ -171,7 +170,7 @@ The findings are given in the table below.
      - The output register drives the pins and loads under ``tuple_ready``,
        with about 240 ps from the pin to its 641 enables. A one-entry skid
        register gives the groups a registered ready.
-     - Planned: run ``ready`` (each tuple taken once), sign-off check
+     - Run ``ready`` (each tuple taken once), sign-off check
        ``slack`` on the ``tuple_ready`` paths
    * - R14
      - With realigned writes, a 277-byte record needs 9 write cycles where
@@ -182,7 +181,7 @@ The findings are given in the table below.
        within their half, one bus writes both lanes in the same cycle, and
        the last row of a wrapping record is merged with its saved first row.
        The workload keeps steps under 4.5 bytes.
-     - Planned: runs ``workload``, ``beats`` and ``errors`` (several records
+     - Runs ``workload``, ``records`` and ``errors`` (several records
        in one beat, a 2048-byte record at each start offset)
    * - R15
      - The ECO may change only cells of the framer, and the plan placed
@@ -197,7 +196,7 @@ The findings are given in the table below.
      - Blocking
      - The output register loads when ``tuple_ready`` is 1 or
        ``tuple_valid`` is 0. The gate is counted in the 240 ps path.
-     - Planned: run ``ready`` (receiver waits for valid, also after idle
+     - Run ``ready`` (receiver waits for valid, also after idle
        gaps)
    * - C2
      - A two-byte value and a three-byte value that ends in a zero byte give
@@ -206,7 +205,7 @@ The findings are given in the table below.
      - Blocking
      - Each bytes value sends its length in a tuple of its own ahead of its
        chunks, also for length 0. The slot stays 80 bits.
-     - Planned: run ``beats`` (bytes of length 0, 1, 8, 9 and 16)
+     - Run ``records`` (bytes of length 0, 1, 8, 9 and 16)
    * - C3
      - A parity bit cannot separate records when a record sends no tuple to
        a group. Lane 0 holds records 1 and 7 (both parity 0) with column 0,
@@ -216,8 +215,8 @@ The findings are given in the table below.
      - Each tuple and token carries the 5-bit sequence number. The merger
        takes only entries that match its current record, and finds the lane
        by sequence number.
-     - Planned: run ``beats`` (sparse records), models
-       ``dispatch_messages`` and ``dispatch_pipeline``
+     - Run ``records`` (sparse records); models ``dispatch_messages`` and
+       ``dispatch_pipeline`` planned
    * - C4
      - A schema load under traffic mixes old and new schemas, because the
        writes to each lane land at different times and the group tables have
@@ -227,7 +226,7 @@ The findings are given in the table below.
        write of ``CTRL`` returns when no record is in flight, and
        ``LOAD = 0`` resumes dispatch. A single table access outside a window
        is carried out under an implicit window.
-     - Planned: run ``schema``
+     - Run ``schema``
    * - C5
      - The oldest sequence numbers of the lanes, which the ECO depends on,
        are read by nothing in the released design, so synthesis removes
@@ -236,7 +235,8 @@ The findings are given in the table below.
      - ``LANE_STAT`` makes them readable over the ring, so they serve a
        function. A check before netlist freeze confirms that their flops
        are in the netlist.
-     - Planned: run ``status``, netlist check in the flow
+     - Run ``status`` (reads ``LANE_STAT``, whose oldest-sequence field it
+       does not check yet); netlist check planned
    * - C6
      - An end-of-record token can overtake the record's last tuple while
        that tuple waits in its crossbar holding entry.
@@ -244,4 +244,4 @@ The findings are given in the table below.
      - The merger closes record h on a lane only when the lane's token for h
        is at its FIFO head and neither its queue nor its holding entry holds
        a tuple of h.
-     - Planned: run ``hotspot``, model ``dispatch_pipeline``
+     - Run ``hotspot``; model ``dispatch_pipeline`` planned
