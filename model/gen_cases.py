@@ -468,6 +468,39 @@ def case_errors():
     for index, payload in enumerate(bad):
         transfers.append(Transfer(legal() + record(payload) + legal(), keep_noise=index % 2 == 0))
 
+    # Field number 0 in every tag length and wire type, at the top and nested
+    bodies = {0: varint(5), 1: bytes(range(8)), 2: varint(2) + b"ab", 5: bytes(range(4))}
+    zero_fields = []
+    for wire, body in bodies.items():
+        for size in (1, 2, 3, 4, 10):
+            zero_fields.append(varint(wire, size) + body)
+    for shift in range(2):
+        data = legal() * shift
+        for index, field in enumerate(zero_fields):
+            data += record(field_varint(1, index) + field + field_varint(7, 1))
+            data += record(field_message(6, field_varint(2, index) + field) + field_varint(7, 2))
+            data += record(field_varint(1, index) + field_message(6, field_message(1, field)))
+        transfers.append(Transfer(data + legal()))
+
+    # Tags of three or more bytes, non-minimal or for field numbers past 2047
+    long_tags = (varint(tag(1, 0)[0], 3) + varint(6) + varint(tag(7, 0)[0], 4) + varint(2) +
+                 tag(3000, 0) + varint(9) + tag(5000, 2) + varint(3) + b"abc" +
+                 varint(tag(5, 2)[0], 3) + varint(2) + b"xy" + tag(300000, 5) + bytes(4) +
+                 varint(tag(4, 1)[0], 10) + bytes(range(8)) + field_varint(2, 7))
+    data = b""
+    for index in range(8):
+        data += record(field_varint(1, index) + long_tags)
+        data += record(field_message(6, long_tags[:-2]) + field_varint(7, index))
+    transfers.append(Transfer(data))
+
+    # Lengths whose only bits above 11 sit in one high prefix byte
+    for shift in range(4):
+        data = legal() * shift
+        for bit in range(12, 64, 3):
+            for key in (tag(5, 2), tag(6, 2), tag(60, 2)):
+                data += record(field_varint(1, bit) + key + varint((1 << bit) + 3) + bytes(12))
+        transfers.append(Transfer(data + legal()))
+
     # Framing: 4- and 5-byte prefixes drop the rest of their transfer
     transfers.append(Transfer(legal() + bytes([0x81, 0x80, 0x80, 0x00]) + legal() + legal()))
     transfers.append(Transfer(bytes([0x80, 0x80, 0x80, 0x80, 0x01]) + legal()))
@@ -500,6 +533,15 @@ def case_errors():
     for offset in (0, 1, 5, 17, 30, 31):
         big = sized_record(rng, 2049 + 2, field_varint(1, 1), field_varint(7, 2))
         transfers.append(Transfer(filler(rng, offset) + big + legal()))
+
+    # Long tags without their value, ending the record on a beat boundary.
+    # They close the case, so the last record of every lane has no later
+    # row landed behind it.
+    data = b""
+    for index, (number, wire) in enumerate([(7, 0), (1, 0), (4, 1), (5, 2), (3, 5), (60, 2)] * 2):
+        end = varint(tag(number, wire)[0], 3 + index % 3)
+        data += sized_record(rng, 64, field_varint(1, index), end)
+    transfers.append(Transfer(data, gap=200))
     return write_case("errors", transfers, schema, seed=3)
 
 
@@ -518,9 +560,40 @@ def case_general(name, count, seed, per_transfer=10, gaps=None, shuffle=False,
     return write_case(name, transfers, schema, seed=seed)
 
 
+def burst_records(rng, top):
+    """Records that end in several tuples of one group, for every group."""
+    tails = [lambda: field_varint(1, rng.randrange(1 << 14)), lambda: field_zigzag(2, -rng.randrange(1000)),
+             lambda: field_fixed32(3, rng.getrandbits(32)), lambda: field_fixed64(4, rng.getrandbits(64)),
+             lambda: field_bytes(5, bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 20)))),
+             lambda: field_varint(6, rng.randrange(300)),
+             lambda: field_bytes(8, bytes(rng.getrandbits(8) for _ in range(rng.randint(0, 20)))),
+             lambda: field_varint(9, rng.randrange(1 << 20))]
+    out = []
+    for count in (2, 3, 5, 12, 40):
+        for make in tails:
+            head = build_message(rng, top) if rng.random() < 0.5 else b""
+            out.append(record(head + b"".join(make() for _ in range(count))))
+    return out
+
+
 def case_ready():
-    case_general("ready_random", 120, 401, per_transfer=12, shuffle=True)
-    case_general("ready_gaps", 40, 402, per_transfer=1, gaps=lambda r: r.choice([0, 0, 3, 20, 60]))
+    rng = random.Random(401)
+    schema, top = schema_general()
+    transfers = []
+    made = 0
+    while made < 120:
+        data = b"".join(record(build_message(rng, top, shuffle=True)) for _ in range(12))
+        transfers.append(Transfer(data))
+        made += 12
+    bursts = burst_records(random.Random(403), top)
+    for start in range(0, len(bursts), 8):
+        transfers.append(Transfer(b"".join(bursts[start:start + 8]), gap=rng.choice([0, 10, 40])))
+    write_case("ready_random", transfers, schema, seed=401)
+
+    rng = random.Random(402)
+    transfers = [Transfer(record(build_message(rng, top)), gap=rng.choice([0, 0, 3, 20, 60])) for _ in range(40)]
+    transfers += [Transfer(data, gap=30) for data in burst_records(random.Random(404), top)]
+    write_case("ready_gaps", transfers, schema, seed=402)
 
 
 def schema_window_pair():
@@ -618,6 +691,32 @@ def case_records():
                   field_varint(8, 5), field_varint(9, 6)]
         data += record(b"".join(f for f in fields if rng.random() < 0.3))
     transfers.append(Transfer(data))
+
+    # Length prefixes of 2 and 3 bytes at every beat position, minimal and
+    # not, with unknown length-delimited fields skipped ahead of known ones
+    local = random.Random(802)
+
+    def framed(size, length, index):
+        head = field_varint(1, index) + field_bytes(15, bytes(local.getrandbits(8) for _ in range(70)))
+        tail = field_varint(8, length)
+        payload = head + pad_payload(local, length - len(head) - len(tail), 14) + tail
+        return varint(length, size) + payload
+
+    data = b""
+    for position in range(32):
+        short = pad_payload(local, position) if position != 1 else field_varint(1, 0)[:1]
+        items = [bytes([0x80 | position, 0x00]) + short, bytes([0x80 | position, 0x80, 0x00]) + short]
+        for bit in range(4):
+            # Low parts that end the record inside its first beat where possible
+            length = ((position + 3 * bit) % max(1, 29 - position)) + (128 << bit)
+            items.append(framed(2, length, position))
+            if position % 5 == 0 or position in (15, 16, 17):
+                items.append(framed(3, length, position))
+        for item in items:
+            data += filler(local, (position - len(data)) % BEAT_BYTES) + item
+    for position in (15, 16, 17):
+        data += filler(local, (position - len(data)) % BEAT_BYTES) + framed(2, 2048, position)
+    transfers.append(Transfer(data))
     write_case("records", transfers, schema, seed=8)
 
     # Long record 0 in one lane while records 1 to 7 take turns in another;
@@ -665,6 +764,22 @@ def case_repeated():
         item(3),
         item() + item(),
     ]
+
+    # Messages at entries 3 to 31 with child bases of many set bits. Each
+    # child's field lands on a scalar of its own column in entries 34 to 63,
+    # so a base with one bit lost reads another entry.
+    for index in range(34, 64):
+        schema.entries[index] = pm.scalar(index - 24, rep=1, definition=2)
+    bases = [63, 62, 63, 61, 63, 59, 63, 55, 63, 47, 63, 31, 63, 60, 63, 51, 63, 45, 63, 43, 63, 58, 63, 39]
+    nested = b""
+    for number in range(3, 32):
+        base = bases[number % len(bases)]
+        schema.entries[number] = pm.message(base)
+        target = 34 + (number * 11) % 30
+        if target == base:
+            target -= 1
+        nested += field_message(number, field_varint((target - base) % 64, number))
+    payloads += [nested] * 8
     return write_case("repeated", [Transfer(b"".join(record(p) for p in payloads))], schema, seed=10)
 
 

@@ -19,4 +19,5 @@ S1    2026-12-23  synthesis       +1       --      --      --        --     54,0
 S2    2026-12-23  synthesis       -4       --      --      --        --     31,865 (4 lanes)  p1_placed.rst
 P1    2026-12-23  placement       +14.7    0       --      not run   --     35,624            p1_placed.rst
 M1    2026-12-23  mutants         --       --      --      --        --     --                p1_placed.rst
+M2    2026-12-23  mutants         --       --      --      --        --     --                p1_placed.rst
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================

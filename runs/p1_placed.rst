@@ -78,7 +78,14 @@ Two entries measured 0.9406 with no blocked cycle.
 M1 caught 23 of 30 in the draw over all modules (bar 85%) and passed the
 control draw. The survivors lie in the lane's field-number-0 and skip checks,
 the framer's length prefix decode, the bank write enable and the group's
-token pop, and stand in signoff/pending.
+token pop. Directed cases were then added to the errors, records, repeated
+and ready runs (field number 0 in every tag length and wire type, length
+prefixes of two and three bytes at every beat position, child bases with
+many bits set, bursts of one group's tuples). M2, on the same RTL, caught 28
+of 30 in the draw over all modules and 20 of 20 in the control draw. The two
+survivors are a bank write enable stuck at 1, whose extra write repeats the
+data of the entry written last, and a lane length update that no later step
+reads before it is rewritten. Neither was proved equivalent.
 
 6. Not run
 ==========
