@@ -34,24 +34,31 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Inputs that the stock rules do not follow (the netlist, behind -o, and the
-# hooks that no stage lists). A newer input removes its stage's database, so
-# the run starts again there.
+# hooks that no stage lists). Each stage keeps the checksums of its inputs
+# beside its database, and an input whose content differs removes that
+# database, so the run starts again there. Dates are not compared.
 FLOW_STAGE_INPUTS = \
   1_synth:$(FLOW_RESULTS)/1_2_yosys.v \
   1_synth:$(FLOW_RESULTS)/1_2_yosys.sdc \
   2_1_floorplan:$(FLOW_CONFIG) \
   2_1_floorplan:$(FLOW_DIR)/dont_use.tcl \
+  2_1_floorplan:$(FLOW_DIR)/pins.tcl \
   2_1_floorplan:$(FLOW_DIR)/scan_swap.tcl \
+  2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
+  2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
   3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
-  3_5_place_dp:$(FLOW_DIR)/place_repair.tcl
+  3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
+  4_1_cts:$(FLOW_DIR)/cts_finish.tcl \
+  4_1_cts:$(PROJECT_DIR)/constraints/pbs_shredder_func.sdc \
+  $(FLOW_EXTRA_INPUTS)
 
 FLOW_PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
   2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 3_5_place_dp
 FLOW_CTS_STAGES   = 4_1_cts
 FLOW_ROUTE_STAGES = 5_1_grt 5_2_route 5_3_fillcell
 
-.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-route flow-defs \
-        flow-picture flow-clean
+.PHONY: flow-inputs flow-floorplan flow-place flow-cts flow-route flow-final \
+        flow-defs flow-picture flow-clean
 
 # A copy is made whenever the content differs, so a netlist or SDC that is
 # swapped for an older file is still taken.
@@ -61,10 +68,16 @@ flow-inputs:
 	cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	@for pair in $(FLOW_STAGE_INPUTS); do \
 	  stage=$${pair%%:*}; input=$${pair#*:}; \
-	  if [ -e $(FLOW_RESULTS)/$$stage.odb ] && [ $$input -nt $(FLOW_RESULTS)/$$stage.odb ]; then \
-	    echo "$$input is newer: stage $$stage runs again"; \
+	  stamp=$(FLOW_RESULTS)/$$stage.inputs; \
+	  if [ -e $(FLOW_RESULTS)/$$stage.odb ] && \
+	     ! grep -qxF "$$(sha1sum $$input)" $$stamp 2>/dev/null; then \
+	    echo "$$input has changed: stage $$stage runs again"; \
 	    rm -f $(FLOW_RESULTS)/$$stage.odb; \
 	  fi; \
+	done
+	@rm -f $(FLOW_RESULTS)/*.inputs
+	@for pair in $(FLOW_STAGE_INPUTS); do \
+	  sha1sum $${pair#*:} >> $(FLOW_RESULTS)/$${pair%%:*}.inputs; \
 	done
 
 flow-floorplan: flow-inputs
@@ -83,6 +96,10 @@ flow-cts: flow-place
 flow-route: flow-cts
 	$(FLOW_MAKE) route
 	$(MAKE) -f $(FLOW_MK) flow-defs FLOW_DEF_STAGES="$(FLOW_ROUTE_STAGES)"
+
+# Fill, final report with its netlist, DEF and parasitics, and the GDS merge
+flow-final: flow-route
+	$(FLOW_MAKE) finish
 
 # ----------------------------------------------------------------------------
 # A DEF beside each database
