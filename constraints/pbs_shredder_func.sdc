@@ -33,8 +33,16 @@ if {[llength $macros]} {
 # gates under their own enables.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan chains hold their functional data paths in this mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan chains hold their functional data paths in this mode. The layout flow
+# leaves scan_en free (PBS_SCAN_ENABLE_FREE), so that shift paths get hold
+# repair there too.
+# scan_en and scan_in have no setup check there, because they only change
+# at the 10 ns shift clock, which the shift mode times.
+if {![info exists ::env(PBS_SCAN_ENABLE_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+}
 
 # ----------------------------------------------------------------------------
 # Port electrical

@@ -80,3 +80,19 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing repair follows the tree in POST_CTS_TCL, after the constraints are
+# read again, because port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
+export PBS_SCAN_ENABLE_FREE   = 1
+export HOLD_SLACK_MARGIN      = 5
+
+# The specification allows 40 ps of skew. Without a bound the tree builder
+# spends skew on timing (75 ps in the first tree).
+export CTS_ARGS = -max_skew 30

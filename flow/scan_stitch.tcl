@@ -44,7 +44,7 @@ proc input_port_of {net} {
 }
 
 proc is_buffer {master_name} {
-  return [regexp {^(BUF|INV|HB)} $master_name]
+  return [regexp {^(BUF|INV|HB|CKINV)} $master_name]
 }
 
 # ----------------------------------------------------------------------------
@@ -364,9 +364,9 @@ while {[llength $nets] > 0} {
     } elseif {[is_buffer $master_name]} {
       lappend old_buffers $inst
       lappend nets [list [[$inst findITerm Y] getNet] \
-                      [expr {$inverted ^ [string match INV* $master_name]}]]
+                      [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
     } elseif {$inverted} {
-      utl::error FLW 928 "[$inst getName] reads scan_en inverted."
+      utl::error FLW 928 "[$inst getName] ($master_name) reads scan_en inverted."
     } else {
       lappend others $iterm
     }
