@@ -94,5 +94,9 @@ export PBS_SCAN_ENABLE_FREE   = 1
 export HOLD_SLACK_MARGIN      = 5
 
 # The specification allows 40 ps of skew. Without a bound the tree builder
-# spends skew on timing (75 ps in the first tree).
-export CTS_ARGS = -max_skew 30
+# spends skew on timing (75 ps in the first tree). The tree is built of SLVT
+# buffers, because with LVT ones the insertion delay reached 373 ps against
+# the specification's 350 ps.
+CTS_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 30 \
+  -buf_list {$(foreach buffer,$(CTS_BUFFERS),$(buffer)_ASAP7_75t_SL)}

@@ -5,7 +5,7 @@
 
 # Hooks are sourced inside a procedure, so what the procedures here share
 # is declared global.
-global block dbu core_x0 site_width m4_origin m4_pitch macro_by_name halo
+global block dbu core_x0 site_width m4_origin m4_pitch m5_origin m5_pitch macro_by_name halo
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -91,6 +91,27 @@ proc pin_offset_y {master orient} {
 proc snap_x {x} {
   set offset [expr {$x - $::core_x0}]
   return [expr {$::core_x0 + ($offset / $::site_width) * $::site_width}]
+}
+
+# A bank's pin edge is set a quarter pitch past an M5 track. With a track
+# through its 24 nm pins, the router's vias there broke M4 spacing to the
+# bank's own supply stripes (628 and 955 markers in two runs).
+set m5_grid   [$block findTrackGrid [$tech findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch  [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+
+proc snap_pin_edge {x master orient} {
+  set x [snap_x $x]
+  set edge_offset [expr {$orient in {MY R180} ? [$master getWidth] : 0}]
+  set target [expr {$::m5_pitch / 4}]
+  for {set step 0} {$step < 64} {incr step} {
+    set residue [expr {($x + $edge_offset - $::m5_origin) % $::m5_pitch}]
+    if {abs($residue - $target) <= 3} {
+      return $x
+    }
+    set x [expr {$x + $::site_width}]
+  }
+  utl::error FLW 904 "No site puts the pin edge of [$master getName] between M5 tracks."
 }
 
 proc snap_y {y master orient direction} {
@@ -180,8 +201,10 @@ set groups_x0 [expr {$core_x1 - [um $output_strip] - 3 * [um $group_pitch] - $gr
 
 for {set group 0} {$group < 8} {incr group} {
   set column [expr {$group % 4}]
-  set x_lo [snap_x [expr {$groups_x0 + $column * [um $group_pitch]}]]
-  set x_hi [snap_x [expr {$x_lo + $bank_w + [um $group_channel]}]]
+  set lo_orient [expr {$group < 4 ? "MY" : "R180"}]
+  set hi_orient [expr {$group < 4 ? "R0" : "MX"}]
+  set x_lo [snap_pin_edge [expr {$groups_x0 + $column * [um $group_pitch]}] $bank_master $lo_orient]
+  set x_hi [snap_pin_edge [expr {$x_lo + $bank_w + [um $group_channel]}] $bank_master $hi_orient]
   set bank_lo [find_macro "gen_group\[$group\].u_group.u_bank.u_ram_lo" fakeregfile_128x64]
   set bank_hi [find_macro "gen_group\[$group\].u_group.u_bank.u_ram_hi" fakeregfile_128x64]
   if {$group < 4} {
