@@ -32,7 +32,9 @@ help:
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/reset_sim.mk
 include scripts/check_floorplan.mk
+include scripts/scan_shift.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
