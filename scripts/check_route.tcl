@@ -1,0 +1,392 @@
+# ============================================================================
+# check_route.tcl
+# Routed layout gate: constraints, macros, supplies, routes, slack
+# ============================================================================
+
+# Inputs come from the environment: ROUTE_LEFS, ROUTE_SS_LIBS, ROUTE_FF_LIBS,
+# ROUTE_DEF, ROUTE_SDC, ROUTE_MODE (the SDC's mode name), ROUTE_PENDING (the
+# open items, which may be absent), and either ROUTE_SPEF or ROUTE_RCX_RULES.
+# With ROUTE_LAYOUT=1 the layout items run as well, which need ROUTE_DRC (the
+# router's report) and ROUTE_FLOW_LOGS. ROUTE_SPEF_OUT keeps an extraction.
+
+set started [clock seconds]
+set failures 0
+set open_items {}
+
+proc give_up {message} {
+  puts "input: $message"
+  puts "CHECK_ROUTE FAIL"
+  exit 1
+}
+
+proc report {item ok detail {lines {}}} {
+  global failures
+  puts [format "%-5s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  foreach line [lrange $lines 0 9] {
+    puts "      $line"
+  }
+  if {[llength $lines] > 10} {
+    puts "      ... [expr {[llength $lines] - 10}] more"
+  }
+  if {!$ok} {
+    incr failures
+  }
+}
+
+# An item that cannot be evaluated fails, with the reason.
+proc item {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    report $name 0 "cannot be checked: $message"
+  }
+}
+
+# Report output of the timer as text. An error in the body is raised, where
+# with_output_to_variable would swallow it and leave the text empty.
+proc capture {body} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $body} result]
+  set text [sta::redirect_string_end]
+  if {$code == 1} {
+    error $result
+  }
+  return $text
+}
+
+proc env_or {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set layout [env_or ROUTE_LAYOUT 0]
+set needed {ROUTE_LEFS ROUTE_SS_LIBS ROUTE_FF_LIBS ROUTE_DEF ROUTE_SDC ROUTE_MODE ROUTE_PENDING}
+if {$layout} {
+  lappend needed ROUTE_DRC ROUTE_FLOW_LOGS
+}
+foreach variable $needed {
+  if {[env_or $variable ""] eq ""} {
+    give_up "$variable is not set"
+  }
+}
+set spef [env_or ROUTE_SPEF ""]
+set rules [env_or ROUTE_RCX_RULES ""]
+if {$spef eq "" && $rules eq ""} {
+  give_up "neither ROUTE_SPEF nor ROUTE_RCX_RULES is set"
+}
+set mode $::env(ROUTE_MODE)
+foreach file [concat $::env(ROUTE_LEFS) $::env(ROUTE_SS_LIBS) $::env(ROUTE_FF_LIBS) \
+                $::env(ROUTE_DEF) $::env(ROUTE_SDC) $spef $rules] {
+  if {![file readable $file]} {
+    give_up "cannot read $file"
+  }
+}
+
+# Standard cells first at each corner, so that the time unit is ps. The
+# macros have one typical view, read for both corners.
+if {[catch {
+  foreach lef $::env(ROUTE_LEFS) {
+    read_lef $lef
+  }
+  define_corners ss ff
+  foreach lib $::env(ROUTE_SS_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(ROUTE_FF_LIBS) {
+    read_liberty -corner ff $lib
+  }
+  read_def $::env(ROUTE_DEF)
+} message]} {
+  give_up $message
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------------
+
+# Rows are "KEY  reason". Only the project's own keys (no colon) of the form
+# route.MODE.CHECK_CORNER are read here, and only slack may stay open.
+set pending [dict create]
+if {[file exists $::env(ROUTE_PENDING)]} {
+  set stream [open $::env(ROUTE_PENDING)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+      close $stream
+      give_up "$::env(ROUTE_PENDING): a row without a reason: $line"
+    }
+    if {[string first : $key] < 0 && [string match route.* $key]} {
+      dict set pending $key $reason
+    }
+  }
+  close $stream
+}
+
+proc judge_slack {name slack} {
+  global failures open_items pending mode
+  set key route.$mode.$name
+  set text [format "worst %.2f ps" $slack]
+  if {$slack >= 0} {
+    report $name 1 $text
+  } elseif {[dict exists $pending $key]} {
+    puts [format "%-5s %-22s %s" OPEN $name "$text, open in pending ($key: [dict get $pending $key])"]
+    lappend open_items $key
+  } else {
+    report $name 0 "$text, not in pending ($key)"
+  }
+}
+
+puts "Routed layout check of $::env(ROUTE_DEF), mode $mode"
+puts ""
+
+# ----------------------------------------------------------------------------
+# Layout items
+# ----------------------------------------------------------------------------
+
+if {$layout} {
+
+  # Macros inside the core, on the grids, apart, in a legal orientation
+  item macros {
+    set core [$block getCoreArea]
+    set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set problems {}
+    set boxes {}
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      incr count
+      set name [$inst getName]
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      if {![$inst isPlaced]} {
+        lappend problems "$name is not placed"
+      }
+      if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+          [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "$name lies outside the core"
+      }
+      if {$x % $grid || $y % $grid} {
+        lappend problems "$name at ([um $x] [um $y]) is off the [um $grid] um grid"
+      }
+      if {($x - [$core xMin]) % $site_width} {
+        lappend problems "$name at x [um $x] is off the [um $site_width] um site grid"
+      }
+      if {[$inst getOrient] ni {R0 R180 MX MY}} {
+        lappend problems "$name is turned to [$inst getOrient]"
+      }
+      foreach other $boxes {
+        lassign $other other_name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+          lappend problems "$name overlaps $other_name"
+        }
+      }
+      lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {$count == 0} {
+      error "the layout has no macros"
+    }
+    report macros [expr {[llength $problems] == 0}] "$count macros, [llength $problems] problems" $problems
+  }
+
+  # Every supply pin of every instance on a supply net of its own kind
+  item supply_pins {
+    set problems {}
+    set pins 0
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+          continue
+        }
+        incr pins
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        } elseif {[$net getSigType] ne $type} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] ($type) is on [$net getName]"
+        }
+      }
+    }
+    if {$pins == 0} {
+      error "no supply pins in the layout"
+    }
+    report supply_pins [expr {[llength $problems] == 0}] "$pins pins, [llength $problems] not connected" $problems
+  }
+
+  # The grid reaches every instance that is on a supply net
+  item power_grid {
+    foreach net {VDD VSS} {
+      if {[$block findNet $net] eq "NULL"} {
+        error "no $net net"
+      }
+      check_power_grid -net $net
+    }
+    report power_grid 1 "VDD and VSS reach every connected instance"
+  }
+
+  # Signal nets with two or more terminals and no wire
+  item routing {
+    set unrouted {}
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      incr nets
+      if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+      }
+    }
+    report routing [expr {[llength $unrouted] == 0}] "$nets signal nets, [llength $unrouted] without a wire" $unrouted
+  }
+
+  # The router's own violation report
+  item router_drc {
+    set stream [open $::env(ROUTE_DRC)]
+    set types [dict create]
+    set total 0
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*violation type:\s*(.*?)\s*$} $line -> type]} {
+        dict incr types $type
+        incr total
+      }
+    }
+    close $stream
+    set lines [lmap {type count} [lsort -stride 2 -index 1 -integer -decreasing $types] {format "%6d  %s" $count $type}]
+    report router_drc [expr {$total == 0}] "$total violations in [file tail $::env(ROUTE_DRC)]" $lines
+  }
+
+  # Constraint objects that the flow's timer found nowhere
+  item flow_sdc_log {
+    set found {}
+    foreach log $::env(ROUTE_FLOW_LOGS) {
+      set stream [open $log]
+      while {[gets $stream line] >= 0} {
+        if {[regexp {STA-\d+.*not found} $line]} {
+          lappend found "[file tail $log]: $line"
+        }
+      }
+      close $stream
+    }
+    report flow_sdc_log [expr {[llength $found] == 0}] \
+      "[llength $::env(ROUTE_FLOW_LOGS)] flow logs, [llength $found] objects not found" $found
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {[catch {
+  if {$spef ne ""} {
+    read_spef $spef
+    set parasitics [file tail $spef]
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    set parasitics "extracted here"
+    if {[env_or ROUTE_SPEF_OUT ""] ne ""} {
+      write_spef $::env(ROUTE_SPEF_OUT)
+    }
+  }
+} message]} {
+  give_up $message
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Warnings of the timer are collected while the SDC is read, so that an
+# object pattern that matches nothing is caught here and not only in a log.
+rename ::sta::sta_warn ::sta::sta_warn_unwrapped
+set ::sdc_warnings {}
+proc ::sta::sta_warn {id message} {
+  lappend ::sdc_warnings "STA-$id $message"
+  ::sta::sta_warn_unwrapped $id $message
+}
+
+# Port budgets follow the built tree, as in sign-off.
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(ROUTE_SDC)} message]} {
+  give_up "$::env(ROUTE_SDC): $message"
+}
+rename ::sta::sta_warn {}
+rename ::sta::sta_warn_unwrapped ::sta::sta_warn
+set_propagated_clock [all_clocks]
+
+set missing [lsearch -all -inline $::sdc_warnings "*not found*"]
+report sdc_objects [expr {[llength $missing] == 0}] \
+  "[file tail $::env(ROUTE_SDC)]: [llength $missing] objects not found, [llength $::sdc_warnings] warnings" $missing
+
+item unconstrained {
+  set text [capture {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+  }]
+  set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$}]
+  report unconstrained [expr {[llength $lines] == 0}] \
+    "check_setup: [expr {[llength $lines] ? "[llength $lines] lines" : "nothing reported"}]" $lines
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+puts ""
+puts "Parasitics: $parasitics"
+foreach corner {ss ff} {
+  foreach {side check} {max setup min hold} {
+    item ${check}_$corner {
+      set scene [sta::find_scene $corner]
+      set slack [sta::worst_slack_scene $scene $side]
+      if {![string is double -strict $slack]} {
+        error "no slack: $slack"
+      }
+      judge_slack ${check}_$corner [expr {$slack * 1e12}]
+      if {$slack < 0} {
+        set text [capture {
+          report_checks -path_delay $side -scenes $corner -slack_max 0 -group_path_count 10 \
+            -endpoint_path_count 1 -format end
+        }]
+        foreach line [split $text "\n"] {
+          if {[string trim $line] ne ""} {
+            puts "      $line"
+          }
+        }
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts ""
+puts "Elapsed [expr {[clock seconds] - $started}] s"
+if {[llength $open_items]} {
+  puts "Open in pending: [join $open_items {, }]"
+}
+if {$failures} {
+  puts "$failures items failed"
+  puts "CHECK_ROUTE FAIL"
+  exit 1
+}
+puts "CHECK_ROUTE PASS"
