@@ -9,10 +9,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 SIGNOFF_CONFIG := signoff/pbs_shredder.toml
-SIGNOFF_JOBS   ?= 8
+SIGNOFF_JOBS   ?= 4
 
-.PHONY: help ci cases cases-check bench lane-trace synth place early \
-        check-floorplan model signoff picture clean
+.PHONY: help ci cases cases-check bench coverage lane-trace synth place route \
+        early check-floorplan model signoff own-scripts picture clean
 
 help:
 	@echo "ci            what continuous integration runs"
@@ -21,6 +21,7 @@ help:
 	@echo "lane-trace    lane against its reference, cycle by cycle"
 	@echo "synth         netlist in build/synth"
 	@echo "place         layout flow to detailed placement"
+	@echo "route         layout flow through detailed routing, fill and GDS"
 	@echo "early         early sign-off on the placed layout"
 	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
 	@echo "model         protocol models (outside CI)"
@@ -33,8 +34,10 @@ help:
 include tools/synth.mk
 include tools/flow.mk
 include tools/reset_sim.mk
+include tools/eqcheck.mk
 include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
+include scripts/own_checks.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
@@ -57,6 +60,10 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 	  --out build/signoff/function
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage \
+	  --out build/signoff/coverage
+
 LANE_TRACE_DIR := build/lane_trace
 
 lane-trace:
@@ -76,8 +83,12 @@ lane-trace:
 place: synth
 	$(MAKE) flow-place
 
+route: synth
+	$(MAKE) flow-final
+
 picture:
-	$(MAKE) flow-picture
+	$(MAKE) flow-picture FLOW_PICTURE=$(CURDIR)/doc/images/pbs_shredder_routed.png \
+	  FLOW_PICTURE_STAGE=6_final
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) \
@@ -94,14 +105,21 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every result is built first. The project's own scripts run after the
+# command, and each of them fails on its own.
+signoff: route
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; \
+	  status=$$?; $(MAKE) -k own-scripts || status=1; exit $$status
+
+own-scripts: cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
+  reset-xcheck-netlist
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check lane-trace bench early check-floorplan check-floorplan-selftest
+ci: cases-check lane-trace bench coverage reset-xcheck early check-floorplan \
+  check-floorplan-selftest route check-route equiv
 
 clean:
 	rm -rf build/*

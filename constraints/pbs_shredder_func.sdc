@@ -34,11 +34,10 @@ if {[llength $macros]} {
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan chains hold their functional data paths in this mode. The layout flow
-# leaves scan_en free (PBS_SCAN_ENABLE_FREE), so that shift paths get hold
-# repair there too.
-# scan_en and scan_in have no setup check there, because they only change
-# at the 10 ns shift clock, which the shift mode times.
-if {![info exists ::env(PBS_SCAN_ENABLE_FREE)]} {
+# (PBS_LAYOUT_FLOW) leaves scan_en free, so that shift paths get hold repair
+# there too. scan_en and scan_in then have no setup check, because they only
+# change at the 10 ns shift clock, which the shift mode times.
+if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
@@ -112,8 +111,12 @@ set_input_delay -clock clk_ring 0 [get_ports ring_rst_n]
 # synchronizer in place of a clocked check.
 set_max_delay 740.7 -ignore_clock_latency -from $resets
 
-# Hold has no meaning for an input with no clock relation.
-set_false_path -hold -from $resets
+# Hold has no meaning for an input with no clock relation. The layout flow
+# keeps it, because in shift mode the resets come from the tester on its
+# clock, bypassing the synchronizers.
+if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
+  set_false_path -hold -from $resets
+}
 
 # ----------------------------------------------------------------------------
 # Ring node crossing
@@ -128,5 +131,10 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 
 # The handshake samples each crossing word only after it has been held for
 # several cycles, so no hold relation exists between the clocks.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# The layout flow keeps these hold checks, because in shift mode the two
+# clocks come from one tester clock. The tree builder then balances the
+# clk_ring tree against clk_core, which it left 180 ps early otherwise.
+if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
+  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+}

@@ -90,7 +90,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
-export PBS_SCAN_ENABLE_FREE   = 1
+export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
 # The specification allows 40 ps of skew. Without a bound the tree builder
