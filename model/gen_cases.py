@@ -25,11 +25,12 @@ BEAT_BYTES = 32
 # ----------------------------------------------------------------------------
 
 class Transfer:
-    def __init__(self, data, gap=0, keep_noise=False, mark=False):
+    def __init__(self, data, gap=0, keep_noise=False, mark=False, pause=False):
         self.data = bytes(data)
         self.gap = gap
         self.keep_noise = keep_noise
         self.mark = mark
+        self.pause = pause
 
 
 def beats_of(transfers, rng):
@@ -48,7 +49,9 @@ def beats_of(transfers, rng):
                 keep = 0xFFFFFFFF
             padded = chunk + bytes(rng.getrandbits(8) for _ in range(BEAT_BYTES - len(chunk)))
             gap = transfer.gap if index == 0 else 0
+            # Flags: tlast, latency mark, wait for the testbench before this beat
             flags = int(last) | (int(last and transfer.mark) << 1)
+            flags |= int(index == 0 and transfer.pause) << 2
             beats.append((gap, flags, keep, int.from_bytes(padded, "little")))
     return beats
 
@@ -87,6 +90,14 @@ def write_case(name, transfers, schema, schema_new=None, seed=1):
         out.write("%026x\n" % (len(lines) | (len(records) << 32) | ((len(variants) - 1) << 64)))
         for line in lines:
             out.write("%026x\n" % line)
+
+    # Length of each record as dispatch counts it, unknown for a framing error
+    with open(os.path.join(CASES, name + ".records.hex"), "w") as out:
+        out.write(BANNER + "\n")
+        out.write("// framing error[15] length[11:0] of each record; line 0 is the count\n")
+        out.write("%04x\n" % len(records))
+        for rec in records:
+            out.write("%04x\n" % ((1 << 15) if rec.error else len(rec.payload)))
 
     with open(os.path.join(CASES, name + ".schema.hex"), "w") as out:
         out.write(BANNER + "\n")
@@ -817,6 +828,130 @@ def case_status():
     case_general("status", 160, 1101, per_transfer=16)
 
 
+def case_errors_split():
+    rng = random.Random(305)
+    schema = schema_errors()
+
+    def legal():
+        return record(field_varint(1, rng.randrange(1 << 20)) + field_varint(7, rng.randrange(100)))
+
+    transfers = []
+    # Prefixes of 4 and more bytes that leave beats behind them, from every
+    # start near the beat end; the rest of the transfer is dropped
+    for offset in (0, 5, 28, 29, 30, 31):
+        for prefix in (bytes([0x80, 0x80, 0x80, 0x01]), bytes([0xFF] * 6 + [0x00])):
+            tail = bytes(rng.getrandbits(8) for _ in range(40 + 32 * (offset % 3)))
+            transfers.append(Transfer(filler(rng, offset) + prefix + tail))
+            transfers.append(Transfer(legal()))
+
+    # tlast some beats into a record
+    for offset, length, cut in ((0, 300, 100), (7, 200, 33), (31, 64, 40), (12, 2048, 1500), (3, 90, 80)):
+        body = pad_payload(rng, length)
+        transfers.append(Transfer(filler(rng, offset) + varint(length) + body[:cut]))
+        transfers.append(Transfer(legal() + legal()))
+    return write_case("errors_split", transfers, schema, seed=12)
+
+
+def case_idle():
+    schema, top = schema_workload()
+
+    # One short record at a time, so every record lands on the lowest lane and
+    # the others stay empty while the sequence numbers wrap
+    transfers = [Transfer(record(field_varint(1, value) + field_varint(2, value)), gap=40)
+                 for value in range(45)]
+    write_case("idle_lead", transfers, schema, seed=13)
+
+    rng = random.Random(131)
+    transfers = []
+    for _ in range(4):
+        payloads = [build_message(rng, top, dense=True) for _ in range(16)]
+        transfers.append(Transfer(b"".join(record(p) for p in payloads)))
+    write_case("idle_burst", transfers, schema, seed=14)
+
+
+def schema_close_pair():
+    old = schema_records()
+    new = old.copy()
+    new.entries[1] = pm.scalar(0, pm.ENC_ZIGZAG, definition=3)
+    new.set_column(0, True, 4)
+    new.set_column(11, False, 0)
+    new.set_column(3, True, 6)
+    new.set_column(45, True, 2)
+    return old, new
+
+
+def short_records(rng, count, numbers):
+    """Records of length 0 or with one field, back to back."""
+    out = b""
+    for _ in range(count):
+        if rng.random() < 0.5:
+            out += record(b"")
+        else:
+            out += record(field_varint(rng.choice(numbers), random_varint_value(rng)))
+    return out
+
+
+def case_schema_close():
+    rng = random.Random(1201)
+    old, new = schema_close_pair()
+    transfers = [Transfer(short_records(rng, 24, (1, 2, 8, 9))) for _ in range(12)]
+    write_case("schema_close", transfers, old, new, seed=15)
+
+    # A null definition level changes, so the slot counts stay alike in both
+    single = new.copy()
+    single.set_column(0, True, 1)
+    transfers = [Transfer(short_records(rng, 24, (1, 2, 8))) for _ in range(10)]
+    write_case("column_single", transfers, new, single, seed=16)
+
+
+def schema_token():
+    schema = pm.Schema()
+    schema.entries[1] = pm.scalar(0)
+    schema.entries[2] = pm.scalar(8, rep=1, definition=2)
+    schema.entries[3] = pm.scalar(16, pm.ENC_ZIGZAG)
+    for column, level in {0: 0, 8: 1, 16: 2, 5: 3}.items():
+        schema.set_column(column, True, level)
+    return schema
+
+
+def case_token_fill():
+    # Records of length 0 in a row all go to the lowest free lane, so its
+    # token FIFOs fill first; the runs open each half of the case.
+    rng = random.Random(1301)
+    transfers = []
+    for _ in range(2):
+        transfers.append(Transfer(record(b"") * 30))
+        transfers += [Transfer(short_records(rng, 40, (1, 2, 3))) for _ in range(4)]
+    write_case("token_fill", transfers, schema_token(), seed=17)
+
+
+def case_status_long():
+    # Long records for one group keep the lanes full while the output is slow
+    rng = random.Random(1501)
+    transfers = []
+    for _ in range(6):
+        parts = []
+        for _ in range(8):
+            count = rng.randint(20, 80)
+            parts.append(record(b"".join(field_varint(rng.randint(1, 3), random_varint_value(rng))
+                                         for _ in range(count))))
+        transfers.append(Transfer(b"".join(parts)))
+    return write_case("status_long", transfers, schema_token(), seed=19)
+
+
+def case_handover():
+    # Pairs of a record of length 0 and a long record for group 0, the second
+    # sent a sweep of cycles after the first. Every pair waits for the
+    # testbench, which drains the block between pairs.
+    rng = random.Random(1401)
+    transfers = []
+    for gap in range(16):
+        fields = b"".join(field_varint(1, rng.randrange(128)) for _ in range(90 + gap))
+        transfers.append(Transfer(record(b""), pause=True))
+        transfers.append(Transfer(record(fields), gap=gap))
+    return write_case("handover", transfers, schema_token(), seed=18)
+
+
 def main():
     global CASES
     if len(sys.argv) == 3 and sys.argv[1] == "--out":
@@ -832,6 +967,12 @@ def main():
     case_repeated()
     case_hotspot()
     case_status()
+    case_errors_split()
+    case_idle()
+    case_schema_close()
+    case_token_fill()
+    case_status_long()
+    case_handover()
 
 
 if __name__ == "__main__":

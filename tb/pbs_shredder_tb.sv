@@ -89,6 +89,8 @@ module pbs_shredder_tb;
   int unsigned seed;
   int unsigned random_state;
   real         period_ns;
+  real         func_period_ns;
+  bit          clocks_stopped;
   bit          failed;
   int          cycle;
   int          ring_cycle;
@@ -130,22 +132,33 @@ module pbs_shredder_tb;
   // ==========================================================================
 
   // The ring clock is a little off 10 ns and starts at an odd phase, so that
-  // the two clocks sweep through every relative phase.
+  // the two clocks sweep through every relative phase. Both clocks stop low
+  // while clocks_stopped is set, so that test_mode can change.
   initial begin
     string period_text;
     clk_core = 1'b0;
+    clocks_stopped = 1'b0;
     period_ns = 0.7407;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
     if (period_ns < 0.1 || period_ns > 100.0)
       period_ns = 0.7407;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    func_period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_core || !clocks_stopped)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
     clk_ring = 1'b0;
     #3.217;
-    forever #5.003 clk_ring = ~clk_ring;
+    forever begin
+      #5.003;
+      if (clk_ring || !clocks_stopped)
+        clk_ring = ~clk_ring;
+    end
   end
 
   initial begin
@@ -166,6 +179,7 @@ module pbs_shredder_tb;
   logic [319:0] stim_mem   [0:MAX_BEATS];
   logic [103:0] expect_mem [0:MAX_EXPECT];
   logic [31:0]  schema_mem [0:255];
+  logic [15:0]  record_mem [0:MAX_RECORDS];
 
   int case_beats;
   int case_records;
@@ -223,6 +237,7 @@ module pbs_shredder_tb;
     $readmemh({base, ".stim.hex"}, stim_mem);
     $readmemh({base, ".expect.hex"}, expect_mem);
     $readmemh({base, ".schema.hex"}, schema_mem);
+    $readmemh({base, ".records.hex"}, record_mem);
     case_beats    = int'(stim_mem[0][31:0]);
     case_records  = int'(stim_mem[0][63:32]);
     case_errors   = int'(stim_mem[0][95:64]);
@@ -232,7 +247,8 @@ module pbs_shredder_tb;
     case_entries  = int'(expect_mem[0][31:0]);
     case_variants = int'(expect_mem[0][67:64]) + 1;
     if (case_beats == 0 || case_beats > MAX_BEATS || case_records > MAX_RECORDS ||
-        case_entries > MAX_EXPECT || case_records != int'(expect_mem[0][63:32]))
+        case_entries > MAX_EXPECT || case_records != int'(expect_mem[0][63:32]) ||
+        case_records != int'(record_mem[0]))
       fail($sformatf("case files of %s are missing or do not fit", name));
     for (int v = 0; v < 2; v++)
       for (int g = 0; g < GROUPS; g++)
@@ -392,6 +408,7 @@ module pbs_shredder_tb;
   bit stim_offering;
   bit stim_gap_loaded;
   int stim_gap;
+  int stim_pass;
   int stim_extra_gap_pct;
   int mark_cycle;
   bit mark_pending;
@@ -405,6 +422,7 @@ module pbs_shredder_tb;
     stim_offering = 1'b0;
     stim_gap_loaded = 1'b0;
     stim_gap = 0;
+    stim_pass = 0;
     stim_extra_gap_pct = 0;
     mark_pending = 1'b0;
     mark_cycle = 0;
@@ -429,8 +447,12 @@ module pbs_shredder_tb;
     if (stim_abort) begin
       stim_offering = 1'b0;
       stim_gap_loaded = 1'b0;
-    end else if (!stim_offering && stim_running && stim_position <= case_beats) begin
+    end else if (!stim_offering && stim_running && stim_position <= case_beats &&
+                 (stim_gap_loaded || !stim_mem[stim_position][290] || stim_pass > 0)) begin
+      // A beat flagged to wait takes one pass from the run
       if (!stim_gap_loaded) begin
+        if (stim_mem[stim_position][290])
+          stim_pass--;
         stim_gap = int'(stim_mem[stim_position][319:304]);
         if (stim_extra_gap_pct > 0 && random_range(0, 99) < stim_extra_gap_pct)
           stim_gap += random_range(1, 6);
@@ -458,6 +480,7 @@ module pbs_shredder_tb;
   task automatic start_stim();
     stim_position = 1;
     stim_gap_loaded = 1'b0;
+    stim_pass = 0;
     stim_abort = 1'b0;
     stim_running = 1'b1;
   endtask
@@ -562,6 +585,7 @@ module pbs_shredder_tb;
     case (ready_mode)
       0: tuple_ready <= 1'b1;
       1: tuple_ready <= random_range(0, 99) < ready_pct;
+      3: tuple_ready <= 1'b0;
       default: begin
         // Raise ready only some cycles after valid is seen, drop it after a take
         if (!tuple_valid) begin
@@ -670,9 +694,9 @@ module pbs_shredder_tb;
   end
 
   // Words go out on consecutive ring cycles, 1 ns after each edge; a chained
-  // frame is followed at once by the next one.
-  task automatic ring_send(logic [63:0] frame, bit chain = 1'b0);
-    for (int w = 0; w < 4; w++) begin
+  // frame is followed at once by the next one. Fewer words cut the frame short.
+  task automatic ring_send(logic [63:0] frame, bit chain = 1'b0, int words = 4);
+    for (int w = 0; w < words; w++) begin
       @(posedge clk_ring);
       #1.0;
       ring_in_valid = 1'b1;
@@ -818,6 +842,146 @@ module pbs_shredder_tb;
       ring_read(ADDR_LANE | 16'(lane), data);
       if (data[9:8] !== 2'd0 || data[28:16] !== 13'd0)
         fail($sformatf("LANE_STAT of lane %0d reads %h when idle", lane, data));
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane status against the records of the case
+  // ==========================================================================
+
+  int oldest_checks;
+
+  // Records that every group has finished at the output
+  function automatic int retired_seen();
+    int least;
+    least = NEVER;
+    for (int g = 0; g < GROUPS; g++)
+      if (group_record[g] < least)
+        least = group_record[g];
+    return least;
+  endfunction
+
+  function automatic int case_started(logic [31:0] counts);
+    return int'(16'(counts[15:0] - 16'(records_base)));
+  endfunction
+
+  // Length as dispatch counts it, -1 where a framing error leaves it open
+  function automatic int record_length(int index);
+    return record_mem[index + 1][15] ? -1 : int'(record_mem[index + 1][11:0]);
+  endfunction
+
+  // One LANE_STAT word, read while the case had started between started_low
+  // and started_high records and had retired at least oldest_low. The oldest
+  // field must name a record in flight, and the outstanding bytes must be its
+  // length, alone or with that of one younger record.
+  function automatic void check_lane_word(int lane, logic [31:0] data, int started_low,
+                                          int started_high, int oldest_low);
+    int held;
+    int bytes;
+    int index;
+    bit found;
+    held = int'(data[9:8]);
+    bytes = int'(data[28:16]);
+    if (data[31:29] !== '0 || data[15:10] !== '0 || data[7:5] !== '0 || held > 2 ||
+        (held == 0 && bytes != 0))
+      fail($sformatf("LANE_STAT of lane %0d reads %h", lane, data));
+    oldest_low = oldest_low > started_low - 16 ? oldest_low : started_low - 16;
+    if (held == 0 || started_high - oldest_low > 32)
+      return;
+
+    index = -1;
+    for (int i = oldest_low; i < started_high; i++)
+      if (i >= 0 && i < case_records && 5'(records_base + i) == data[4:0])
+        index = i;
+    if (index < 0)
+      fail($sformatf("LANE_STAT of lane %0d reads %h, and sequence %0d is no record in flight (%0d to %0d started)",
+                     lane, data, data[4:0], started_low, started_high));
+    if (record_length(index) < 0)
+      return;
+
+    if (held == 1) begin
+      if (bytes != record_length(index))
+        fail($sformatf("LANE_STAT of lane %0d reads %h: one record held with %0d bytes, but its oldest, record %0d, has %0d",
+                       lane, data, bytes, index, record_length(index)));
+    end else begin
+      found = 1'b0;
+      for (int j = index + 1; j < started_high; j++) begin
+        if (record_length(j) < 0)
+          return;
+        if (record_length(index) + record_length(j) == bytes)
+          found = 1'b1;
+      end
+      if (!found)
+        fail($sformatf("LANE_STAT of lane %0d reads %h: no younger record adds up to %0d bytes with record %0d",
+                       lane, data, bytes, index));
+    end
+    oldest_checks++;
+  endfunction
+
+  // With tuple_ready low and the input stalled nothing retires, so once two
+  // passes over the registers agree they show one state of the block.
+  task automatic check_frozen(output int busy, output int flight);
+    logic [31:0] status;
+    logic [31:0] counts;
+    logic [31:0] words [16];
+    logic [31:0] previous [18];
+    bit          same;
+    int          started;
+    int          held_total;
+    bit [31:0]   oldest_seen;
+    same = 1'b0;
+    for (int pass = 0; !same; pass++) begin
+      if (pass == 6)
+        fail("the block does not settle with tuple_ready low");
+      ring_read(ADDR_STATUS, status);
+      ring_read(ADDR_COUNTS, counts);
+      for (int lane = 0; lane < n_lanes; lane++)
+        ring_read(ADDR_LANE | 16'(lane), words[lane]);
+      same = pass > 0 && previous[16] === status && previous[17] === counts;
+      for (int lane = 0; lane < n_lanes; lane++) begin
+        if (pass > 0 && previous[lane] !== words[lane])
+          same = 1'b0;
+        previous[lane] = words[lane];
+      end
+      previous[16] = status;
+      previous[17] = counts;
+    end
+
+    started = case_started(counts);
+    flight = int'(status[4:0]);
+    if (status[4:0] !== 5'(records_base + started - int'(status[12:8])))
+      fail($sformatf("STATUS reads %h with %0d records started", status, started));
+    busy = 0;
+    held_total = 0;
+    oldest_seen = '0;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      check_lane_word(lane, words[lane], started, started, started - flight);
+      if (words[lane][9:8] != 0) begin
+        if (oldest_seen[words[lane][4:0]])
+          fail($sformatf("two lanes show record %0d as their oldest", words[lane][4:0]));
+        oldest_seen[words[lane][4:0]] = 1'b1;
+        busy++;
+        held_total += int'(words[lane][9:8]);
+      end
+    end
+    if (held_total > flight)
+      fail($sformatf("lanes hold %0d records with %0d in flight", held_total, flight));
+  endtask
+
+  // Waits until the input has taken no beat for the given number of cycles
+  task automatic wait_input_stall(int quiet);
+    int last;
+    int still;
+    int start;
+    last = beats_taken;
+    still = 0;
+    start = cycle;
+    while (still < quiet) begin
+      @(posedge clk_core);
+      still = beats_taken == last ? still + 1 : 0;
+      last = beats_taken;
+      if (cycle - start > CASE_TIMEOUT)
+        fail("the input never stalls");
     end
   endtask
 
@@ -975,21 +1139,30 @@ module pbs_shredder_tb;
   // Runs
   // ==========================================================================
 
+  // Steady window from 10% to 90% of the case's tuples
+  task automatic arm_figure();
+    figure_low = (case_tuples + 9) / 10;
+    figure_high = (case_tuples * 9 + 9) / 10;
+    figure_low_cycle = 0;
+    figure_high_cycle = 0;
+  endtask
+
+  function automatic real fields_per_lane_cycle();
+    if (figure_high_cycle <= figure_low_cycle)
+      fail($sformatf("no steady window in case %s", case_name));
+    return real'(figure_high_count - figure_low_count) /
+           (real'(n_lanes) * real'(figure_high_cycle - figure_low_cycle));
+  endfunction
+
   task automatic run_workload();
     real figure;
     read_id();
     load_case("workload");
     load_schema(0, 1'b1);
-    figure_low = (case_tuples + 9) / 10;
-    figure_high = (case_tuples * 9 + 9) / 10;
-    figure_low_cycle = 0;
-    figure_high_cycle = 0;
+    arm_figure();
     start_stim();
     finish_case();
-    if (figure_high_cycle <= figure_low_cycle)
-      fail("no steady window in the workload");
-    figure = real'(figure_high_count - figure_low_count) /
-             (real'(n_lanes) * real'(figure_high_cycle - figure_low_cycle));
+    figure = fields_per_lane_cycle();
     $display("FIGURE fields_per_lane_cycle %0.4f", figure);
     check_counts();
     check_idle_status();
@@ -1006,11 +1179,38 @@ module pbs_shredder_tb;
     check_counts();
     if (latency_max > 14)
       fail($sformatf("latency_cycles %0d is above 14", latency_max));
+    run_idle_burst();
+  endtask
+
+  // Records one at a time leave the upper lanes empty since reset while the
+  // sequence numbers wrap, so their oldest fields fall far behind the merge
+  // head. A dense burst after a long pause must still use every lane.
+  task automatic run_idle_burst();
+    real figure;
+    int start;
+    int idle;
+    run_case("idle_lead");
+    start = cycle;
+    while (cycle - start < 3000)
+      check_idle_status();
+    idle = cycle - start;
+    load_case("idle_burst");
+    load_schema(0, 1'b1);
+    arm_figure();
+    start_stim();
+    finish_case();
+    figure = fields_per_lane_cycle();
+    $display("burst after %0d idle cycles: %0.4f fields per lane and cycle", idle, figure);
+    check_counts();
+    check_idle_status();
+    if (figure < 0.85)
+      fail($sformatf("the burst after the pause gives %0.4f fields per lane and cycle, below 0.85", figure));
   endtask
 
   task automatic run_errors();
     read_id();
     run_case("errors");
+    run_case("errors_split");
     check_counts();
     check_idle_status();
   endtask
@@ -1043,8 +1243,35 @@ module pbs_shredder_tb;
     check_counts();
   endtask
 
+  // Short records fill the token FIFOs while tuple_ready is held low, first
+  // from reset and again in mid-case.
+  task automatic run_token_fill();
+    int busy;
+    int flight;
+    ready_mode = 3;
+    core_reset(CORE_RESET);
+    wait_cycles(20);
+    load_case("token_fill");
+    load_schema(0, 1'b1);
+    start_stim();
+    for (int hold = 0; hold < 2; hold++) begin
+      wait_input_stall(300);
+      check_frozen(busy, flight);
+      $display("tuple_ready low: input stalled at beat %0d with %0d records in flight and %0d lanes busy",
+               beats_taken, flight, busy);
+      ready_mode = 0;
+      if (hold == 0) begin
+        wait_beats(60);
+        ready_mode = 3;
+      end
+    end
+    finish_case();
+    check_counts();
+  endtask
+
   task automatic run_hotspot();
     read_id();
+    run_token_fill();
     stim_extra_gap_pct = 0;
     run_case("hotspot");
     ready_mode = 1;
@@ -1065,10 +1292,34 @@ module pbs_shredder_tb;
       fail($sformatf("forwarding latency is %0d ring cycles", ring_first_cycle - ring_sent_cycle));
   endtask
 
-  task automatic run_schema();
+  task automatic single_write(string name);
     logic [31:0] data;
     int count_before;
     int count_after;
+    load_case(name);
+    load_schema(0, 1'b1);
+    lo_bound = 0;
+    start_stim();
+    wait_beats(30);
+    ring_read(ADDR_COUNTS, data);
+    count_before = int'(data[15:0]) - records_base;
+    lo_bound = count_before;
+    load_schema(1, 1'b0);
+    ring_read(ADDR_COUNTS, data);
+    count_after = int'(data[15:0]) - records_base;
+    hi_bound = count_after;
+    if (first_max >= hi_bound || second_min < lo_bound)
+      fail("records do not follow the single table write");
+    finish_case();
+    if (first_max + 1 != second_min)
+      fail($sformatf("no clean boundary for the single write (first up to %0d, second from %0d)",
+                     first_max, second_min));
+    $display("single write after record %0d (bounds %0d..%0d)", second_min, count_before, count_after);
+  endtask
+
+  task automatic run_schema();
+    logic [31:0] data;
+    logic [3:0]  unknown_opcodes [3] = '{4'h0, 4'h3, 4'hf};
     int boundary;
     logic [63:0] answer;
     bit got;
@@ -1105,26 +1356,28 @@ module pbs_shredder_tb;
     finish_case();
     $display("load window after record %0d", boundary);
 
-    // One entry written outside a window during traffic
-    load_case("schema_single");
+    // Window opened and closed at once while short records wait at the
+    // input. The last write of the window is a column, so the records right
+    // behind it show whether it had landed.
+    load_case("schema_close");
     load_schema(0, 1'b1);
-    lo_bound = 0;
     start_stim();
-    wait_beats(30);
+    wait_beats(25);
+    ring_write(ADDR_CTRL, 32'h1);
     ring_read(ADDR_COUNTS, data);
-    count_before = int'(data[15:0]) - records_base;
-    lo_bound = count_before;
+    boundary = int'(data[15:0]) - records_base;
+    if (boundary <= 0 || boundary >= case_records - 20)
+      fail($sformatf("load window opened after %0d of %0d records", boundary, case_records));
+    lo_bound = boundary;
+    hi_bound = boundary;
     load_schema(1, 1'b0);
-    ring_read(ADDR_COUNTS, data);
-    count_after = int'(data[15:0]) - records_base;
-    hi_bound = count_after;
-    if (first_max >= hi_bound || second_min < lo_bound)
-      fail("records do not follow the single schema write");
+    ring_write(ADDR_CTRL, 32'h0);
     finish_case();
-    if (first_max + 1 != second_min)
-      fail($sformatf("no clean boundary for the single write (first up to %0d, second from %0d)",
-                     first_max, second_min));
-    $display("single write after record %0d (bounds %0d..%0d)", second_min, count_before, count_after);
+    $display("short window after record %0d", boundary);
+
+    // One entry, then one column, written outside a window during traffic
+    single_write("schema_single");
+    single_write("column_single");
 
     // Forwarding
     check_forward(make_frame(OP_WRITE, 4'h1, 1'b0, ADDR_CTRL, 32'h1),
@@ -1152,6 +1405,34 @@ module pbs_shredder_tb;
     ring_write(16'h0005, 32'h0, 1'b1);
     check_id();
 
+    // Frames cut short are not answered, and the node takes the next one
+    ring_busy = 1'b1;
+    ring_frames.delete();
+    for (int words = 1; words < 4; words++) begin
+      ring_send(make_frame(OP_WRITE, 4'h0, 1'b0, ADDR_CTRL, 32'h1), 1'b0, words);
+      wait_ring(3);
+    end
+    wait_ring(300);
+    ring_busy = 1'b0;
+    if (ring_frames.size() != 0)
+      fail($sformatf("%0d frames returned for frames cut short", ring_frames.size()));
+    ring_read(ADDR_CTRL, data);
+    if (data !== 32'h0)
+      fail("a frame cut short was carried out");
+
+    // An opcode that is neither read nor write returns with error set
+    foreach (unknown_opcodes[i]) begin
+      ring_busy = 1'b1;
+      ring_exchange(make_frame(unknown_opcodes[i], 4'h0, 1'b0, ADDR_CTRL, 32'h1), answer, got);
+      ring_busy = 1'b0;
+      if (!got || answer[63:32] !== {unknown_opcodes[i], 4'h0, 1'b1, 1'b1, 6'b0, ADDR_CTRL})
+        fail($sformatf("opcode %0d returned %h (got %0d)", unknown_opcodes[i], answer, got));
+    end
+    ring_read(ADDR_CTRL, data);
+    if (data !== 32'h0)
+      fail("a frame with an unknown opcode was carried out");
+    check_id();
+
     // A frame right behind a held one is dropped
     ring_busy = 1'b1;
     ring_frames.delete();
@@ -1170,15 +1451,58 @@ module pbs_shredder_tb;
     check_counts();
   endtask
 
-  task automatic run_status();
+  task automatic read_counts(inout logic [31:0] last_counts);
     logic [31:0] data;
+    ring_read(ADDR_COUNTS, data);
+    if (data[15:0] < last_counts[15:0] || data[31:16] < last_counts[31:16] ||
+        case_started(data) > case_records || int'(data[31:16]) - errors_base > case_framing)
+      fail($sformatf("COUNTS reads %h during traffic", data));
+    last_counts = data;
+  endtask
+
+  // Pairs of a record of length 0 and a long one are sent a sweep of cycles
+  // apart, so that the lane releases the first as it takes the second.
+  // Held low, tuple_ready keeps the long record in its lane for the reads.
+  task automatic run_handover();
+    int busy;
+    int flight;
+    int start;
+    load_case("handover");
+    load_schema(0, 1'b1);
+    ready_mode = 3;
+    start_stim();
+    for (int pair = 0; pair < case_records / 2; pair++) begin
+      stim_pass++;
+      wait_input_stall(300);
+      check_frozen(busy, flight);
+      if (busy == 0)
+        fail($sformatf("the long record of pair %0d left its lane with tuple_ready low", pair));
+      ready_mode = 0;
+      start = cycle;
+      while (group_record[0] < 2 * pair + 2) begin
+        wait_cycles(4);
+        if (cycle - start > CASE_TIMEOUT)
+          fail($sformatf("pair %0d does not drain after tuple_ready rises", pair));
+      end
+      ready_mode = 3;
+    end
+    ready_mode = 0;
+    finish_case();
+    check_counts();
+    check_idle_status();
+  endtask
+
+  // Reads STATUS and every lane again and again while a case runs
+  task automatic status_traffic(string name);
+    logic [31:0] data;
+    logic [31:0] words [16];
     logic [31:0] last_counts;
     int reads;
-    int lane;
+    int started;
+    int retired;
     int busy_status;
     int busy_lanes;
-    read_id();
-    load_case("status");
+    load_case(name);
     load_schema(0, 1'b1);
     ready_mode = 1;
     ready_pct = 20;
@@ -1187,6 +1511,7 @@ module pbs_shredder_tb;
     reads = 0;
     busy_status = 0;
     busy_lanes = 0;
+    read_counts(last_counts);
     while (!case_done()) begin
       ring_read(ADDR_STATUS, data);
       if (data[4:0] > 5'd16 || data[16] !== 1'b0 || data[31:18] !== '0 || data[15:13] !== '0 ||
@@ -1194,18 +1519,16 @@ module pbs_shredder_tb;
         fail($sformatf("STATUS reads %h during traffic", data));
       if (data[4:0] != 0)
         busy_status++;
-      ring_read(ADDR_COUNTS, data);
-      if (data[15:0] < last_counts[15:0] || data[31:16] < last_counts[31:16] ||
-          int'(data[15:0]) > case_records || int'(data[31:16]) > case_framing)
-        fail($sformatf("COUNTS reads %h during traffic", data));
-      last_counts = data;
-      for (int step = 0; step < 2; step++) begin
-        lane = (2 * reads + step) % n_lanes;
-        ring_read(ADDR_LANE | 16'(lane), data);
-        if (data[9:8] > 2'd2 || int'(data[28:16]) > 4096 || data[31:29] !== '0 ||
-            data[15:10] !== '0 || data[7:5] !== '0 || (data[9:8] == 2'd0 && data[28:16] != 0))
-          fail($sformatf("LANE_STAT of lane %0d reads %h during traffic", lane, data));
-        if (data[9:8] != 0)
+
+      // Every lane between two reads of the records started
+      started = case_started(last_counts);
+      retired = retired_seen();
+      for (int lane = 0; lane < n_lanes; lane++)
+        ring_read(ADDR_LANE | 16'(lane), words[lane]);
+      read_counts(last_counts);
+      for (int lane = 0; lane < n_lanes; lane++) begin
+        check_lane_word(lane, words[lane], started, case_started(last_counts), retired);
+        if (words[lane][9:8] != 0)
           busy_lanes++;
       end
       reads++;
@@ -1216,6 +1539,13 @@ module pbs_shredder_tb;
     finish_case();
     ready_mode = 0;
     $display("status read %0d times during traffic, %0d and %0d busy", reads, busy_status, busy_lanes);
+  endtask
+
+  task automatic run_status();
+    logic [31:0] data;
+    read_id();
+    oldest_checks = 0;
+    status_traffic("status");
     check_counts();
     check_idle_status();
     ring_read(ADDR_CTRL, data);
@@ -1227,6 +1557,17 @@ module pbs_shredder_tb;
       fail($sformatf("STATUS reads %h in an idle load window", data));
     ring_write(ADDR_CTRL, 32'h0);
     check_readback(4);
+
+    status_traffic("status_long");
+    $display("%0d oldest fields checked during traffic", oldest_checks);
+    if (oldest_checks < 20)
+      fail($sformatf("only %0d oldest fields checked during traffic", oldest_checks));
+    check_counts();
+    check_idle_status();
+
+    oldest_checks = 0;
+    run_handover();
+    $display("handover: %0d oldest fields checked with the block stalled", oldest_checks);
   endtask
 
   task automatic run_reset();
@@ -1299,6 +1640,52 @@ module pbs_shredder_tb;
     ring_after_reset();
     finish_case();
     ready_mode = 0;
+    check_counts();
+    check_idle_status();
+    run_test_mode();
+  endtask
+
+  // test_mode changes only with both clocks stopped
+  task automatic set_mode(bit test, real period);
+    clocks_stopped = 1'b1;
+    #30.0;
+    test_mode = test;
+    period_ns = period;
+    #10.0;
+    clocks_stopped = 1'b0;
+  endtask
+
+  // In test mode the raw reset ports act as the synchronized resets. The
+  // block is only reset there: synthesis turns register enables into clock
+  // gates that test_mode holds open, so it has no function to check. Both
+  // resets stay asserted across the return to func mode.
+  task automatic run_test_mode();
+    set_mode(1'b1, 10.0);
+    wait_cycles(4);
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_epoch++;
+    repeat (3) @(posedge clk_core);
+    #(0.1 * period_ns);
+    if (s_axis_tready !== 1'b0 || tuple_valid !== 1'b0)
+      fail("in test mode a core reset takes more than three cycles to reach the outputs");
+    wait_cycles(CORE_RESET);
+    forget_schema();
+    records_base = 0;
+    errors_base = 0;
+
+    set_mode(1'b0, func_period_ns);
+    wait_cycles(CORE_RESET);
+    wait_ring(RING_RESET);
+    #1.3;
+    ring_rst_n = 1'b1;
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    ring_after_reset();
+    run_case("reset_min_check");
     check_counts();
     check_idle_status();
   endtask
