@@ -81,6 +81,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Hold and setup repair on extracted parasitics after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
