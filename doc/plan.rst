@@ -689,8 +689,10 @@ The 3% is the block's share and is measured from its M9 pins.
 =============
 
 ``clk_core`` enters at the middle of the south edge and drives one balanced
-tree over the flops, the clock gates and the macro clock pins. The skew is at
-most 40 ps at SS and the insertion delay at most 350 ps at SS.
+tree over the flops, the clock gates and the macro clock pins. The skew,
+taken over the register clock pins, is at most 40 ps at SS, and the insertion
+delay at most 350 ps at SS. A clock gate's own clock pin lies one gate delay
+ahead of its registers and is not counted in the skew.
 
 The macro clock pins are reached about 35 ps ahead of the register tree,
 because each macro input needs 50 ps of hold from a typical-only view. The
