@@ -7,10 +7,14 @@ include = "signoff/pbs_shredder.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout flow's work folder; another one is chosen with -D flow=PATH
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/pbs_shredder.v"
-def   = "build/flow/results/asap7/pbs_shredder/base/6_final.def"
-gds   = "build/flow/results/asap7/pbs_shredder/base/6_final.gds"
+def   = "$flow/results/asap7/pbs_shredder/base/6_final.def"
+gds   = "$flow/results/asap7/pbs_shredder/base/6_final.gds"
 
 # Modes
 
