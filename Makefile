@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/pbs_shredder.toml
 SIGNOFF_JOBS   ?= 4
 
 .PHONY: help ci cases cases-check bench coverage lane-trace synth place route \
+        sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff own-scripts picture clean
 
 help:
@@ -112,14 +113,27 @@ signoff: route
 	  status=$$?; $(MAKE) -k own-scripts || status=1; exit $$status
 
 own-scripts: cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
-  reset-xcheck-netlist
+  reset-xcheck-netlist sequence-flops
+
+# The oldest-sequence registers of dispatch, which the ECO reads, must
+# survive synthesis and layout in the released netlist.
+SEQUENCE_NETLIST := $(FLOW_RESULTS)/6_final.v
+SEQUENCE_LANES   := 4
+
+sequence-flops:
+	python3 scripts/sequence_flops.py $(SEQUENCE_NETLIST) --lanes $(SEQUENCE_LANES)
+
+sequence-flops-selftest:
+	mkdir -p build/sequence
+	grep -v 'oldest_seq\[7\]' $(SEQUENCE_NETLIST) > build/sequence/missing_bit.v
+	! python3 scripts/sequence_flops.py build/sequence/missing_bit.v --lanes $(SEQUENCE_LANES)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: cases-check lane-trace bench coverage reset-xcheck early check-floorplan \
-  check-floorplan-selftest route check-route equiv
+  check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest
 
 clean:
 	rm -rf build/*
