@@ -48,7 +48,7 @@ The findings are given in the table below.
      - Blocking
      - Tokens go on a bus of their own into a token FIFO per lane at each
        group, and the bank port takes tuples only.
-     - Run ``workload``, model ``dispatch_messages`` (token FIFOs, planned)
+     - Run ``workload``, model ``dispatch_messages`` (token FIFOs)
    * - R2
      - With stall-on-loss arbitration, a lane on the second chunk of a bytes
        value holds a group that the lane one phase behind also wants. The
@@ -97,7 +97,7 @@ The findings are given in the table below.
      - Serious
      - ``N_LANES`` is chosen from 4 to 8, and the plan states the reason.
      - Trial synthesis record in runs/ (runs S1 and S2), which sets
-       ``N_LANES`` to 4; sign-off check ``size`` planned
+       ``N_LANES`` to 4; sign-off check ``size`` (run R5, passing)
    * - R7
      - The first draft of the limits disagreed with the plan, with 4 fF port
        loads against 10 fF, a throughput bound of 0.90 against 0.85, and the
@@ -118,8 +118,8 @@ The findings are given in the table below.
      - Each clock gate is forced open while its domain's synchronized reset
        is asserted, and the minimum reset length counts the gate's latch
        cycle.
-     - Planned: four-state reset simulation, sign-off check ``gatesim``
-       (random start states), run ``reset_min``
+     - Four-state reset simulation on the RTL and the final netlist,
+       sign-off check ``gatesim`` (random start states), run ``reset_min``
    * - R9
      - At full input rate each lane always holds a record, so a schema write
        that waits for an empty lane does not land, and the next ring frame
@@ -137,9 +137,10 @@ The findings are given in the table below.
      - Serious
      - The distance rule applies only to a lane that holds an unretired
        record.
-     - Planned: model ``dispatch_pipeline`` with the ECO rule and stale
-       registers, run ``workload`` on the ECO revision with a pause in
-       mid-stream
+     - Model ``dispatch_pipeline`` with the ECO rule and stale registers,
+       and rule 2 (the distance test on empty lanes) failing as it must;
+       run ``latency`` (idle lanes with stale registers, then a burst).
+       The bench on the ECO revision is planned
    * - R11
      - Two 64x256 halves bring 1,042 M4 pins into a 12 µm channel. At least
        528 nets cross its mouth on 770 vertical tracks, and a 14.63 µm schema
@@ -148,8 +149,9 @@ The findings are given in the table below.
      - Channels of about 18 µm (1,156 tracks) with the read data captured and
        selected inside, schema tables beside the tile, clear of the mouth,
        and an outline near 343 x 214 µm.
-     - Floorplan and scan check (run P1, passing); congestion record of
-       the global route planned
+     - Floorplan and scan check (run P1, passing); congestion of the
+       global route and router markers in record r1_route.rst (runs R1 to
+       R7)
    * - R12
      - The 6,816 macro inputs each need 50 ps of hold from typical-only
        views, and a scan flop gives about 30 ps at FF. That takes 3 to 5
@@ -159,8 +161,10 @@ The findings are given in the table below.
      - The macro clock pins are reached about 35 ps ahead of the register
        tree, and the remaining hold buffers are counted in the placed-cell
        projection that sets ``N_LANES``.
-     - Planned: clock tree record in runs/ (hold buffer count, FF hold
-       slack), sign-off check ``slack``
+     - Clock tree record c1_clock_tree.rst (hold buffer count), record
+       r1_route.rst (macro clock lead, FF hold slack), sign-off check
+       ``slack``. The 35 ps lead is not reached and stands in
+       signoff/pending
    * - R13
      - With ``tuple_ready`` only into a flop, the output register still holds
        beat A in the cycle after its handshake. A is taken twice, or valid
@@ -216,7 +220,7 @@ The findings are given in the table below.
        takes only entries that match its current record, and finds the lane
        by sequence number.
      - Run ``records`` (sparse records); models ``dispatch_messages`` and
-       ``dispatch_pipeline`` planned
+       ``dispatch_pipeline``
    * - C4
      - A schema load under traffic mixes old and new schemas, because the
        writes to each lane land at different times and the group tables have
@@ -236,7 +240,8 @@ The findings are given in the table below.
        function. A check before netlist freeze confirms that their flops
        are in the netlist.
      - Run ``status`` (reads ``LANE_STAT``, whose oldest-sequence field it
-       does not check yet); netlist check planned
+       checks against the records in flight); netlist check
+       ``sequence-flops`` on the final netlist (20 of 20 flops)
    * - C6
      - An end-of-record token can overtake the record's last tuple while
        that tuple waits in its crossbar holding entry.
@@ -244,4 +249,4 @@ The findings are given in the table below.
      - The merger closes record h on a lane only when the lane's token for h
        is at its FIFO head and neither its queue nor its holding entry holds
        a tuple of h.
-     - Run ``hotspot``; model ``dispatch_pipeline`` planned
+     - Run ``hotspot``; model ``dispatch_pipeline``

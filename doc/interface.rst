@@ -12,8 +12,8 @@ Alliston-PBS interface specification
 
 Alliston-PBS (top module ``pbs_shredder``) turns a stream of length-delimited
 Protocol Buffers records into column tuples. Records enter on a 256-bit
-AXI4-Stream at the west edge, are decoded by ``N_LANES`` field lanes (8 in
-this revision), and leave on a 640-bit valid/ready link at the east edge as
+AXI4-Stream at the west edge, are decoded by ``N_LANES`` field lanes (4 in
+this revision, as the plan derives), and leave on a 640-bit valid/ready link at the east edge as
 eight 80-bit slots per beat, one slot for each of eight column groups. The
 schema is loaded over a daisy-chained register ring at the north edge. Every
 figure below is for ``N_LANES = 8`` unless a formula is given.
@@ -360,6 +360,11 @@ write. Only one frame may be outstanding on the ring: the ring master sends
 the next frame only after the previous one has returned. A frame that
 arrives while the node holds a frame is dropped.
 
+An addressed frame with an opcode other than 1 or 2 is returned with ``done``
+and ``error`` set and changes nothing. A frame whose ``ring_in_valid`` falls
+before its fourth word is dropped without a reply, and the node waits for
+the next frame.
+
 8.4 Crossing
 ------------
 
@@ -425,7 +430,9 @@ opens a load window. The framer finishes writing the record it has started
 and then starts no other. The write of ``CTRL`` returns only once no record
 is in flight, so every later access sees an idle block. While the window is
 open, ``SCHEMA`` and ``COLUMN`` accesses are carried out at once. Writing
-``CTRL.LOAD = 0`` closes the window, and dispatch resumes in the next cycle.
+``CTRL.LOAD = 0`` closes the window. Dispatch resumes once every table write
+of the window has reached its table, so a record dispatched after the window
+is shredded under the new schema in full.
 
 An access to ``SCHEMA`` or ``COLUMN`` outside a load window opens an implicit
 window for itself alone: dispatch stops, the access waits until no record is
