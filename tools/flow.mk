@@ -13,7 +13,7 @@ FLOW_CONFIG  ?= $(FLOW_DIR)/config.mk
 FLOW_WORK    ?= $(PROJECT_DIR)/build/flow
 FLOW_NETLIST ?= $(PROJECT_DIR)/build/synth/pbs_shredder.v
 FLOW_SDC     ?= $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
 
