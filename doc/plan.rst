@@ -886,9 +886,8 @@ Cell mix                            SLVT share of the cells
 Lane trace comparison               Section 11.2
 ==================================  =============================================
 
-CI runs the lock, design and bench checks, the flow at full size through
-detailed routing, the equivalence proof of the last netlist of that flow, the
-early check on the placed design, and the floorplan and scan check. No run
-of the testbench, the models or the layout has been recorded yet for this
-revision. Results go into runs/ as they come, and each budget in this plan is
-checked there against the figure that a run measures.
+CI runs the lock, design, bench, mutation and coverage checks, the flow at
+full size through detailed routing, the routed-layout check, the equivalence
+proof of the last netlist of that flow, the early check on the placed design,
+and the floorplan and scan check. The runs so far, and each budget of this
+plan against the figure that a run measured, are recorded in runs/.
