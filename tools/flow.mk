@@ -43,12 +43,14 @@ FLOW_STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_CONFIG) \
   2_1_floorplan:$(FLOW_DIR)/dont_use.tcl \
   2_1_floorplan:$(FLOW_DIR)/pins.tcl \
+  2_1_floorplan:$(FLOW_DIR)/fastroute.tcl \
   2_1_floorplan:$(FLOW_DIR)/scan_swap.tcl \
   2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
   2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
   3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
   3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
   4_1_cts:$(FLOW_DIR)/cts_finish.tcl \
+  4_1_cts:$(FLOW_DIR)/macro_clock.tcl \
   4_1_cts:$(PROJECT_DIR)/constraints/pbs_shredder_func.sdc \
   5_2_route:$(FLOW_DIR)/route_eco.tcl \
   $(FLOW_EXTRA_INPUTS)
