@@ -602,8 +602,9 @@ The regions of the core are given in the table below, from north to south.
    * - Region
      - Contents
    * - North row
-     - Lane tiles 0 to 3 from west to east. Each schema table sits beside its
-       tile at the band edge, clear of the channel mouth.
+     - Lane tiles 0 to ``N_LANES`` / 2 - 1 from west to east (0 and 1 at 4
+       lanes). Each schema table sits beside its tile at the band edge, clear
+       of the channel mouth.
    * - Center band
      - About 110 µm tall. The framer and dispatch sit at the west end beside
        the input pins, with about 10% of the placement sites in the dispatch
@@ -613,12 +614,15 @@ The regions of the core are given in the table below, from north to south.
        macros mirrored to face a logic channel. The output stage fills a
        strip along the east edge.
    * - South row
-     - Lane tiles 4 to 7, flipped so that their channels open north onto the
-       center band.
+     - The other lane tiles (2 and 3 at 4 lanes), flipped so that their
+       channels open north onto the center band.
    * - Edges
-     - The ring pins sit at the middle of the north edge, and the ring node in
-       the band below them, because the lane tiles fill the north row. Clock,
-       reset and scan pins sit at the middle of the south edge.
+     - The ring pins sit on the north edge and the clock, reset and scan pins
+       on the south edge, each in the 24 µm just east of the lane tiles: the
+       strip nearest the middle of the edge with no macro beside it. At the
+       middle itself the pins face a lane tile, and their nets and the clock
+       root climbed through that tile's channel, already the fullest part of
+       the core (run R10). The ring node sits in the band below its pins.
 
 Macros are placed by script on the manufacturing grid, in R0, MY, MX or R180
 only, with halos, and with soft placement blockages over the channel mouths.
@@ -659,12 +663,22 @@ Edge    Interface           Pins   Placement
 ======  ==================  =====  ===============================
 West    Input stream        291    Along the band, 0.38 µm a pin
 East    Output link         642    Along the band, 0.17 µm a pin
-North   Register ring       36     Middle of the edge
-South   Clock, reset, test  36     Middle of the edge
+North   Register ring       36     East of the lane tiles
+South   Clock, reset, test  36     East of the lane tiles
 ======  ==================  =====  ===============================
 
 The east pins, at 0.17 µm a pin, take one track in three or four of the
 48 nm horizontal pin layer, or a second pin layer.
+
+6.5 Routing layers
+------------------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. The macros take M1 to
+M4, so over the lane buffers M5 and M7 are the only vertical layers and M6
+the only horizontal one. The global router holds back a share of each
+layer's tracks for what it does not model: 25% on M2 to M4, which carry the
+cell and macro pins and the detours around them, and 15% on M5 to M7, which
+carry no cell pin. Global routing is to end with no edge over that capacity.
 
 7. Power grid
 =============
@@ -688,7 +702,8 @@ The 3% is the block's share and is measured from its M9 pins.
 8. Clock tree
 =============
 
-``clk_core`` enters at the middle of the south edge and drives one balanced
+``clk_core`` enters on the south edge east of the lane tiles (section 6.2)
+and drives one balanced
 tree over the flops, the clock gates and the macro clock pins. The skew,
 taken over the register clock pins, is at most 40 ps at SS, and the insertion
 delay at most 350 ps at SS. A clock gate's own clock pin lies one gate delay

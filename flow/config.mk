@@ -80,6 +80,7 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 # Hold and setup repair on extracted parasitics after detailed routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl

@@ -399,14 +399,30 @@ proc interface_of {name} {
 rule pin_sides {
   set wrong {}
   set count 0
-  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  # x spans of the macros in the rows along the north and south edges; the
+  # pins of those edges lie clear of them, so that their nets do not climb
+  # through a lane channel
+  set core_box [$block getCoreArea]
+  set row_spans [dict create north {} south {}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] >= [$core_box yMax] - [um 2.0]} {
+      dict lappend row_spans north [list [$box xMin] [$box xMax]]
+    }
+    if {[$box yMin] <= [$core_box yMin] + [um 2.0]} {
+      dict lappend row_spans south [list [$box xMin] [$box xMax]]
+    }
+  }
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set want [interface_of $name]
     if {$want eq "" || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    lassign $want side layer middle
+    lassign $want side layer clear
     set pins [$bterm getBPins]
     if {[llength $pins] == 0} {
       lappend wrong "$name unplaced"
@@ -419,10 +435,16 @@ rule pin_sides {
         if {[$box xMax] == [$die xMax]} { set found east }
         if {[$box yMax] == [$die yMax]} { set found north }
         if {[$box yMin] == [$die yMin]} { set found south }
-        set center [expr {([$box xMin] + [$box xMax]) / 2}]
-        set off_middle [expr {$middle && abs($center - $middle_x) > 0.1 * [$die dx]}]
-        if {$found ne $side || [[$box getTechLayer] getName] ne $layer || $off_middle} {
-          lappend wrong "$name on $found [[$box getTechLayer] getName]"
+        set over_macro 0
+        if {$clear && [dict exists $row_spans $found]} {
+          foreach span [dict get $row_spans $found] {
+            if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+              set over_macro 1
+            }
+          }
+        }
+        if {$found ne $side || [[$box getTechLayer] getName] ne $layer || $over_macro} {
+          lappend wrong "$name on $found [[$box getTechLayer] getName][expr {$over_macro ? " over a macro" : ""}]"
         }
       }
     }
