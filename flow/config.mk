@@ -97,6 +97,14 @@ export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
+# Macro clock pins are reached about this far ahead of the mean register
+# clock (ps), by macro_clock.tcl, with their clock slew within the bound
+# (ps, SS, placement estimate; sign-off allows 60 ps at TT) and the spread
+# of the register clocks grown by at most the last figure (ps).
+export PBS_MACRO_CLOCK_LEAD   = 35
+export PBS_MACRO_CLOCK_SLEW   = 45
+export PBS_MACRO_CLOCK_SPREAD = 3
+
 # The specification allows 40 ps of skew. Without a bound the tree builder
 # spends skew on timing (75 ps in the first tree). The tree is built of SLVT
 # buffers, because with LVT ones the insertion delay reached 373 ps against
