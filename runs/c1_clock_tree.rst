@@ -46,11 +46,8 @@ over the runs.
 4. Hold and the scan order
 ==========================
 
-In C2 the hold repair stopped at its buffer limit::
-
-    [INFO RSZ-0032] Inserted 24140 hold buffers.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after
-    inserting 24140 buffers
+In C2 the hold repair stopped at its buffer limit, after inserting 24,140
+hold buffers.
 
 The chains had been stitched by location before the tree existed, so nearly
 every link joined flops on different clock leaves, and the 5% derate on the

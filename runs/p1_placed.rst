@@ -25,10 +25,9 @@ Synthesis at 4 to 8 lanes (S1, record synth_trial.rst) gave 103,436 to
 planned 80,000 placed cells and 4 lanes is nearest. The two-entry holding
 places (needed for throughput, section 4) added 2,656 registers. Inferred
 clock gates then took the count from about 119,000 to 93,579 (S2). The
-synthesis log reads::
-
-    [FLOW-040] 93579 cells, 27197 of them registers, area 31865.3; the clock of
-    741 ps is missed by 4 ps, by an estimate of the layout
+synthesis log gives 93,579 cells, 27,197 of them registers, and
+31,865.3 um2 of cell area, with the 741 ps clock missed by 4 ps at its
+estimate of the layout.
 
 ``N_LANES`` is therefore 4. The count is still about 30% above the plan at
 placement, and no function was removed to reach it.

@@ -24,10 +24,8 @@ power grid.
 ==================================
 
 R1 ended detailed routing with 636 markers, 628 of them M4 spacing against
-VDD or VSS, all at x = 238.62 um, the pin edge of two reorder-bank macros::
-
-    [WARNING DRT-9910] 636 violations are left after 4 rounds; this layout
-    does not close.
+VDD or VSS, all at x = 238.62 um, the pin edge of two reorder-bank macros.
+The router's log gave 636 violations left after its last round.
 
 The pins of ``fakeregfile_128x64`` are 24 nm squares on M4 at the macro edge,
 48 nm from the macro's own M4 supply stripes. In R2 the group pitch was moved
@@ -36,10 +34,8 @@ other columns. In both runs the failing pin edges were those crossed by an M5
 track, where the router's via onto the pin came within spacing of the
 stripes. The banks are now moved by whole sites until each pin edge lies a
 quarter pitch past an M5 track, at the original pitch, and R3 and every later
-run ended with no marker::
-
-    [INFO CLP-0001] Windows of 3 pitches: 0 markers left
-    [INFO DRT-0199]   Number of violations = 0.
+run ended with no marker (the router's log gives 0 violations, and its
+final check 0 markers).
 
 3. Clock tree of SLVT buffers
 =============================
