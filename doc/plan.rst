@@ -719,6 +719,16 @@ hold buffers remain on part of the 5,792 driven macro inputs. They are
 counted in the placed-cell projection of section 9. These figures are
 estimates.
 
+The tree builder balances the macro clock pins with the registers, so the
+lead is made after the tree, branch by branch. Each macro is clocked through
+a clock gate of its own (one for each buffer half and schema table, one for
+each bank pair). The gate may be swapped for a faster SLVT gate, its clock
+may be taken one tree level up, and the first level of buffers behind a bank
+pair's gate may be bypassed. Each combination is timed, and the one whose
+macro pins come nearest 35 ps ahead is kept, as long as their clock slew
+stays within 45 ps and the spread of the register clocks grows by at most
+3 ps. The tree above the gates is not changed otherwise.
+
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each
 gate is forced open during its domain's reset and takes its test enable from
