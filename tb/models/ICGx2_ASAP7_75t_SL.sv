@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx2_ASAP7_75t_SL.sv
+// Behavioral model of the integrated clock gate cell (SLVT), which the layout
+// may put on a macro clock branch
+// ============================================================================
+
+module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
