@@ -43,10 +43,10 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Scan inserted in layout
 
 [[inserted]]
-hold   = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0 }
+hold   = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0, "*.u_icg/SE" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement, and the test enable of every clock gate that synthesis inferred is then taken from test_mode in place of its tie"
+reason = "scan chains are stitched after global placement, and the test enable of every clock gate that synthesis inferred is then taken from test_mode in place of its tie; the RTL's own gates (u_icg, test enable on test_mode) may be swapped for faster cells on the macro clock branches, so they are held by instance"
 
 # Clock-domain crossings and asynchronous inputs
 # Ring node handshake. The ring side raises request and the core side answers
