@@ -3,9 +3,9 @@
 .. Table of runs
 .. ===========================================================================
 
-============
+=============
 Table of runs
-============
+=============
 
 Each run that decided something is listed in the table below, with its
 record where one exists. Slack is in ps, setup at SS and hold at FF. Runs
@@ -35,4 +35,9 @@ R6    2026-12-23  clock tree      +0.1     --      +5.5    90        --     --  
 R7    2026-12-23  GDS             +8.9     0       +10.2   50        0      --                r1_route.rst
 R8    2026-12-23  GDS, IR         +15.9    0       +5.3    26        0      --                r1_route.rst
 R9    2026-12-23  GDS, sign-off   +17.1    0       +5.7    31        0      19,208            r1_route.rst
+R10   2026-12-23  GDS             +16.0    0       --      11        0      --                r10_overflow_and_macro_clock.rst
+R11   2026-12-23  GDS             +15.4    0       +6.6    15        0      --                r10_overflow_and_macro_clock.rst
+R12   2026-12-23  GDS             +16.0    0       +6.0    53        0      --                r10_overflow_and_macro_clock.rst
+R13   2026-12-23  GDS             --       --      --      --        --     --                r10_overflow_and_macro_clock.rst
+R14   2026-12-23  GDS, sign-off   +14.7    0       +6.8    3         0      18,918            r10_overflow_and_macro_clock.rst
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
