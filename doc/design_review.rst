@@ -161,10 +161,12 @@ The findings are given in the table below.
      - The macro clock pins are reached about 35 ps ahead of the register
        tree, and the remaining hold buffers are counted in the placed-cell
        projection that sets ``N_LANES``.
-     - Clock tree record c1_clock_tree.rst (hold buffer count), record
-       r1_route.rst (macro clock lead, FF hold slack), sign-off check
-       ``slack``. The 35 ps lead is not reached and stands in
-       signoff/pending
+     - Clock tree record c1_clock_tree.rst (hold buffer count), records
+       r1_route.rst and r10_overflow_and_macro_clock.rst (macro clock lead,
+       FF hold slack), sign-off check ``slack``. On R14 the lead is 34.5 ps
+       on average and the clock tree stage inserts 4,202 hold buffers
+       instead of 6,277; single pins lie from 21.6 to 51.9 ps ahead, which
+       stands in signoff/pending
    * - R13
      - With ``tuple_ready`` only into a flop, the output register still holds
        beat A in the cycle after its handshake. A is taken twice, or valid

@@ -15,6 +15,10 @@ the others give the layout flow's own timer (5% derate, 22 ps setup and
 the router's markers. Area is the logic cell area in um2. Every timing
 figure rests on the macros' typical-only views and is an estimate.
 
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+(R14). It is generated: ``signoff run signoff/pbs_shredder.toml --record``
+writes it, and the check ``record`` compares later runs with it.
+
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
 Run   Date        Stage reached   WNS ps   TNS ps  Hold    Overflow  DRC    Area um2          Record
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
