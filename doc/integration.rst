@@ -47,8 +47,7 @@ South   Clock, reset, test  36     ``clk_core``, ``core_rst_n``, ``test_mode``,
 The west and east pins lie along the center band of the block. The north
 and south pins lie in the 24 um of their edges just east of the lane tiles,
 from 184 to 208 um from the west edge of the die (placed from 184.1 to
-198.5 um on run R14). Every
-output is driven from a flop.
+198.5 um on run R14). Every output is driven from a flop.
 
 3. Clocks
 =========
