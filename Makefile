@@ -13,7 +13,7 @@ SIGNOFF_JOBS   ?= 4
 
 .PHONY: help ci cases cases-check bench coverage lane-trace synth place route \
         sequence-flops sequence-flops-selftest \
-        early check-floorplan model signoff own-scripts picture clean
+        early check-floorplan model signoff own-scripts views check-views check-views-selftest picture clean
 
 help:
 	@echo "ci            what continuous integration runs"
@@ -23,6 +23,7 @@ help:
 	@echo "synth         netlist in build/synth"
 	@echo "place         layout flow to detailed placement"
 	@echo "route         layout flow through detailed routing, fill and GDS"
+	@echo "views         hand-off views of the routed layout"
 	@echo "early         early sign-off on the placed layout"
 	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
 	@echo "model         protocol models (outside CI)"
@@ -36,6 +37,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/reset_sim.mk
 include tools/eqcheck.mk
+include tools/views.mk
 include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
 include scripts/own_checks.mk
@@ -87,6 +89,35 @@ place: synth
 route: synth
 	$(MAKE) flow-final
 
+# GDS, LEF, netlist, SPEF, SDC by mode and Liberty by corner in build/views
+views: route
+	$(MAKE) flow-views
+
+VIEWS_CHECK = python3 scripts/check_views.py --config flow/config.mk --constraints constraints
+
+check-views:
+	$(VIEWS_CHECK) --views build/views
+
+# A fast model cut from the slow one, as a session with both corners loaded
+# writes it, and a LEF short of one pin must fail on exactly those items.
+check-views-selftest:
+	rm -rf build/bad_views
+	mkdir -p build/bad_views
+	cd build/views && cp pbs_shredder.v pbs_shredder.spef pbs_shredder_*.sdc \
+	  pbs_shredder_SS.lib pbs_shredder_TT.lib ../bad_views/
+	sed 's/pbs_shredder_SS/pbs_shredder_FF/' build/views/pbs_shredder_SS.lib \
+	  > build/bad_views/pbs_shredder_FF.lib
+	sed '/^  PIN tuple_valid$$/,/^  END tuple_valid$$/d' build/views/pbs_shredder.lef \
+	  > build/bad_views/pbs_shredder.lef
+	$(VIEWS_CHECK) --views build/bad_views --no-gds > build/bad_views/check.log 2>&1; \
+	  status=$$?; cat build/bad_views/check.log; \
+	  failed=$$(grep '^FAIL' build/bad_views/check.log | awk '{print $$2}' | sort | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "gds lef_pins liberty_corners " ]; then \
+	    echo "self-test passed: the damaged views fail on the LEF pins and the corner order"; \
+	  else \
+	    echo "self-test failed: exit $$status, failed items: $$failed"; exit 1; \
+	  fi
+
 picture:
 	$(MAKE) flow-picture FLOW_PICTURE=$(CURDIR)/doc/images/pbs_shredder_routed.png \
 	  FLOW_PICTURE_STAGE=6_final
@@ -133,7 +164,8 @@ sequence-flops-selftest:
 # ----------------------------------------------------------------------------
 
 ci: cases-check lane-trace bench coverage reset-xcheck early check-floorplan \
-  check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest
+  check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest \
+  views check-views check-views-selftest
 
 clean:
 	rm -rf build/*

@@ -222,3 +222,37 @@ holds the clock gates open. The block has 16 chains, from ``scan_in[i]`` to
 to ``clk_ring``. The chains are stitched in the layout, so their order and
 lengths are read from the delivered netlist. The macros are outside the
 chains, and the block contains no memory test logic.
+
+11. Views
+=========
+
+``make views`` writes the views listed in the table below to build/views
+from the last routed layout. ``make check-views`` compares them with the
+netlist and with each other (ports and directions, outline, clocks, and the
+order of the corners).
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``pbs_shredder.gds``       Layout, macros merged
+``pbs_shredder.lef``       Abstract: outline, pins, and every used layer blocked
+``pbs_shredder.v``         Routed netlist, without fill and tap cells
+``pbs_shredder.spef``      Parasitics of the routed layout
+``pbs_shredder_func.sdc``  Func mode constraints as applied to the layout
+``pbs_shredder_shift.sdc`` Shift mode constraints as applied to the layout
+``pbs_shredder_SS.lib``    Func mode timing model at SS
+``pbs_shredder_TT.lib``    Func mode timing model at TT
+``pbs_shredder_FF.lib``    Func mode timing model at FF
+=========================  ====================================================
+
+Each timing model is written with its own corner alone loaded, because with
+several corners loaded the fast model takes the slow clock-to-output and
+hides hold misses at the chip level. The models are written without the
+driving cell of the block's own constraints, so the chip's real drivers are
+counted once. The kit has one set of extraction rules, so the one SPEF file
+serves every corner. The memory macros have a typical view only, so the
+delays of paths through them are estimates at SS and FF.
+
+The written constraints give the port delays against a named register clock
+pin of the layout. They are the block's own sign-off constraints, not a
+budget for the chip.
