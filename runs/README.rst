@@ -44,4 +44,10 @@ R11   2026-12-23  GDS             +15.4    0       +6.6    15        0      --  
 R12   2026-12-23  GDS             +16.0    0       +6.0    53        0      --                r10_overflow_and_macro_clock.rst
 R13   2026-12-23  GDS             --       --      --      --        --     --                r10_overflow_and_macro_clock.rst
 R14   2026-12-23  GDS, sign-off   +14.7    0       +6.8    3         0      18,918            r10_overflow_and_macro_clock.rst
+R15   2026-12-24  GDS             +12.1    --      +7.1    3         0      --                r15_overflow_study.rst
+R16   2026-12-24  GDS             +11.2    --      +8.6    10        0      --                r15_overflow_study.rst
+R17   2026-12-24  GDS             +11.0    --      +8.6    3         0      --                r15_overflow_study.rst
+R18   2026-12-24  GDS             +2.5     --      +7.2    5         0      --                r15_overflow_study.rst
+R19   2026-12-24  GDS             +22.5    --      +6.7    3         0      --                r15_overflow_study.rst
+R20   2026-12-24  GDS             +22.8    --      +6.4    9         0      --                r15_overflow_study.rst
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================

@@ -1,0 +1,80 @@
+.. ===========================================================================
+.. r15_overflow_study.rst
+.. Cause of the last global-route overflow
+.. ===========================================================================
+
+========================================
+R15 to R20: cause of the last overflow
+========================================
+
+1. Runs
+=======
+
+R14 ended global routing 3 tracks over the adjusted capacity on 3 gcell
+edges, two in lane 2's channel and one in lane 0's. The runs below look
+for the cause. Each takes the netlist of S2 through the whole flow on 4
+threads in a scratch build. R15 repeats R14 on 4 threads and gives the same
+overflow, no router marker and the same final timing report, so the others
+compare with it. Slack is the layout flow's own, after the routed repair.
+None of these runs was kept, and none had a sign-off run.
+
+====  =============================================  ==========  ===  ========  =======  =====================
+Run   Change                                         Overflow    DRC  Setup ps  Hold ps  Kept
+====  =============================================  ==========  ===  ========  =======  =====================
+R15   none (R14 on 4 threads)                        10 to 3     0    +12.1     +7.1     reference
+R16   rail via stacks on the M3 and M4 tracks        17 to 10    0    +11.2     +8.6     no: placement noise
+R17   dispatch fence sized to its cells, half full   6 to 3      0    +11.0     +8.6     no: same overflow
+R18   R16 and R17                                    7 to 5      0    +2.5      +7.2     no: setup
+R19   R18, rail stacks in each lane channel only     3 to 3      0    +22.5     +6.7     no: overflow moved
+      on the middle strap pair
+R20   R19 without the fence change                   13 to 9     0    +22.8     +6.4     no
+====  =============================================  ==========  ===  ========  =======  =====================
+
+Overflow is given for the first route and for the end of the global-route
+stage, in tracks.
+
+2. Cause
+========
+
+The three R14 edges lie on the M5 strap columns in the M8 strap rows of
+the channels. There, the via stacks from M5 to M8 put M6 pads about 0.52 um
+tall, some ten M6 tracks, and the rail stacks put M4 pads between tracks on
+seven rails out of eight, where each blocks two tracks. The write data pins
+of both buffer halves take every M4 track of the channel. Global routes of
+R14's placement without timing, over six placement seeds, ended at 6.3
+edges on average, at 2.5 with the M6 pads of those stacks left out, and at
+4.2 with the rail stacks left out. These were bounds only, not layouts.
+
+The dispatch region is a fence over the whole west end of the center band
+(60 x 92.8 um), 2% full on R14. The band logic of lanes 0 and 2, whose
+channel mouths open there, was placed in the tile gaps east of buffer half 1
+instead (267 and 244 registers, against 108 and 106 for lanes 1 and 3), and
+its write data nets crossed half 1 on M6, the only horizontal layer over the
+buffers, at 6.2 nets per gcell row against an adjusted capacity of 7.
+
+3. Result
+=========
+
+R19 sizes the fence to the dispatch cells at half fill (12 x 15.5 um), so
+the ECO keeps its room, puts the rail stacks on the tracks, and keeps the
+rail stacks in each lane channel on the middle strap pair alone. No edge over
+capacity is left in a lane channel, M6 over half 1 falls to 2.6 nets per
+gcell row, and setup improves by 10 ps. The overflow stays at 3 tracks on 3
+edges, now in the bank rows of groups 1 and 4. Two of them carry bank write
+data driven from the bank's side without pins, across the bank on M6, and
+one lies on an M6 pad of a VDD stack over a bank. Seeded global routes of
+R19's databases ended at 0 to 3 edges.
+
+R19 was not kept. It does not remove the overflow, and it takes rail stacks
+out of the channels while the static IR drop of R14 stands at 2.78% against
+3%, which was not measured on R19. The requirement of no overflow stays in
+signoff/pending. A next run would first measure R19's drop, then move the
+bank write data drivers to the banks' pin side.
+
+4. Not run
+==========
+
+No sign-off, IR drop or DRC deck run was made on R15 to R20. The floorplan
+check was run on R19 after routing, where its chain list item fails because
+the clock tree stage writes the chain file again; it was not run at the
+placement stage, where CI runs it.
