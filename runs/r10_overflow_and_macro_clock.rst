@@ -148,6 +148,25 @@ chains (37,120 bits, no mismatch), both four-state reset runs and the
 oldest-sequence flops passed, and the clock tree script failed on the
 single-pin macro lead only (section 3).
 
+A second whole sign-off run on the same layout (commit ``4a9a60f``, 4 jobs,
+60 minutes with the project's own scripts, ``make signoff``) ended with every
+check passed::
+
+    PASS  equiv        6 of 6 items passed, 438 s
+    PASS  slack        36 of 36 items passed, 919 s
+    PASS  ir           2 of 2 items passed, 1831 s
+    PASS  drc          3 of 3 items passed, 3144 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pbs_shredder: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+Its figures equal those of the first run (setup at SS +14.7 ps, hold at FF
++6.8 ps, IR drop 2.78%, power 124.5 mW). The project's own scripts gave the
+same results as before, and the clock tree script again failed on the
+single-pin macro lead alone. The two targets that sign-off does not measure,
+no global-route overflow and the single-pin macro lead, stay open in
+signoff/pending.
+
 5. Not run
 ==========
 
