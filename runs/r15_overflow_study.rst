@@ -16,7 +16,7 @@ for the cause. Each takes the netlist of S2 through the whole flow on 4
 threads in a scratch build. R15 repeats R14 on 4 threads and gives the same
 overflow, no router marker and the same final timing report, so the others
 compare with it. Slack is the layout flow's own, after the routed repair.
-None of these runs was kept, and none had a sign-off run.
+None of these runs was kept.
 
 ====  =============================================  ==========  ===  ========  =======  =====================
 Run   Change                                         Overflow    DRC  Setup ps  Hold ps  Kept
@@ -65,16 +65,32 @@ data driven from the bank's side without pins, across the bank on M6, and
 one lies on an M6 pad of a VDD stack over a bank. Seeded global routes of
 R19's databases ended at 0 to 3 edges.
 
-R19 was not kept. It does not remove the overflow, and it takes rail stacks
-out of the channels while the static IR drop of R14 stands at 2.78% against
-3%, which was not measured on R19. The requirement of no overflow stays in
-signoff/pending. A next run would first measure R19's drop, then move the
-bank write data drivers to the banks' pin side.
+Sign-off's drop and slack checks alone (``--only ir,slack``) were run on
+R19's layout. The static IR drop was 2.46%, against 2.78% on R14, because
+the lane logic no longer crowds the channels. Setup at SS failed by 8.5 ps
+on one endpoint in func mode::
+
+    FAIL  slack        35 of 36 items passed, 457 s
+            fail setup/func/SS: -0.008535 ns (at least 0), scan_in[15] to
+            u_ring.frame_data[12]$_DFFE_PP_/SI; 1 of 60583 endpoints miss
+    PASS  ir           2 of 2 items passed, 865 s
+
+The layout flow leaves ``scan_in`` without a setup check in func mode (its
+SDC under ``PBS_LAYOUT_FLOW``), so the flow's +22.5 ps does not see this
+path, which sign-off times at the scan flop's SI pin. R14 meets it by
+margin alone, which is a weakness of the flow's constraints that a later
+layout can expose.
+
+R19 was not kept. It does not remove the overflow, and it misses setup at
+sign-off. The requirement of no overflow stays in signoff/pending. A next
+run would time the ``scan_in`` paths in the flow as sign-off does, and move
+the bank write data drivers to the banks' pin side.
 
 4. Not run
 ==========
 
-No sign-off, IR drop or DRC deck run was made on R15 to R20. The floorplan
+Only R19 had sign-off's drop and slack checks, and no run had the other
+sign-off checks or the DRC deck. The floorplan
 check was run on R19 after routing, where its chain list item fails because
 the clock tree stage writes the chain file again; it was not run at the
 placement stage, where CI runs it.
