@@ -50,4 +50,5 @@ R17   2026-12-24  GDS             +11.0    --      +8.6    3         0      --  
 R18   2026-12-24  GDS             +2.5     --      +7.2    5         0      --                r15_overflow_study.rst
 R19   2026-12-24  GDS             +22.5    --      +6.7    3         0      --                r15_overflow_study.rst
 R20   2026-12-24  GDS             +22.8    --      +6.4    9         0      --                r15_overflow_study.rst
+R21   2026-12-24  GDS             +3.6     0       --      7         0      --                r15_overflow_study.rst
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================

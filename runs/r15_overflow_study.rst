@@ -3,9 +3,9 @@
 .. Cause of the last global-route overflow
 .. ===========================================================================
 
-========================================
-R15 to R20: cause of the last overflow
-========================================
+==============================================
+R15 to R21: cause of the last overflow
+==============================================
 
 1. Runs
 =======
@@ -13,9 +13,9 @@ R15 to R20: cause of the last overflow
 R14 ended global routing 3 tracks over the adjusted capacity on 3 gcell
 edges, two in lane 2's channel and one in lane 0's. The runs below look
 for the cause. Each takes the netlist of S2 through the whole flow on 4
-threads in a scratch build. R15 repeats R14 on 4 threads and gives the same
-overflow, no router marker and the same final timing report, so the others
-compare with it. Slack is the layout flow's own, after the routed repair.
+threads in a scratch build, except R21 (8 threads, section 4). R15 repeats
+R14 on 4 threads and gives the same overflow, no router marker and the same
+final timing report, so the others compare with it. Slack is the layout flow's own, after the routed repair.
 None of these runs was kept.
 
 ====  =============================================  ==========  ===  ========  =======  =====================
@@ -28,6 +28,7 @@ R18   R16 and R17                                    7 to 5      0    +2.5      
 R19   R18, rail stacks in each lane channel only     3 to 3      0    +22.5     +6.7     no: overflow moved
       on the middle strap pair
 R20   R19 without the fence change                   13 to 9     0    +22.8     +6.4     no
+R21   R14, and ``scan_in`` timed for setup           11 to 7     0    +3.6      --       no: section 4
 ====  =============================================  ==========  ===  ========  =======  =====================
 
 Overflow is given for the first route and for the end of the global-route
@@ -83,14 +84,29 @@ layout can expose.
 
 R19 was not kept. It does not remove the overflow, and it misses setup at
 sign-off. The requirement of no overflow stays in signoff/pending. A next
-run would time the ``scan_in`` paths in the flow as sign-off does, and move
-the bank write data drivers to the banks' pin side.
+run would move the bank write data drivers to the banks' pin side. Timing
+the ``scan_in`` paths in the flow as sign-off does was tried in R21
+(section 4).
 
-4. Not run
+4. Setup of scan_in in the flow (R21)
+=====================================
+
+R21 gave ``scan_in`` its setup check back in the layout flow's func SDC,
+as sign-off times it, and kept the false path from ``scan_en`` alone. It
+ran on 8 threads from synthesis. The flow's setup fell from +12.1 to
++3.6 ps, the overflow rose from 3 to 7 tracks, and the macro clock lead at
+the clock tree stage spread to 0.2 to 36.7 ps, against 14.6 to 37.3 on R14
+(18 of 20 gate clocks moved up, against 10). Detailed routing ended with no
+marker. R21 was taken back, because it is worse on both open targets, and
+the flow run again on R14's inputs gave R14's DEF bit for bit. R14 meets
+the ``scan_in`` paths at sign-off (setup at SS +14.7 ps over all paths),
+but only by margin, so a later layout must check them at sign-off.
+
+5. Not run
 ==========
 
 Only R19 had sign-off's drop and slack checks, and no run had the other
-sign-off checks or the DRC deck. The floorplan
-check was run on R19 after routing, where its chain list item fails because
-the clock tree stage writes the chain file again; it was not run at the
-placement stage, where CI runs it.
+sign-off checks or the DRC deck. The floorplan check was run on R19 after
+routing, where its chain list item fails because the clock tree stage
+writes the chain file again. It was not run at the placement stage, where
+CI runs it.
