@@ -93,3 +93,9 @@ min    = 0.85
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 14
+
+# Outline, fixed at RTL freeze (312.120 x 196.560 um die)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 61351
