@@ -6,6 +6,7 @@
 module pbs_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
 
   input  logic [255:0] s_axis_tdata,
   input  logic [31:0]  s_axis_tkeep,
@@ -41,15 +42,22 @@ module pbs_input (
   // Control
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid    <= 1'b0;
-      skid_valid    <= 1'b0;
-      s_axis_tready <= 1'b0;
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
       if (advance)
         beat_valid <= skid_valid || take;
-      skid_valid    <= skid_valid_next;
-      s_axis_tready <= !skid_valid_next;
+      skid_valid <= skid_valid_next;
     end
+  end
+
+  // port_rst is the unit's reset one cycle early, so tready is already low
+  // in the first cycle of rst and no beat is taken while the unit is in reset.
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= !skid_valid_next;
   end
 
   // Output register

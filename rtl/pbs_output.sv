@@ -8,6 +8,7 @@ module pbs_output
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              port_rst,
 
   input  logic [N_GROUPS-1:0]               group_slot_valid,
   input  slot_t [N_GROUPS-1:0]              group_slot,
@@ -50,14 +51,19 @@ module pbs_output
   assign load = tuple_ready || !tuple_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tuple_valid <= 1'b0;
-      skid_valid  <= 1'b0;
-    end else begin
-      if (load)
-        tuple_valid <= skid_valid || beat_valid;
+    if (rst)
+      skid_valid <= 1'b0;
+    else
       skid_valid <= !load && (skid_valid || beat_valid);
-    end
+  end
+
+  // port_rst is the unit's reset one cycle early, so tuple_valid is already
+  // low in the first cycle of rst and no tuple leaves while the unit is in reset.
+  always_ff @(posedge clk) begin
+    if (port_rst)
+      tuple_valid <= 1'b0;
+    else if (load)
+      tuple_valid <= skid_valid || beat_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -167,6 +167,7 @@ module pbs_shredder
   pbs_input u_input (
     .clk           (clk_core),
     .rst           (rst_input),
+    .port_rst      (core_rst),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -298,6 +299,7 @@ module pbs_shredder
   pbs_output u_output (
     .clk              (clk_core),
     .rst              (rst_output),
+    .port_rst         (core_rst),
     .group_slot_valid (group_slot_valid),
     .group_slot       (group_slot),
     .out_ready        (out_ready),
