@@ -3,9 +3,6 @@
 # Floorplan and scan rules on a placed DEF
 # ============================================================================
 
-# Inputs come from the environment: CHECK_LEFS, CHECK_DEF, CHECK_CONFIG and,
-# if set, CHECK_CHAINS (the chain list that the stitching wrote).
-
 set failures 0
 
 proc report {rule ok detail} {
@@ -18,7 +15,7 @@ proc report {rule ok detail} {
   }
 }
 
-# A rule that cannot be evaluated fails, with the reason.
+# A rule that cannot be evaluated fails and gives the reason.
 proc rule {name body} {
   if {[catch {uplevel 1 $body} message]} {
     report $name 0 "cannot be checked: $message"
@@ -134,8 +131,8 @@ rule utilization {
        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 }
 
-# The dispatch region is the box round the dispatch unit's registers, and
-# it must lie at the west end of the die.
+# The dispatch region is the box round the dispatch unit's registers. It
+# must lie at the west end of the die.
 rule dispatch_room {
   set x0 ""
   foreach inst $cells {
@@ -224,8 +221,7 @@ rule orientation {
     [expr {[llength $bad] ? "not R0, MY, MX or R180: [join $bad {, }]" : "all macros in R0, MY, MX or R180"}]
 }
 
-# Origins on the manufacturing grid, and every macro signal pin centred on
-# an M4 track.
+# Macro origins and pin tracks
 rule macro_grid {
   set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
   set tracks [$block findTrackGrid [$tech findLayer M4]]
@@ -253,7 +249,7 @@ rule macro_grid {
     "[llength $off_grid] macros off the [um $grid] um grid, $off_track macro pins off the M4 tracks"
 }
 
-# Halos on every side, no cell inside a halo, no macro over another.
+# Halos and overlaps
 rule keepout {
   set short {}
   set keepouts {}
@@ -305,8 +301,8 @@ proc macro {name} {
 }
 
 # Pins of half 0 face east and those of half 1 west, across an 18 um
-# channel. The north row holds the first half of the lanes (0 to 3 of 8)
-# and the south row the rest, flipped.
+# channel. The north row holds lanes 0 and 1 of the 4, and the south row
+# holds lanes 2 and 3, flipped.
 rule lane_tiles {
   set problems {}
   set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -399,9 +395,8 @@ proc interface_of {name} {
 rule pin_sides {
   set wrong {}
   set count 0
-  # x spans of the macros in the rows along the north and south edges; the
-  # pins of those edges lie clear of them, so that their nets do not climb
-  # through a lane channel
+  # Pins on the north and south edges must lie clear of the macros along
+  # those edges, so that their nets do not climb through a lane channel.
   set core_box [$block getCoreArea]
   set row_spans [dict create north {} south {}]
   foreach inst [$block getInsts] {
@@ -503,8 +498,7 @@ proc clock_root {net} {
   return ""
 }
 
-# Follows a net through buffers and inverters to the SI pins and scan
-# outputs that it reaches.
+# SI pins and scan outputs behind a net
 proc scan_stops {net} {
   set stops {}
   set nets [list $net]
@@ -791,9 +785,8 @@ rule layers {
     [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : "signals on M2 to M7, M8 and M9 hold the supplies, whose pins are on M9"}]
 }
 
-# Every supply shape and pin joins the M9 pins. The platform gives M8 and M9
-# no resistance, which the check refuses, so the extraction rules' values
-# are set first.
+# The platform gives M8 and M9 no resistance, which check_power_grid
+# refuses, so the extraction rules' values are set first.
 rule grid {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
