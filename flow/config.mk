@@ -46,9 +46,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 309.960 x 194.400 um (5740 sites, 720 rows), 1.59:1, 1.08 um inside
-# the die. At N_LANES = 4 the netlist's 14,570 um2 of cells, about 3,000 um2
-# more for the scan flops and the 28 macros' 17,293 um2 fill 58% of it.
+# The core is 309.960 um by 194.400 um (5740 sites by 720 rows, aspect 1.59)
+# and lies 1.08 um inside the die. At N_LANES = 4 the netlist's cells
+# (14,570 um2), about 3,000 um2 more for the scan flops and the 28 macros
+# (17,293 um2) fill 58% of it.
 export DIE_AREA  = 0 0 312.120 196.560
 export CORE_AREA = 1.080 1.080 311.040 195.480
 
@@ -97,10 +98,11 @@ export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
-# Macro clock pins are reached about this far ahead of the mean register
-# clock (ps), by macro_clock.tcl, with their clock slew within the bound
-# (ps, SS, placement estimate; sign-off allows 60 ps at TT) and the spread
-# of the register clocks grown by at most the last figure (ps).
+# macro_clock.tcl brings the macro clock pins this many ps ahead of the mean
+# register clock. It holds their clock slew within the second figure, taken
+# at SS on the placement estimate, which is tighter than the 60 ps at TT that
+# sign-off allows. The spread of the register clocks may grow by at most the
+# last figure.
 export PBS_MACRO_CLOCK_LEAD   = 35
 export PBS_MACRO_CLOCK_SLEW   = 45
 export PBS_MACRO_CLOCK_SPREAD = 3

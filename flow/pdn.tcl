@@ -14,7 +14,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis
-# in this session. These are the extraction rules' values.
+# in the layout flow, so the extraction rules' values are set here.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
@@ -27,14 +27,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps carry each macro's current from the M8 straps down to its M4
-# rails. At 0.120 um, sign-off of run R5 read a static drop of 3.4% at the
-# banks (limit 3%), most of it along the one or two straps over each bank.
+# rails. At a width of 0.120 um, sign-off of run R5 read a static drop of
+# 3.4% at the banks against a limit of 3%, most of it along the one or two
+# straps over each bank.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M8 stays narrow: every M5 to M8 via stack fills the M6 tracks under its
-# strap, and M6 is the only horizontal signal layer over the macros. Its
-# width is also the height of the M6 pads in those stacks, which the deck
-# limits to 640 nm and to odd multiples of 64 nm (0.8 um gave 200 markers of
-# rule M6.W.2 in run R5).
+# M8 stays narrow because every M5 to M8 via stack fills the M6 tracks under
+# its strap, and M6 is the only horizontal signal layer over the macros. The
+# M8 width is also the height of the M6 pads in those stacks, which the deck
+# limits to 640 nm and to odd multiples of 64 nm. A width of 0.8 um gave 200
+# markers of rule M6.W.2 in run R5.
 add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
