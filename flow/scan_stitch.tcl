@@ -51,7 +51,7 @@ proc is_buffer {master_name} {
 # Clock domain of each scan flop
 # ----------------------------------------------------------------------------
 
-# Walks back through clock gates, buffers and inverters to an input port.
+# Clock port behind a clock pin
 proc clock_root {net} {
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     set port [input_port_of $net]
@@ -94,7 +94,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A first stage takes its D from an asynchronous reset input or from a flop
-# of the other clock, through buffers at most. Its name is checked as well.
+# of the other clock, through buffers at most. Its name is checked as well,
+# because the synchronous reset of pbs_sync_bit puts a gate before that D.
 proc data_source {net} {
   for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
     set port [input_port_of $net]
@@ -229,7 +230,7 @@ foreach pool {core_items ring_items} {
   set $pool $kept
 }
 
-# The other core flops fill five columns of three regions each, by count.
+# Core chains in five columns of three regions
 set core_chains [expr {$chain_count - 1}]
 set columns 5
 set rows [expr {$core_chains / $columns}]
@@ -270,8 +271,8 @@ proc output_net {inst index} {
   return $net
 }
 
-# Drops what drives a scan output in the netlist: a tie, and the buffers
-# behind it that read nothing else.
+# The netlist ties each scan output. Remove the tie and the buffers behind
+# it that drive nothing else before the chain takes the port.
 proc free_port_net {net} {
   set port_net $net
   while {[set driver [driver_of $net]] ne ""} {
