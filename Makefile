@@ -36,7 +36,7 @@ help:
 include tools/synth.mk
 include tools/flow.mk
 include tools/reset_sim.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/views.mk
 include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
@@ -98,8 +98,9 @@ VIEWS_CHECK = python3 scripts/check_views.py --config flow/config.mk --constrain
 check-views:
 	$(VIEWS_CHECK) --views build/views
 
-# A fast model cut from the slow one, as a session with both corners loaded
-# writes it, and a LEF short of one pin must fail on exactly those items.
+# A fast model cut from the slow one, which is what the timer writes with
+# both corners loaded, and a LEF short of one pin must fail on exactly those
+# items.
 check-views-selftest:
 	rm -rf build/bad_views
 	mkdir -p build/bad_views
