@@ -63,7 +63,7 @@ module pbs_lane
   localparam logic [1:0] CHECK_LENGTH = 2'd2;
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   // One-hot position of the first clear bit
