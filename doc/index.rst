@@ -8,7 +8,8 @@ Alliston-PBS
 ============
 
 Alliston-PBS is a Protocol Buffers columnar shredder in ASAP7 at 1.35 GHz,
-with ``N_LANES`` field lanes (8 in this revision). It turns a 256-bit stream of length-delimited records into column
+with ``N_LANES`` field lanes and 28 SRAM macros (``N_LANES = 4`` in this
+revision). It turns a 256-bit stream of length-delimited records into column
 tuples on a 640-bit output link, with its schema loaded over a register ring.
 
 The documents are listed in the table below.

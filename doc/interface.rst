@@ -12,11 +12,14 @@ Alliston-PBS interface specification
 
 Alliston-PBS (top module ``pbs_shredder``) turns a stream of length-delimited
 Protocol Buffers records into column tuples. Records enter on a 256-bit
-AXI4-Stream at the west edge, are decoded by ``N_LANES`` field lanes (4 in
-this revision, as the plan derives), and leave on a 640-bit valid/ready link at the east edge as
-eight 80-bit slots per beat, one slot for each of eight column groups. The
-schema is loaded over a daisy-chained register ring at the north edge. Every
-figure below is for ``N_LANES = 8`` unless a formula is given.
+AXI4-Stream at the west edge, are decoded by ``N_LANES`` field lanes, and
+leave on a 640-bit valid/ready link at the east edge as eight 80-bit slots per
+beat, one slot for each of eight column groups. The schema is loaded over a
+daisy-chained register ring at the north edge.
+
+The delivered block has ``N_LANES = 4`` (lanes 0 to 3), as the design plan
+derives, and holds 28 SRAM macros. Every figure below is for this block
+unless a formula is given.
 
 2. Ports
 ========
@@ -386,16 +389,17 @@ register or a read of a write-only address returns with ``error`` set.
 ================  =========  ======  ==================================================
 Address           Name       Access  Fields
 ================  =========  ======  ==================================================
-``0x0000``        ID         RO      [31:16] 0x5042, [7:0] N_LANES
+``0x0000``        ID         RO      [31:16] 0x5042, [7:0] N_LANES (4)
 ``0x0001``        CTRL       RW      [0] LOAD
 ``0x0002``        STATUS     RO      [4:0] records in flight, [12:8] merge head,
                                      [16] LOAD, [17] quiescent
 ``0x0003``        COUNTS     RO      [15:0] records started, [31:16] records with a
                                      framing error (section 4.2), both wrapping
-``0x0100``        LANE_STAT  RO      Plus lane (bits 3:0): [4:0] oldest sequence number,
-                                     [9:8] records held, [28:16] outstanding bytes
-``0x1000``        SCHEMA     RW      Plus lane (bits 9:6) and entry (bits 5:0);
-                                     lane 15 writes every lane and cannot be read
+``0x0100``        LANE_STAT  RO      Plus lane 0 to 3 (bits 3:0): [4:0] oldest sequence
+                                     number, [9:8] records held, [28:16] outstanding
+                                     bytes
+``0x1000``        SCHEMA     RW      Plus lane 0 to 3 (bits 9:6) and entry (bits 5:0).
+                                     Lane 15 writes every lane and cannot be read
 ``0x2000``        COLUMN     RW      Plus column (bits 5:0): [3] valid, [2:0] null def level
 ================  =========  ======  ==================================================
 
