@@ -19,9 +19,11 @@ in the Alliston-PBS interface specification, and the floorplan and budgets
 in the Alliston-PBS design plan. These notes collect what the chip needs to
 connect, time, reset and load the block.
 
-The block is delivered as GDS, LEF, Liberty, netlist, parasitics and
-constraints, for the released revision and for the ECO revision. The pins are
-the same in both.
+The released revision is delivered as the views of section 11 (GDS, LEF,
+Liberty at SS, TT and FF, netlist, parasitics and constraints). ``make views``
+writes them from the routed layout, which on this revision's inputs is that
+of run R14, and no run record holds them yet. The ECO revision has no layout
+yet, so no view of it exists. It will keep the pins of the released revision.
 
 2. Pins
 =======
