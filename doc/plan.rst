@@ -24,11 +24,13 @@ its merger retires them in record order and inserts a null for each column
 that a record lacks. Tuples leave on a 640-bit valid/ready link as eight
 80-bit slots. The schema is loaded over a register ring at 100 MHz.
 
-The block is one flat level. The plan was sized at ``N_LANES = 8``, with 40
-macros and an estimated 80,000 standard cells as placed. The first synthesis
-set ``N_LANES = 4`` (section 9), with 28 macros. Ports, registers and the behaviour
-seen at them are given in the Alliston-PBS interface specification, and are
-not repeated here.
+The block is one flat level. The plan was first sized at ``N_LANES = 8``,
+with 40 macros and an estimated 80,000 standard cells as placed. The
+synthesis trial (run S1) showed that no lane count from 4 to 8 comes near
+that count, so the block has ``N_LANES = 4`` and 28 macros, and is planned at
+about 94,000 synthesized and 117,000 placed cells (section 9). Ports,
+registers and the behaviour seen at them are given in the Alliston-PBS
+interface specification, and are not repeated here.
 
 The targets are given in the table below.
 
@@ -43,6 +45,8 @@ Modes                           func, shift (both clocks 10 ns)
 Fields per lane and cycle       at least 0.85, sustained dense workload
 First-tuple latency             at most 14 ``clk_core`` cycles
 Threshold voltage               LVT, SLVT at most 28% of cells
+Size                            ``N_LANES = 4``, 28 macros (section 9)
+Standard cells                  about 94,000 synthesized, 117,000 placed
 Outline                         rectangle about 1.6:1, 60% starting utilization
 Routing layers                  signals M1 to M7, power M8 and M9
 Static IR drop                  within 3% per rail
@@ -88,18 +92,18 @@ master and instance name.
    * - Field lane
      - ``pbs_lane``
      - ``gen_lane[i].u_lane``
-     - 8
+     - 4
      - Window over the buffer, tag and value decode, nesting stack of four
        levels, schema lookup, tuple build, end-of-record token
    * - Record buffer
      - ``pbs_record_buffer``
      - ``u_half0``, ``u_half1``
-     - 16
+     - 8
      - One ``fakeram7_64x256`` behind a clock gate
    * - Schema table
      - ``pbs_schema_table``
      - ``u_schema``
-     - 8
+     - 4
      - One ``fakeram7_64x28``
    * - Crossbar
      - ``pbs_crossbar``
@@ -178,7 +182,7 @@ column and the error flag, and then releases the half.
 
 Group ``g`` takes the columns whose low three bits equal ``g``. Fields
 usually arrive in ascending field number, so a lane visits the groups in
-rotation. The crossbar holds one tuple for each group and lane in flops, and a
+rotation. The crossbar holds two tuples for each group and lane in flops, and a
 lane stalls only when its entry at the target group is still full. A group
 writes one held tuple per cycle into its bank, which is split into one queue
 per lane, or passes it straight to its output slot when it is the next tuple
@@ -206,7 +210,7 @@ and the column tables of the groups.
 2.3 Sizes
 ---------
 
-The main sizes are given in the table below, for ``N_LANES = 8``.
+The main sizes are given in the table below, for ``N_LANES = 4``.
 
 .. list-table::
    :header-rows: 1
@@ -229,15 +233,14 @@ The main sizes are given in the table below, for ``N_LANES = 8``.
      - 2
      - One for each buffer half
    * - Lane queue in a group
-     - 16 entries
+     - 32 entries
      - 128 bank words divided by ``N_LANES`` rounded up to a power of two
-       (32 entries at 4 lanes)
    * - Bank word
      - 128 bits
      - Holds one 81-bit ``tuple_t``
    * - Holding entries
      - 64
-     - One 81-bit tuple for each group and lane, 5,184 data flops
+     - Two 81-bit tuples for each group and lane, 5,184 data flops
    * - Token FIFO
      - 4 tokens
      - One FIFO for each group and lane (``TOKEN_DEPTH``)
@@ -245,8 +248,8 @@ The main sizes are given in the table below, for ``N_LANES = 8``.
      - 4 levels
      - Interface specification, section 5.3
 
-A dense record of 64 steps gives each group about 8 tuples, so a 16-entry
-queue lets a lane run about two dense records ahead of a group before it
+A dense record of 64 steps gives each group about 8 tuples, so a 32-entry
+queue lets a lane run about four dense records ahead of a group before it
 stalls.
 
 The token-full flag that reaches a lane is registered, and each group sets
@@ -279,18 +282,18 @@ below.
      - Power
    * - Record buffer half
      - ``fakeram7_64x256``
-     - 16
+     - 8
      - 33.25 x 46.80
      - 1,556.1
-     - 24,898
+     - 12,449
      - 1RW
      - 3 mW
    * - Schema table
      - ``fakeram7_64x28``
-     - 8
+     - 4
      - 14.63 x 6.00
      - 87.8
-     - 702
+     - 351
      - 1RW
      - 1 mW
    * - Reorder bank half
@@ -303,12 +306,12 @@ below.
      - 2 mW
    * - Total
      -
-     - 40
+     - 28
      -
      -
-     - 30,094
+     - 17,294
      -
-     - 88 mW
+     - 60 mW
 
 The pins sit on M4 along one edge of each macro, and the macros block M1 to
 M4 only, so signals can cross them on M5 to M7. The macros have a single
@@ -327,10 +330,10 @@ The following rules apply to the macros:
 * The bank macros have ``rclk`` and ``wclk`` on ``clk_core`` and their write
   masks tied high.
 
-The macros have 6,816 data and control inputs (264 on each buffer half, 36 on
+The macros have 4,560 data and control inputs (264 on each buffer half, 36 on
 each schema table and 144 on each bank half). The 1,024 write-mask inputs are
-constant and need no hold repair, which leaves 5,792 driven inputs for the
-hold budget of section 8.
+constant and need no hold repair, which leaves 3,536 driven inputs for the
+hold budget of section 8 (5,792 in the 8-lane plan).
 
 4. Clocks, resets and modes
 ===========================
@@ -482,7 +485,7 @@ that involve a macro pin rest on the typical macro view and are estimates.
      - 600 ps, 18 to 20 levels
    * - Least-loaded choice
      - The 13-bit outstanding-byte counters feed a one-level pairwise
-       comparison matrix (28 comparators at 8 lanes), and the choice updates
+       comparison matrix (6 comparators at 4 lanes), and the choice updates
        the counters in the same cycle. The ECO adds about 100 gates and one
        flop on this loop, so the released loop must leave room for them.
      - 600 ps
@@ -574,21 +577,24 @@ is written.
 -----------
 
 The outline is a rectangle of about 1.6:1, wide along the west-to-east data
-flow. The macros take 30,094 µm² (section 3), about 30,100 µm². The cells
-are estimated at 14,000 µm², which counts the hold buffers at the macro inputs
-and the 64 holding entries of the crossbar. At 60% utilization the core is
+flow. It was first derived for the 8-lane plan, whose 40 macros take
+30,094 µm². The cells were estimated at 14,000 µm², which counts the hold
+buffers at the macro inputs and the holding entries of the crossbar. At 60%
+utilization the core was
 
    (30,100 + 14,000) / 0.60 = 73,500 µm²,
 
-and at 1.6:1 this gives a core near 343 x 214 µm. The cell area is an
-estimate, so the outline is recomputed from the cell area of the first
-placement and then fixed at RTL freeze.
+and at 1.6:1 this gives a core near 343 x 214 µm. The cell area was an
+estimate, so the outline was recomputed from the cell area of the first
+placement and then fixed at RTL freeze. At 4 lanes the 28 macros take
+17,294 µm² (section 3). The die is 312.12 x 196.56 µm and the core
+309.96 x 194.40 µm (aspect 1.59), 1.08 µm inside the die, at 59% utilization
+in run P1.
 
-The height holds two macro rows of 46.80 µm and a center band of about
-110 µm, 203.6 µm in all, which leaves about 10 µm for halos and the core
-edges. The width holds four lane tiles of 84.5 µm, 338 µm in all, which
-leaves about 5 µm. Neighbouring tiles meet at macro edges without pins, so
-the halos there stay narrow.
+The height holds two macro rows of 46.80 µm and the center band between
+them. Each row holds two lane tiles of 84.5 µm from the west end.
+Neighbouring tiles meet at macro edges without pins, so the halos there stay
+narrow.
 
 6.2 Regions
 -----------
@@ -696,7 +702,7 @@ M9        Block power pins (``VDD``, ``VSS``)
 
 Signals use M1 to M7 only. The static IR drop must stay within 3% per rail.
 The power of the sustained workload is simulated on the final netlist with
-its parasitics, and the macro powers of section 3 (88 mW in all) are added.
+its parasitics, and the macro powers of section 3 (60 mW in all) are added.
 The 3% is the block's share and is measured from its M9 pins.
 
 8. Clock tree
@@ -754,9 +760,10 @@ Synthesis gave about 17,700 cells a lane and 103,436 cells at 4 lanes, so
 every value of the range lies above 80,000 and ``N_LANES`` is 4. Clock gates
 inferred from register enables bring 4 lanes to 93,579 synthesized cells.
 The two rows of the floorplan then hold two lane tiles each, packed from the
-west, and the outline follows from the placed cell area (run P1): a die of
-312.1 x 196.6 µm at 59% utilization. The sizes of sections 3 and 6 are those
-of the 8-lane plan and are kept for reference.
+west, and the outline follows from the placed cell area of run P1
+(section 6.1). The planned size is therefore 4 lanes and 28 macros, with
+about 94,000 synthesized and 117,000 placed cells. Sign-off of run R14
+counts 93,551 synthesized cells, and its layout holds 117,416 logic cells.
 
 10. ECO
 =======
@@ -841,7 +848,7 @@ The runs are selected by name and are given in the table below.
    * - ``reset_min``
      - Resets at their minimum length, alone and together, from a random
        start state, and at each cycle of a ring crossing.
-   * - ``beats``
+   * - ``records``
      - Several records in one beat, zero-length records, bytes values of 0,
        1, 8, 9 and 16 bytes, sparse records that send nothing to a group.
    * - ``repeated``
@@ -859,9 +866,9 @@ field number from 1 to 15 in each message, and one nesting level, sent back
 to back. Most fields are one- and two-byte varints, with a few longer ones
 and some fixed32, fixed64 and short bytes fields. The figure is the field
 decode steps (scalar fields, bytes lengths and chunks) divided by
-``N_LANES`` and by the cycles of the steady window. At 8 lanes the input
-carries 32 / 8 = 4 bytes per lane and cycle, so at 0.85 a step may take at
-most 4.7 bytes with its share of tags, headers and prefixes. The workload
+``N_LANES`` and by the cycles of the steady window. At 4 lanes the input
+carries 32 / 4 = 8 bytes per lane and cycle, so at 0.85 a step may take at
+most 9.4 bytes with its share of tags, headers and prefixes. The workload
 keeps each step under 4.5 bytes. The latency
 figure counts ``clk_core`` cycles from the handshake of the beat with the
 record's last byte to the handshake of the beat with its first tuple.
