@@ -54,7 +54,8 @@ every link joined flops on different clock leaves, and the 5% derate on the
 unshared part of their clock paths needed a buffer on each. The stage now
 regroups each chain after the tree so that flops on one clock net follow each
 other, keeping each chain's flops and its last flop, and the hold margin of
-the flow went from 15 to 5 ps.
+the flow went from 15 to 5 ps. The three runs are compared in the table
+below.
 
 ============================  ==========  ==========  ==========
 Figure                        C2          C3          C4
@@ -75,15 +76,16 @@ After C4 the hold buffers drive the macro inputs (737 trees of 1,903
 buffers), flop inputs behind logic (1,576 trees of 2,172 buffers), scan
 inputs across leaves (1,050 trees of 1,397 buffers) and shared logic near the
 launching flops (700 trees of 2,305 buffers). This is the hold buffer count
-that design review finding R12 asks for. Sign-off hold at FF is in record
-r1_route.rst.
+that design review finding R12 asks for. Sign-off hold at FF is given in
+the record "R1 to R9: first routed layouts", section 6.
 
 5. Insertion delay
 ==================
 
 With LVT buffers the tree of C4 had 339 to 373 ps of insertion delay against
 the specification's 350 ps. The tree is built of SLVT buffers from run R3 on
-(record r1_route.rst), which gives 254 to 284 ps at the same skew bound.
+(record "R1 to R9: first routed layouts", section 3), which gives 254 to 284 ps at
+the same skew bound.
 
 6. Not run
 ==========

@@ -20,9 +20,10 @@ the same RTL.
 2. Lane count
 =============
 
-Synthesis at 4 to 8 lanes (S1, record synth_trial.rst) gave 103,436 to
-174,198 cells without inferred clock gates, so no lane count comes near the
-planned 80,000 placed cells and 4 lanes is nearest. The two-entry holding
+Synthesis at 4 to 8 lanes (S1, record "Synthesis trial for N_LANES",
+section 2) gave 103,436 to 174,198 cells without inferred clock gates, so no
+lane count comes near the planned 80,000 placed cells and 4 lanes is nearest.
+The two-entry holding
 places (needed for throughput, section 4) added 2,656 registers. Inferred
 clock gates then took the count from about 119,000 to 93,579 (S2). The
 synthesis log gives 93,579 cells, 27,197 of them registers, and
@@ -41,6 +42,8 @@ The floorplan report and the flow's timer after detailed placement give::
     tns max 0.00
     wns max 0.00
     worst slack max 14.65
+
+The main figures of the placed design are given in the table below.
 
 =====================  =============================
 Figure                 P1

@@ -16,8 +16,9 @@ with the registers instead of about 35 ps ahead (design review R12). Each run
 below takes the netlist of S2 through the whole layout flow on 8 threads,
 except R13 (6 threads), from the floorplan to the GDS in about three to five
 minutes. Figures marked extracted come from the clock tree script on the
-routed layout and its parasitics at SS; the others are the layout flow's
-own. R10 and R14 were kept; R11, R12 and R13 were taken back.
+routed layout and its parasitics at SS, and the others are the layout flow's
+own. R10 and R14 were kept, and R11, R12 and R13 were taken back. The runs
+are compared in the table below.
 
 ====  =====================================  ========  =====  =======  ========  =========  ==============
 Run   Change                                 Overflow  DRC    Skew ps  Lead ps   Insertion  Kept
@@ -76,7 +77,7 @@ Each macro is clocked through a clock gate of its own, and the tree builder
 balances the macro pins with the registers by the buffers it puts in front
 of and behind those gates. Two ways to take the pins earlier failed.
 
-- R6 (record r1_route.rst) moved each macro clock pin, of 25 fF, to the
+- R6 (record "R1 to R9: first routed layouts", section 5) moved each macro clock pin, of 25 fF, to the
   input of its leaf buffer. That loaded a net that also clocks registers,
   and made both later.
 - R11 moved each gate's clock pin, of about 1 fF, to the net up to three

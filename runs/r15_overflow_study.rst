@@ -15,8 +15,9 @@ edges, two in lane 2's channel and one in lane 0's. The runs below look
 for the cause. Each takes the netlist of S2 through the whole flow on 4
 threads in a scratch build, except R21 (8 threads, section 4). R15 repeats
 R14 on 4 threads and gives the same overflow, no router marker and the same
-final timing report, so the others compare with it. Slack is the layout flow's own, after the routed repair.
-None of these runs was kept.
+final timing report, so the others compare with it. None of these runs was
+kept. The runs are compared in the table below, where slack is the layout
+flow's own, after the routed repair.
 
 ====  =============================================  ==========  ===  ========  =======  =====================
 Run   Change                                         Overflow    DRC  Setup ps  Hold ps  Kept

@@ -12,7 +12,7 @@ R1 to R9: first routed layouts
 
 Each run takes the netlist of S2 (4 lanes) through the whole layout flow on 8
 threads: floorplan, macros, power grid, scan swap, placement, scan stitching,
-clock tree (record c1_clock_tree.rst), global and detailed routing, fill,
+clock tree (record "C1 to C4: first clock trees"), global and detailed routing, fill,
 extraction and the GDS merge. A run from the floorplan to the GDS took about
 8 minutes, of which detailed routing took under one. Sign-off timing
 (``signoff run --only slack,electrical,clocks``) was run on R3 and R4, the
@@ -81,7 +81,8 @@ that buffer's input. The hold buffers of the clock tree stage rose from 7,417
 to 18,397, those on macro inputs from 1,903 to 8,424, so the move made the
 macro clocks later rather than earlier at the flow's estimate, and it was
 taken back. The lead stays open in signoff/pending. Hold at FF is met without
-it (section 6), with the hold buffers of section 4 of record c1_clock_tree.rst.
+it (section 6), with the hold buffers of the record "C1 to C4: first clock trees",
+section 4. The first routed runs are compared in the table below.
 
 ====================================  ========  ========  ========  ========
 Figure                                R1        R3        R4        R5
@@ -116,7 +117,7 @@ failed the checks below::
                   u_input.beat_data[242]$_DFFE_PP_/D
     ERROR record  runs/signoff.csv has no row for pbs_shredder
 
-Each was mended as the table below gives, and the checks that the fixes
+Each was mended, and the checks that the fixes
 touched (equiv, rtl, ir, drc, slack, routing) ran again on R9, rtl once more
 with the ``[[retimed]]`` list::
 
@@ -127,6 +128,9 @@ with the ``[[retimed]]`` list::
     PASS  drc          3 of 3 items passed, 2270 s
     PASS  rtl          6 of 6 items passed, 178 s
     figures: setup_slack_ns=0.017055 hold_slack_ns=0.005708 ir_drop_pct=2.454
+
+The cause and fix of each failed check, with its result on R9, are given in
+the table below.
 
 ==========  ==============================================  ===================
 Check       Cause and fix                                   R9
