@@ -7,48 +7,53 @@
 Table of runs
 =============
 
-Each run that decided something is listed in the table below, with its
-record where one exists. Slack is in ps, setup at SS and hold at FF. Runs
-marked sign-off or timing give sign-off's figures on extracted parasitics;
-the others give the layout flow's own timer (5% derate, 22 ps setup and
-8 ps hold uncertainty). Overflow is the global route's, in tracks, and DRC
-the router's markers. Area is the logic cell area in um2. Every timing
-figure rests on the macros' typical-only views and is an estimate.
+Each run that decided something is listed in the table below, with the
+title and section of its record. Slack is in ps, setup at SS and hold at FF.
+Runs marked sign-off or timing give sign-off's figures on extracted
+parasitics. The others give the layout flow's own timer, with a 5% derate and
+22 ps setup and 8 ps hold uncertainty. Overflow is the global route's, in
+tracks, and DRC counts the router's markers. Cells is the area of the
+standard cells alone, without the macros. All is the area of the standard
+cells and the macros together, as synthesis and the placement report give
+it. A run that has only one of the two figures shows ``--`` in the other.
+Every timing figure rests on the macros' typical-only views and is an
+estimate.
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(R14). It is generated: ``signoff run signoff/pbs_shredder.toml --record``
-writes it, and the check ``record`` compares later runs with it.
+===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ============================================================
+Run  Date        Stage reached       WNS ps  TNS ps  Hold ps  Overflow  DRC  Cells um2  All um2  Record
+===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ============================================================
+S1   2026-12-23  synthesis, 8 lanes  +1      --      --       --        --   24,752     54,035   Synthesis trial for N_LANES, section 2
+S2   2026-12-23  synthesis           -4      --      --       --        --   --         31,865   P1: first placement, 4 lanes, section 2
+P1   2026-12-23  placement           +14.7   0       --       not run   --   --         35,624   P1: first placement, 4 lanes, section 3
+M1   2026-12-23  mutants             --      --      --       --        --   --         --       P1: first placement, 4 lanes, section 5
+M2   2026-12-23  mutants             --      --      --       --        --   --         --       P1: first placement, 4 lanes, section 5
+C1   2026-12-23  clock tree          -282.8  --      --       --        --   --         --       C1 to C4: first clock trees, section 2
+C2   2026-12-23  clock tree          -73.5   --      +11.7    --        --   --         --       C1 to C4: first clock trees, section 4
+C4   2026-12-23  clock tree          +1.3    0       +5.5     --        --   --         --       C1 to C4: first clock trees, section 4
+R1   2026-12-23  detailed route      --      --      --       69        636  --         --       R1 to R9: first routed layouts, section 2
+R2   2026-12-23  detailed route      --      --      --       --        955  --         --       R1 to R9: first routed layouts, section 2
+R3   2026-12-23  GDS, timing         --      --      -94.8    63        0    --         --       R1 to R9: first routed layouts, section 4
+R4   2026-12-23  GDS, timing         +22.2   0       -23.1    59        0    --         --       R1 to R9: first routed layouts, section 4
+R5   2026-12-23  GDS, sign-off       +16.8   0       -0.4     50        0    19,203     --       R1 to R9: first routed layouts, section 6
+R6   2026-12-23  clock tree          +0.1    --      +5.5     90        --   --         --       R1 to R9: first routed layouts, section 5
+R7   2026-12-23  GDS                 +8.9    0       +10.2    50        0    --         --       R1 to R9: first routed layouts, section 6
+R8   2026-12-23  GDS, IR             +15.9   0       +5.3     26        0    --         --       R1 to R9: first routed layouts, section 6
+R9   2026-12-23  GDS, sign-off       +17.1   0       +5.7     31        0    19,208     --       R1 to R9: first routed layouts, section 6
+R10  2026-12-23  GDS                 +16.0   0       --       11        0    --         --       R10 to R14: global-route overflow and macro clock, section 2
+R11  2026-12-23  GDS                 +15.4   0       +6.6     15        0    --         --       R10 to R14: global-route overflow and macro clock, section 3
+R12  2026-12-23  GDS                 +16.0   0       +6.0     53        0    --         --       R10 to R14: global-route overflow and macro clock, section 2
+R13  2026-12-23  GDS                 --      --      --       --        --   --         --       R10 to R14: global-route overflow and macro clock, section 3
+R14  2026-12-23  GDS, sign-off       +14.7   0       +6.8     3         0    18,918     --       R10 to R14: global-route overflow and macro clock, section 4
+R15  2026-12-24  GDS                 +12.1   --      +7.1     3         0    --         --       R15 to R21: cause of the last overflow, section 1
+R16  2026-12-24  GDS                 +11.2   --      +8.6     10        0    --         --       R15 to R21: cause of the last overflow, section 1
+R17  2026-12-24  GDS                 +11.0   --      +8.6     3         0    --         --       R15 to R21: cause of the last overflow, section 1
+R18  2026-12-24  GDS                 +2.5    --      +7.2     5         0    --         --       R15 to R21: cause of the last overflow, section 1
+R19  2026-12-24  GDS                 +22.5   --      +6.7     3         0    --         --       R15 to R21: cause of the last overflow, section 3
+R20  2026-12-24  GDS                 +22.8   --      +6.4     9         0    --         --       R15 to R21: cause of the last overflow, section 1
+R21  2026-12-24  GDS                 +3.6    0       --       7         0    --         --       R15 to R21: cause of the last overflow, section 4
+===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ============================================================
 
-====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
-Run   Date        Stage reached   WNS ps   TNS ps  Hold    Overflow  DRC    Area um2          Record
-====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
-S1    2026-12-23  synthesis       +1       --      --      --        --     54,035 (8 lanes)  synth_trial.rst
-S2    2026-12-23  synthesis       -4       --      --      --        --     31,865 (4 lanes)  p1_placed.rst
-P1    2026-12-23  placement       +14.7    0       --      not run   --     35,624            p1_placed.rst
-M1    2026-12-23  mutants         --       --      --      --        --     --                p1_placed.rst
-M2    2026-12-23  mutants         --       --      --      --        --     --                p1_placed.rst
-C1    2026-12-23  clock tree      -282.8   --      --      --        --     --                c1_clock_tree.rst
-C2    2026-12-23  clock tree      -73.5    --      +11.7   --        --     --                c1_clock_tree.rst
-C4    2026-12-23  clock tree      +1.3     0       +5.5    --        --     --                c1_clock_tree.rst
-R1    2026-12-23  detailed route  --       --      --      69        636    --                r1_route.rst
-R2    2026-12-23  detailed route  --       --      --      --        955    --                r1_route.rst
-R3    2026-12-23  GDS, timing     --       --      -94.8   63        0      --                r1_route.rst
-R4    2026-12-23  GDS, timing     +22.2    0       -23.1   59        0      --                r1_route.rst
-R5    2026-12-23  GDS, sign-off   +16.8    0       -0.4    50        0      19,203            r1_route.rst
-R6    2026-12-23  clock tree      +0.1     --      +5.5    90        --     --                r1_route.rst
-R7    2026-12-23  GDS             +8.9     0       +10.2   50        0      --                r1_route.rst
-R8    2026-12-23  GDS, IR         +15.9    0       +5.3    26        0      --                r1_route.rst
-R9    2026-12-23  GDS, sign-off   +17.1    0       +5.7    31        0      19,208            r1_route.rst
-R10   2026-12-23  GDS             +16.0    0       --      11        0      --                r10_overflow_and_macro_clock.rst
-R11   2026-12-23  GDS             +15.4    0       +6.6    15        0      --                r10_overflow_and_macro_clock.rst
-R12   2026-12-23  GDS             +16.0    0       +6.0    53        0      --                r10_overflow_and_macro_clock.rst
-R13   2026-12-23  GDS             --       --      --      --        --     --                r10_overflow_and_macro_clock.rst
-R14   2026-12-23  GDS, sign-off   +14.7    0       +6.8    3         0      18,918            r10_overflow_and_macro_clock.rst
-R15   2026-12-24  GDS             +12.1    --      +7.1    3         0      --                r15_overflow_study.rst
-R16   2026-12-24  GDS             +11.2    --      +8.6    10        0      --                r15_overflow_study.rst
-R17   2026-12-24  GDS             +11.0    --      +8.6    3         0      --                r15_overflow_study.rst
-R18   2026-12-24  GDS             +2.5     --      +7.2    5         0      --                r15_overflow_study.rst
-R19   2026-12-24  GDS             +22.5    --      +6.7    3         0      --                r15_overflow_study.rst
-R20   2026-12-24  GDS             +22.8    --      +6.4    9         0      --                r15_overflow_study.rst
-R21   2026-12-24  GDS             +3.6     0       --      7         0      --                r15_overflow_study.rst
-====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
+The main figures of the last whole sign-off run (R14) are kept in
+``runs/signoff.csv``. The file is generated by
+``signoff run signoff/pbs_shredder.toml --record``, and the check ``record``
+compares later runs with it.
