@@ -47,6 +47,7 @@ FLOW_STAGE_INPUTS = \
   2_1_floorplan:$(FLOW_DIR)/scan_swap.tcl \
   2_2_floorplan_macro:$(FLOW_DIR)/macros.tcl \
   2_4_floorplan_pdn:$(FLOW_DIR)/pdn.tcl \
+  2_4_floorplan_pdn:$(FLOW_DIR)/pdn_channels.tcl \
   3_3_place_gp:$(FLOW_DIR)/scan_stitch.tcl \
   3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
   4_1_cts:$(FLOW_DIR)/cts_finish.tcl \
