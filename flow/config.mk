@@ -58,6 +58,7 @@ export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_channels.tcl
 
 export MACRO_PLACE_HALO  = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0

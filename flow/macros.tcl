@@ -238,19 +238,29 @@ foreach mouth $mouths {
 # Dispatch region
 # ----------------------------------------------------------------------------
 
-# Dispatch stays at the west end of the band, beside the input pins, and its
-# region keeps room for the ECO's cells.
-set dispatch_box [list $core_x0 [expr {$band_y0 + [um 4.0]}] \
-                      [expr {$core_x0 + [um 60.0]}] [expr {$band_y1 - [um 4.0]}]]
+# Dispatch stays at the west end of the band, beside the input pins. Its
+# region is sized to hold its cells at half density, so that the ECO has
+# room, and the rest of the band stays open to the input and lane logic.
+set dispatch_insts {}
+set dispatch_area 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_framer[./]u_dispatch[./]} [string map {\\ ""} [$inst getName]]]} {
+    lappend dispatch_insts $inst
+    set master [$inst getMaster]
+    set dispatch_area [expr {$dispatch_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set dispatch_width  [um 12.0]
+set dispatch_height [expr {round(2.0 * $dispatch_area / $dispatch_width)}]
+set dispatch_y0 [expr {($band_y0 + $band_y1 - $dispatch_height) / 2}]
+set dispatch_box [list $core_x0 $dispatch_y0 \
+                      [expr {$core_x0 + $dispatch_width}] [expr {$dispatch_y0 + $dispatch_height}]]
 set region [odb::dbRegion_create $block dispatch_region]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}$dispatch_box
 set dispatch_group [odb::dbGroup_create $region dispatch_group]
-set dispatch_cells 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_framer[./]u_dispatch[./]} [string map {\\ ""} [$inst getName]]]} {
-    $dispatch_group addInst $inst
-    incr dispatch_cells
-  }
+foreach inst $dispatch_insts {
+  $dispatch_group addInst $inst
 }
-utl::info FLW 904 "Dispatch region: $dispatch_cells cells."
+utl::info FLW 904 "Dispatch region: [llength $dispatch_insts] cells,\
+  [format %.1f [expr {$dispatch_height / double($dbu)}]] um tall."

@@ -40,7 +40,9 @@ add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.8 -pitch 21.6 -offse
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Rail stacks put their M3 and M4 pads on the tracks, so that each pad
+# blocks one track of a layer and not two.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 # Cut pitches widened for the via spacing rules of V6 and V8
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
