@@ -35,12 +35,13 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Scan chains hold their functional data paths in this mode. The layout flow
 # (PBS_LAYOUT_FLOW) leaves scan_en free, so that shift paths get hold repair
-# there too. scan_en and scan_in then have no setup check, because they only
-# change at the 10 ns shift clock, which the shift mode times.
+# there too. scan_en then has no setup check, because it only changes at the
+# 10 ns shift clock, which the shift mode times. scan_in keeps its check, as
+# sign-off times it at each chain's first SI pin.
 if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

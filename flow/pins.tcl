@@ -63,8 +63,9 @@ set_io_pin_constraint -pin_names $link -region right:$band_y0-$band_y1
 # Register ring, north, east of the lane tiles
 # ----------------------------------------------------------------------------
 
+# The ring's scan chain enters and leaves here, beside its flops.
 set ring [concat clk_ring ring_rst_n [bus ring_in_data 16] ring_in_valid \
-                 [bus ring_out_data 16] ring_out_valid]
+                 [bus ring_out_data 16] ring_out_valid {scan_in[15]} {scan_out[15]}]
 set_io_pin_constraint -pin_names $ring \
   -region top:$edge_x0-$edge_x1
 
@@ -72,7 +73,8 @@ set_io_pin_constraint -pin_names $ring \
 # Clock, reset, test and scan, south, east of the lane tiles
 # ----------------------------------------------------------------------------
 
-set test [concat [bus scan_in 16] clk_core core_rst_n test_mode scan_en [bus scan_out 16]]
+set test [concat [lrange [bus scan_in 16] 0 14] clk_core core_rst_n test_mode scan_en \
+                 [lrange [bus scan_out 16] 0 14]]
 set_io_pin_constraint -pin_names $test -group -order \
   -region bottom:$edge_x0-$edge_x1
 

@@ -5,7 +5,7 @@
 
 # Hooks are sourced inside a procedure, so what the procedures here share
 # is declared global.
-global block stripe_um enable_fanout middle_x
+global block stripe_um enable_fanout middle_x first_stage
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -230,6 +230,35 @@ foreach pool {core_items ring_items} {
   set $pool $kept
 }
 
+# Each chain starts on the free flop of its region nearest its scan_in pin,
+# because the path from scan_in to that flop is timed in functional mode.
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc head_first {chain items} {
+  lassign [pin_center "scan_in\[$chain\]"] pin_x pin_y
+  set best ""
+  set best_distance ""
+  foreach item $items {
+    lassign $item inst x y
+    if {[dict exists $::first_stage $inst]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 929 "Chain $chain has no flop that may start it."
+  }
+  set rest [lsearch -all -inline -not -exact $items $best]
+  return [concat [list [lindex $best 0]] [serpentine $rest]]
+}
+
 # Core chains in five columns of three regions
 set core_chains [expr {$chain_count - 1}]
 set columns 5
@@ -251,11 +280,12 @@ for {set column 0} {$column < $columns} {incr column} {
     if {$chain == $ring_chain} {
       incr chain
     }
-    dict set chains $chain [concat [serpentine $region] [list [dict get $tails $chain]]]
+    dict set chains $chain [concat [head_first $chain $region] [list [dict get $tails $chain]]]
     incr chain
   }
 }
-dict set chains $ring_chain [concat [serpentine $ring_items] [list [dict get $tails $ring_chain]]]
+dict set chains $ring_chain [concat [head_first $ring_chain $ring_items] \
+                                   [list [dict get $tails $ring_chain]]]
 
 # ----------------------------------------------------------------------------
 # Stitching

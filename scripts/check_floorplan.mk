@@ -26,15 +26,15 @@ check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) > $(CHECK_FLOW)/check_floorplan.log 2>&1; \
 	status=$$?; grep -a -E '^(PASS|FAIL|all rules|[0-9]+ rules)' $(CHECK_FLOW)/check_floorplan.log; exit $$status
 
-# The broken copy must fail on the orientation and pin rules, beyond what
-# the good DEF already fails, and otherwise only on rules that a turned
-# macro also breaks.
-CHECK_MUST_FAIL = orientation pin_sides
+# The broken copy must fail on the orientation, pin and scan port rules,
+# beyond what the good DEF already fails, and otherwise only on rules that
+# a turned macro also breaks.
+CHECK_MUST_FAIL = orientation pin_sides scan_ports
 CHECK_MAY_FAIL  = keepout lane_tiles macro_grid grid
 
 check-floorplan-selftest:
 	mkdir -p $(dir $(CHECK_BAD))
-	python3 $(CHECK_PROJECT)/scripts/make_bad_floorplan.py $(CHECK_DEF) $(CHECK_BAD)
+	python3 $(CHECK_PROJECT)/scripts/make_bad_floorplan.py $(CHECK_DEF) $(CHECK_CHAINS) $(CHECK_BAD)
 	CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) > $(CHECK_BAD:.def=_good.log) 2>&1; \
 	CHECK_DEF=$(CHECK_BAD) $(CHECK_RUN) > $(CHECK_BAD:.def=.log) 2>&1; \
 	status=$$?; grep -a -E '^(PASS|FAIL)' $(CHECK_BAD:.def=.log); \

@@ -381,7 +381,9 @@ proc interface_of {name} {
     s_axis_*  { return {west M4 0} }
     tuple_*   { return {east M4 0} }
     ring_*    -
-    clk_ring  { return {north M5 1} }
+    clk_ring  -
+    {scan_in\[15\]} -
+    {scan_out\[15\]} { return {north M5 1} }
     clk_core  -
     core_rst_n -
     test_mode -
@@ -654,6 +656,55 @@ rule chain_ends {
   }
   report chain_ends [expr {[llength $bad] == 0 && [dict size $chains] > 0}] \
     [expr {[llength $bad] ? [join $bad {; }] : "no chain ends on a synchronizer's first stage"}]
+}
+
+# Each chain starts on the flop nearest its scan_in pin and ends on the one
+# nearest its scan_out pin, since both hops are timed in functional mode.
+# Detailed placement moves flops after stitching, hence the 5 um allowance.
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_distance {inst pin} {
+  lassign $pin pin_x pin_y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+
+rule scan_ports {
+  set allowance [expr {5.0 * $::dbu}]
+  set bad {}
+  set worst 0
+  dict for {chain order} $chains {
+    if {[llength $order] < 2} {
+      continue
+    }
+    foreach {end port candidates} [list \
+        head "scan_in\[$chain\]" [lrange $order 0 end-1] \
+        tail "scan_out\[$chain\]" [lrange $order 1 end]] {
+      set pin [pin_center $port]
+      set end_inst [expr {$end eq "head" ? [lindex $order 0] : [lindex $order end]}]
+      set distance [pin_distance $end_inst $pin]
+      set nearest $distance
+      foreach inst $candidates {
+        if {[regexp {(^|\.)u_[a-z0-9_]*(sync|rst)[a-z0-9_]*\.stage1($|[$_])} [clean_name [$inst getName]]]} {
+          continue
+        }
+        set nearest [expr {min($nearest, [pin_distance $inst $pin])}]
+      }
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $nearest + $allowance} {
+        lappend bad [format "chain %d %s %.1f um from %s, nearest flop %.1f um" \
+                       $chain $end [um $distance] $port [um $nearest]]
+      }
+    }
+  }
+  report scan_ports [expr {[llength $bad] == 0 && [dict size $chains] > 0}] \
+    [expr {[llength $bad] ? [join [lrange $bad 0 3] {, }] : \
+      [format "every chain starts and ends on the flop nearest its scan pins, at most %.1f um away" [um $worst]]}]
 }
 
 # SE pins reach scan_en through buffers and pairs of inverters only.

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
 # make_bad_floorplan.py
-# Copy of a placed DEF that breaks two floorplan rules
+# Copy of a placed DEF that breaks three floorplan rules
 # ============================================================================
 import re
 import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: make_bad_floorplan.py PLACED.def BAD.def")
-    source, target = sys.argv[1], sys.argv[2]
+    if len(sys.argv) != 4:
+        sys.exit("usage: make_bad_floorplan.py PLACED.def CHAINS.txt BAD.def")
+    source, chain_file, target = sys.argv[1], sys.argv[2], sys.argv[3]
     with open(source) as stream:
         lines = stream.read().split("\n")
 
@@ -43,11 +43,36 @@ def main():
         if moved:
             break
 
-    if turned is None or moved is None:
-        sys.exit(f"{source}: no record buffer or no input stream pin to change")
+    # Chain 0 starts in the middle of its region: its first flop and its
+    # middle flop trade places.
+    chain, members = None, []
+    with open(chain_file) as stream:
+        for line in stream:
+            fields = line.split()
+            if line.startswith("chain "):
+                chain = fields[1]
+            elif chain == "0" and line.startswith("  "):
+                members.append(fields[0])
+    swapped = None
+    if len(members) > 2:
+        first, middle = members[0], members[len(members) // 2]
+        places = {}
+        for index, line in enumerate(lines):
+            match = re.match(r"\s*- (\S+) \S+ (\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) \S+)", line)
+            if match and match.group(1).replace("\\", "") in (first, middle):
+                places[match.group(1).replace("\\", "")] = (index, match.group(2))
+        if len(places) == 2:
+            (first_index, first_place), (middle_index, middle_place) = places[first], places[middle]
+            lines[first_index] = lines[first_index].replace(first_place, middle_place)
+            lines[middle_index] = lines[middle_index].replace(middle_place, first_place)
+            swapped = first
+
+    if turned is None or moved is None or swapped is None:
+        sys.exit(f"{source}: no record buffer, input stream pin or chain 0 flop to change")
     with open(target, "w") as stream:
         stream.write("\n".join(lines))
-    print(f"{target}: {turned} turned to R90, {moved} moved to the east edge")
+    print(f"{target}: {turned} turned to R90, {moved} moved to the east edge, "
+          f"{swapped} moved to the middle of chain 0")
 
 
 if __name__ == "__main__":
