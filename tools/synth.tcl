@@ -65,11 +65,15 @@ set_dont_use {
 
 set_thread_count 4
 
+# Unpacked arrays are named by row and bit of the row word, as slang reads
+# them for the sign-off RTL check. Element names collide with slang's for
+# arrays of single bits (token_error[lane][entry]), and the check then pairs
+# the wrong flops.
+set read_options {-top pbs_shredder -arrays bits}
 if {$n_lanes ne "" && $n_lanes ne "-"} {
-  read_rtl -top pbs_shredder -parameter N_LANES=$n_lanes $rtl_files
-} else {
-  read_rtl -top pbs_shredder $rtl_files
+  lappend read_options -parameter N_LANES=$n_lanes
 }
+read_rtl {*}$read_options $rtl_files
 
 # Registers keep their names and values, including constant and equal ones,
 # so that the sign-off RTL check can pair every flop with its source.
