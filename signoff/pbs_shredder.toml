@@ -78,13 +78,3 @@ reason = "asynchronous reset ports, each synchronized into its own clock by pbs_
 scheme = "static"
 from   = ["test_mode"]
 reason = "test strap, set before the clocks start and held for the whole test or mission"
-
-# Registers that the equivalence checker proves equal to the RTL (run R9,
-# final netlist, scan_en and test_mode at 0) and sign-off's RTL comparison
-# does not, because synthesis rebuilt the logic around them.
-[[retimed]]
-registers = ["gen_group[*].u_group.*", "u_framer.u_dispatch.head_seq*",
-             "gen_lane[*].u_lane.position_q*", "gen_lane[*].u_lane.value_wire_q*",
-             "gen_lane[*].u_lane.check_q*", "gen_lane[*].u_lane.depth_q*",
-             "gen_lane[*].u_lane.error_q*"]
-reason = "proved equal to the RTL by the equivalence checker on the final netlist of run R9 (make equiv, EQUIVALENT, exit 0); sign-off's comparison of these registers with the RTL found differences that the proof rules out"
