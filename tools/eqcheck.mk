@@ -61,7 +61,7 @@ define equiv_prepare
 	  *) false ;; \
 	esac
 	@echo "reference from the RTL of design.json"
-	@cd $(EQUIV_PROJECT) && gatesyn ref --top pbs_shredder $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@cd $(EQUIV_PROJECT) && gatesyn ref --top pbs_shredder --names slang $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  -o $(1)/in/ref.v --findings $(1)/ref.findings --remove-port scan_out $(EQUIV_RTL) \
 	  > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
