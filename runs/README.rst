@@ -51,4 +51,5 @@ R18   2026-12-24  GDS             +2.5     --      +7.2    5         0      --  
 R19   2026-12-24  GDS             +22.5    --      +6.7    3         0      --                r15_overflow_study.rst
 R20   2026-12-24  GDS             +22.8    --      +6.4    9         0      --                r15_overflow_study.rst
 R21   2026-12-24  GDS             +3.6     0       --      7         0      --                r15_overflow_study.rst
+Q1    2026-12-24  synthesis       +1       --      --      --        --     31,906 (4 lanes)  q1_equivalence_points.rst
 ====  ==========  ==============  =======  ======  ======  ========  =====  ================  ==========================
