@@ -129,6 +129,7 @@ DEF without scan, so the rtl check and ``make equiv`` must be run again on
 the routed layout of this netlist, which is the one that this configuration
 now fits. The released R14 layout carries the old flop names and will fail
 the rtl check without the removed ``[[retimed]]`` entry. The self-test of the
-equivalence check (``equiv-selftest``) was not run after the change of the
-reference. No row was added to ``signoff/pending``, because the check found
+equivalence check (``equiv-selftest``) stopped before its proof on Q1c,
+because that netlist has no output buffer on ``tuple_valid`` to turn into an
+inverter, so it is still to be run on the routed layout. No row was added to ``signoff/pending``, because the check found
 no register on which its comparison is wrong.
