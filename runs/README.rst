@@ -51,7 +51,7 @@ R18  2026-12-24  GDS                 +2.5    --      +7.2     5         0    -- 
 R19  2026-12-24  GDS                 +22.5   --      +6.7     3         0    --         --       R15 to R21: cause of the last overflow, section 3
 R20  2026-12-24  GDS                 +22.8   --      +6.4     9         0    --         --       R15 to R21: cause of the last overflow, section 1
 R21  2026-12-24  GDS                 +3.6    0       --       7         0    --         --       R15 to R21: cause of the last overflow, section 4
-Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 2
+Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 4
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ============================================================
 
 The main figures of the last whole sign-off run (R14) are kept in
