@@ -11,7 +11,7 @@ export PDK_ROOT  ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/pbs_shredder.toml
 SIGNOFF_JOBS   ?= 4
 
-.PHONY: help ci cases cases-check bench coverage lane-trace synth place route \
+.PHONY: help ci cases cases-check bench coverage synth place route \
         sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff own-scripts views check-views check-views-selftest picture clean
 
@@ -19,7 +19,8 @@ help:
 	@echo "ci            what continuous integration runs"
 	@echo "cases         regenerate tests/cases from the reference model"
 	@echo "bench         lock, design and bench checks with mutants"
-	@echo "lane-trace    lane against its reference, cycle by cycle"
+	@echo "lane-trace    routed lanes against the reference lane, cycle by cycle"
+	@echo "lane-trace-eco  the same on the ECO netlist (LANE_TRACE_ECO_NETLIST)"
 	@echo "synth         netlist in build/synth"
 	@echo "place         layout flow to detailed placement"
 	@echo "route         layout flow through detailed routing, fill and GDS"
@@ -38,8 +39,10 @@ include tools/flow.mk
 include tools/reset_sim.mk
 include tools/eqcheck.mk
 include tools/views.mk
+include tools/lane_trace.mk
 include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
+include scripts/lane_trace.mk
 include scripts/own_checks.mk
 
 # ----------------------------------------------------------------------------
@@ -66,18 +69,6 @@ bench:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage \
 	  --out build/signoff/coverage
-
-LANE_TRACE_DIR := build/lane_trace
-
-lane-trace:
-	rm -rf $(LANE_TRACE_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module lane_trace_tb --Mdir $(LANE_TRACE_DIR) \
-	  rtl/pbs_pkg.sv rtl/pbs_clock_gate.sv rtl/pbs_record_buffer.sv \
-	  rtl/pbs_schema_table.sv rtl/pbs_lane.sv rtl/pbs_lane_ref.sv \
-	  tb/models/*.sv tb/lane_trace_tb.sv > $(LANE_TRACE_DIR).log 2>&1
-	$(LANE_TRACE_DIR)/Vlane_trace_tb | tee -a $(LANE_TRACE_DIR).log | tail -n 3
-	grep -v -e '^- ' $(LANE_TRACE_DIR).log | tail -n 1 | grep -qx 'BENCH PASS'
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -144,7 +135,7 @@ signoff: route
 	  status=$$?; $(MAKE) -k own-scripts || status=1; exit $$status
 
 own-scripts: cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
-  reset-xcheck-netlist sequence-flops
+  reset-xcheck-netlist sequence-flops lane-trace
 
 # The oldest-sequence registers of dispatch, which the ECO reads, must
 # survive synthesis and layout in the released netlist.
@@ -163,9 +154,9 @@ sequence-flops-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check lane-trace bench coverage reset-xcheck early check-floorplan \
+ci: cases-check bench coverage reset-xcheck early check-floorplan \
   check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest \
-  views check-views check-views-selftest
+  lane-trace lane-trace-selftest views check-views check-views-selftest
 
 clean:
 	rm -rf build/*

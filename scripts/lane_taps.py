@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ============================================================================
+# lane_taps.py
+# Lane boundary taps of the lane trace testbench
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", help="flat netlist; without it the taps name RTL signals")
+parser.add_argument("--lanes", type=int, required=True)
+parser.add_argument("--groups", type=int, default=8)
+parser.add_argument("--root", default="u_bench.dut")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# ----------------------------------------------------------------------------
+# Register bits at the lane boundary
+# ----------------------------------------------------------------------------
+
+# Every lane input is a register of the framer, the crossbar, the
+# configuration unit or the reset tree, and every lane output is a lane
+# register, so each tap names one flop. Each entry is (tap bit, register bit).
+taps = []
+
+
+def vector(tap, register, width):
+    for bit in range(width):
+        taps.append((f"{tap}[{bit}]", f"{register}[{bit}]"))
+
+
+vector("framer_wr_data", "u_framer.wr_data", 256)
+vector("framer_wr_en", "u_framer.wr_en", args.lanes)
+vector("framer_wr_half", "u_framer.wr_half", args.lanes)
+vector("framer_wr_row", "u_framer.wr_row", 6 * args.lanes)
+vector("framer_rec_valid", "u_framer.rec_valid", args.lanes)
+vector("framer_rec", "u_framer.rec", 24)
+vector("crossbar_token_full", "u_crossbar.token_full", args.lanes)
+vector("config_schema_wr", "u_config.cfg_schema_wr", args.lanes)
+vector("config_schema_rd", "u_config.cfg_schema_rd", args.lanes)
+vector("config_schema_addr", "u_config.cfg_schema_addr", 6)
+vector("config_schema_wdata", "u_config.cfg_schema_wdata", 28)
+vector("lane_reset", "rst_lane", args.lanes)
+
+for lane in range(args.lanes):
+    for group in range(args.groups):
+        taps.append((f"crossbar_entry_full[{lane}][{group}]",
+                     f"u_crossbar.gen_group[{group}].gen_lane[{lane}].second_valid"))
+    unit = f"gen_lane[{lane}].u_lane"
+    taps.append((f"lane_tuple_valid[{lane}]", f"{unit}.tuple_valid_q"))
+    taps.append((f"lane_token_valid[{lane}]", f"{unit}.token_valid_q"))
+    taps.append((f"lane_release[{lane}]", f"{unit}.release_q"))
+    vector(f"lane_tuple[{lane}]", f"{unit}.tuple_q", 81)
+    vector(f"lane_token[{lane}]", f"{unit}.token_q", 70)
+
+# ----------------------------------------------------------------------------
+# RTL taps
+# ----------------------------------------------------------------------------
+
+# Hierarchical names of the RTL, one bit at a time like the netlist's
+def rtl_name(register):
+    name = re.sub(r"^u_framer\.wr_row\[(\d+)\]$",
+                  lambda m: f"u_framer.wr_row[{int(m[1]) // 6}][{int(m[1]) % 6}]", register)
+    return f"{args.root}.{name}"
+
+
+lines = []
+if not args.netlist:
+    for tap, register in taps:
+        lines.append(f"assign {tap} = {rtl_name(register)};")
+
+# ----------------------------------------------------------------------------
+# Netlist taps
+# ----------------------------------------------------------------------------
+
+# A flop is a cell instance named after its register with the synthesis
+# suffix ($_DFF_P_, $_DFFE_PP_ and the like). Its state is read at QN,
+# inverted, or at Q.
+else:
+    try:
+        text = open(args.netlist).read()
+    except OSError as error:
+        print(f"cannot read {args.netlist}: {error}")
+        print("LANE_TAPS FAIL")
+        sys.exit(1)
+
+    wanted = {register for _, register in taps}
+    instance = re.compile(r"^\s*(\w+)\s+\\((\S+?)\$_\w+)\s+\((.*?)\);", re.M | re.S)
+    found = {}
+    for cell, name, register, pins in instance.findall(text):
+        if register not in wanted:
+            continue
+        if register in found:
+            print(f"register {register} has two flops")
+            print("LANE_TAPS FAIL")
+            sys.exit(1)
+        if re.search(r"\.QN\s*\(", pins):
+            found[register] = (cell, "\\" + name, "QN", "~")
+        elif re.search(r"\.Q\s*\(", pins):
+            found[register] = (cell, "\\" + name, "Q", "")
+        else:
+            print(f"flop {register} ({cell}) has no Q or QN pin")
+            print("LANE_TAPS FAIL")
+            sys.exit(1)
+
+    missing = [register for register in sorted(wanted) if register not in found]
+    for register in missing[:20]:
+        print(f"missing flop: {register}")
+    if missing:
+        print(f"{len(missing)} of {len(wanted)} flops missing in {args.netlist}")
+        print("LANE_TAPS FAIL")
+        sys.exit(1)
+
+    for tap, register in taps:
+        cell, name, pin, invert = found[register]
+        lines.append(f"assign {tap} = {invert}{args.root}.{name} .{pin};")
+
+    cells = {}
+    for cell, _, _, _ in found.values():
+        cells[cell] = cells.get(cell, 0) + 1
+    for cell in sorted(cells):
+        print(f"{cells[cell]:>6}  {cell}")
+
+with open(args.out, "w") as out:
+    out.write(f"// Written by scripts/lane_taps.py from {args.netlist or 'the RTL'}\n")
+    out.write("\n".join(lines) + "\n")
+
+print(f"{len(taps)} taps written to {args.out}")
+print("LANE_TAPS PASS")
