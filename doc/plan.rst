@@ -869,9 +869,88 @@ record's last byte to the handshake of the beat with its first tuple.
 11.2 Lane trace comparison
 --------------------------
 
-A restructured lane must be cycle-exact against ``pbs_lane_ref``. Both lanes
-run the sustained workload, and their tuple and token traces must match cycle
-for cycle. Where the flop mapping allows, the two are also proved equal.
+The lane has not been restructured for closure. ``pbs_lane`` and
+``pbs_lane_ref`` differ only in their module name. Both were written in the
+same two commits, before the RTL freeze, and neither has changed since. A lane
+restructured later keeps ``pbs_lane_ref`` as its reference and must pass the
+comparison below unchanged, with identical tuples on identical cycles.
+
+The comparison runs the final netlist of the layout flow under the top-level
+testbench with the sustained workload (``+test=workload``). The netlist is
+simulated in four states with the kit's cell models and no delays, with the
+macros' behavioral models and with ``scan_en`` and ``test_mode`` at 0. One
+``pbs_lane_ref`` per lane runs beside it, fed from that lane's inputs in the
+netlist. The flat netlist keeps no net names at the lane boundary, but every
+lane input and output is a register, and synthesis keeps each flop under its
+register's name and polarity. The taps are therefore taken at the flops
+listed in the table below.
+
+============================  ======================================================
+Lane signal                   Flop in the netlist
+============================  ======================================================
+``wr_data``, ``wr_en``,       ``u_framer.wr_data``, ``wr_en``, ``wr_half``,
+``wr_half``, ``wr_row``       ``wr_row``
+``rec_valid``, ``rec``        ``u_framer.rec_valid``, ``u_framer.rec``
+``entry_full``                ``u_crossbar.gen_group[g].gen_lane[i].second_valid``
+``token_full``                ``u_crossbar.token_full``
+``cfg_schema_*``              ``u_config.cfg_schema_wr``, ``rd``, ``addr``,
+                              ``wdata``
+``rst``                       ``rst_lane``
+``tuple_valid``, ``tuple``    ``gen_lane[i].u_lane.tuple_valid_q``, ``tuple_q``
+``token_valid``, ``token``    ``gen_lane[i].u_lane.token_valid_q``, ``token_q``
+``release_half``              ``gen_lane[i].u_lane.release_q``
+============================  ======================================================
+
+The taps are sampled on the falling edge of ``clk_core`` and held for the
+reference lanes over the rising edge. From the first cycle after each lane's
+reset, the valid flags and ``release_half`` must be equal in every cycle, and
+the tuple and token words must be equal in every cycle in which they are
+valid. A difference fails the run. So do a tap flop missing from the netlist,
+a lane without a tuple or a token, and a failure of the top-level testbench.
+The schema register reads are not compared, because the workload makes none.
+
+The targets are given in the table below. CI runs ``make lane-trace`` and its
+self-test after the layout flow, and ``make own-scripts`` runs
+``make lane-trace``. The netlist is named by a make variable, so that both
+revisions run through the same comparison.
+
+============================  ======================================================
+Target                        Netlist
+============================  ======================================================
+``lane-trace``                ``LANE_TRACE_NETLIST``, by default the final netlist
+                              of the layout flow
+``lane-trace-eco``            ``LANE_TRACE_ECO_NETLIST``, by default
+                              ``build/eco/flow/6_final.v``, and a failure when it
+                              is missing
+``lane-trace-selftest``       A copy of ``LANE_TRACE_NETLIST`` with the inverter
+                              nearest a ``tuple_q`` flop of lane 2 made a buffer,
+                              which must fail on lane 2 alone
+============================  ======================================================
+
+On the final netlist of run R14 the comparison passes with the counts given in
+the table below. The simulation took 6 s. The self-test on the same netlist
+ends with 66 mismatches on lane 2, the first at cycle 8,495, and none on the
+other lanes. The ECO revision's netlist has not been compared yet.
+
+======  ===============  ======  ======  ========  ==========
+Lane    Cycles compared  Tuples  Tokens  Releases  Mismatches
+======  ===============  ======  ======  ========  ==========
+0       14,133           4,096   64      64        0
+1       14,136           4,096   64      64        0
+2       14,133           4,096   64      64        0
+3       14,133           4,096   64      64        0
+======  ===============  ======  ======  ========  ==========
+
+The formal part is the equivalence proof of the final netlist against the RTL
+(``make equiv``). It compares the block at its ports and at the pins of its 28
+macros, with ``scan_en`` and ``test_mode`` at 0, and leaves the registers free
+rather than pairing them one to one. On the final netlist of run R14 it ends
+equivalent (exit 0) in about 70 s. The proof therefore holds the routed lanes
+to ``pbs_lane``, and so to ``pbs_lane_ref``, wherever a lane difference can
+reach a port or a macro pin. The lane's tuple and token registers are not
+compared by the proof itself, which is why the trace comparison runs as well.
+A restructured lane is proved the same way only where the equivalence checker
+reaches a verdict on it.
 
 11.3 Protocol models
 --------------------
