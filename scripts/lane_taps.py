@@ -9,7 +9,7 @@ import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--netlist", help="flat netlist; without it the taps name RTL signals")
+parser.add_argument("--netlist", required=True)
 parser.add_argument("--lanes", type=int, required=True)
 parser.add_argument("--groups", type=int, default=8)
 parser.add_argument("--root", default="u_bench.dut")
@@ -56,75 +56,59 @@ for lane in range(args.lanes):
     vector(f"lane_token[{lane}]", f"{unit}.token_q", 70)
 
 # ----------------------------------------------------------------------------
-# RTL taps
-# ----------------------------------------------------------------------------
-
-# Hierarchical names of the RTL, one bit at a time like the netlist's
-def rtl_name(register):
-    name = re.sub(r"^u_framer\.wr_row\[(\d+)\]$",
-                  lambda m: f"u_framer.wr_row[{int(m[1]) // 6}][{int(m[1]) % 6}]", register)
-    return f"{args.root}.{name}"
-
-
-lines = []
-if not args.netlist:
-    for tap, register in taps:
-        lines.append(f"assign {tap} = {rtl_name(register)};")
-
-# ----------------------------------------------------------------------------
-# Netlist taps
+# Flops in the netlist
 # ----------------------------------------------------------------------------
 
 # A flop is a cell instance named after its register with the synthesis
 # suffix ($_DFF_P_, $_DFFE_PP_ and the like). Its state is read at QN,
 # inverted, or at Q.
-else:
-    try:
-        text = open(args.netlist).read()
-    except OSError as error:
-        print(f"cannot read {args.netlist}: {error}")
+try:
+    text = open(args.netlist).read()
+except OSError as error:
+    print(f"cannot read {args.netlist}: {error}")
+    print("LANE_TAPS FAIL")
+    sys.exit(1)
+
+wanted = {register for _, register in taps}
+instance = re.compile(r"^\s*(\w+)\s+\\((\S+?)\$_\w+)\s+\((.*?)\);", re.M | re.S)
+found = {}
+for cell, name, register, pins in instance.findall(text):
+    if register not in wanted:
+        continue
+    if register in found:
+        print(f"register {register} has two flops")
+        print("LANE_TAPS FAIL")
+        sys.exit(1)
+    if re.search(r"\.QN\s*\(", pins):
+        found[register] = (cell, "\\" + name, "QN", "~")
+    elif re.search(r"\.Q\s*\(", pins):
+        found[register] = (cell, "\\" + name, "Q", "")
+    else:
+        print(f"flop {register} ({cell}) has no Q or QN pin")
         print("LANE_TAPS FAIL")
         sys.exit(1)
 
-    wanted = {register for _, register in taps}
-    instance = re.compile(r"^\s*(\w+)\s+\\((\S+?)\$_\w+)\s+\((.*?)\);", re.M | re.S)
-    found = {}
-    for cell, name, register, pins in instance.findall(text):
-        if register not in wanted:
-            continue
-        if register in found:
-            print(f"register {register} has two flops")
-            print("LANE_TAPS FAIL")
-            sys.exit(1)
-        if re.search(r"\.QN\s*\(", pins):
-            found[register] = (cell, "\\" + name, "QN", "~")
-        elif re.search(r"\.Q\s*\(", pins):
-            found[register] = (cell, "\\" + name, "Q", "")
-        else:
-            print(f"flop {register} ({cell}) has no Q or QN pin")
-            print("LANE_TAPS FAIL")
-            sys.exit(1)
+missing = [register for register in sorted(wanted) if register not in found]
+for register in missing[:20]:
+    print(f"missing flop: {register}")
+if missing:
+    print(f"{len(missing)} of {len(wanted)} flops missing in {args.netlist}")
+    print("LANE_TAPS FAIL")
+    sys.exit(1)
 
-    missing = [register for register in sorted(wanted) if register not in found]
-    for register in missing[:20]:
-        print(f"missing flop: {register}")
-    if missing:
-        print(f"{len(missing)} of {len(wanted)} flops missing in {args.netlist}")
-        print("LANE_TAPS FAIL")
-        sys.exit(1)
+lines = []
+for tap, register in taps:
+    cell, name, pin, invert = found[register]
+    lines.append(f"assign {tap} = {invert}{args.root}.{name} .{pin};")
 
-    for tap, register in taps:
-        cell, name, pin, invert = found[register]
-        lines.append(f"assign {tap} = {invert}{args.root}.{name} .{pin};")
-
-    cells = {}
-    for cell, _, _, _ in found.values():
-        cells[cell] = cells.get(cell, 0) + 1
-    for cell in sorted(cells):
-        print(f"{cells[cell]:>6}  {cell}")
+cells = {}
+for cell, _, _, _ in found.values():
+    cells[cell] = cells.get(cell, 0) + 1
+for cell in sorted(cells):
+    print(f"{cells[cell]:>6}  {cell}")
 
 with open(args.out, "w") as out:
-    out.write(f"// Written by scripts/lane_taps.py from {args.netlist or 'the RTL'}\n")
+    out.write(f"// Written by scripts/lane_taps.py from {args.netlist}\n")
     out.write("\n".join(lines) + "\n")
 
 print(f"{len(taps)} taps written to {args.out}")
