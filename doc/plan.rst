@@ -945,9 +945,9 @@ The formal part is the equivalence proof of the final netlist against the RTL
 (``make equiv``). It compares the block at its ports and at the pins of its 28
 macros, with ``scan_en`` and ``test_mode`` at 0, and leaves the registers free
 rather than pairing them one to one. On the final netlist of run R14 it ends
-equivalent (exit 0) in about 70 s. The proof therefore holds the routed lanes
-to ``pbs_lane``, and so to ``pbs_lane_ref``, wherever a lane difference can
-reach a port or a macro pin. The lane's tuple and token registers are not
+equivalent (exit 0), and the whole run took 73 s. The proof holds the routed
+lanes to ``pbs_lane``, and so to ``pbs_lane_ref``, wherever a lane difference
+can reach a port or a macro pin. The lane's tuple and token registers are not
 compared by the proof itself, which is why the trace comparison runs as well.
 A restructured lane is proved the same way only where the equivalence checker
 reaches a verdict on it.
