@@ -148,7 +148,7 @@ sequence-flops:
 
 sequence-flops-selftest:
 	mkdir -p build/sequence
-	grep -v 'oldest_seq\[7\]' $(SEQUENCE_NETLIST) > build/sequence/missing_bit.v
+	grep -v -E '(oldest_seq|lane_oldest)\[7\]' $(SEQUENCE_NETLIST) > build/sequence/missing_bit.v
 	! python3 scripts/sequence_flops.py build/sequence/missing_bit.v --lanes $(SEQUENCE_LANES)
 
 # ----------------------------------------------------------------------------

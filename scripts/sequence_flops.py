@@ -21,8 +21,12 @@ except OSError as error:
     print("SEQUENCE_FLOPS FAIL")
     sys.exit(1)
 
-# A flop instance is one cell line whose instance name holds the register
-pattern = re.compile(r"^\s*(SDF\w+|DFF\w+)\s+\\?(\S*u_dispatch\.oldest_seq\[(\d+)\]\S*)\s*\(", re.M)
+# A flop instance is one cell line whose instance name holds the register.
+# Synthesis names the register after the output port that it drives
+# (lane_oldest) or after the RTL signal (oldest_seq).
+pattern = re.compile(
+    r"^\s*(SDF\w+|DFF\w+)\s+\\?(\S*u_dispatch\.(?:oldest_seq|lane_oldest)\[(\d+)\]\S*)\s*\(",
+    re.M)
 found = {}
 for cell, name, bit in pattern.findall(text):
     found[int(bit)] = (cell, name)
