@@ -10,12 +10,13 @@ Alliston-PBS design review
 1. Findings
 ===========
 
-The design plan was reviewed against the requirements before design work, by
-readers with no part in it, who worked concrete cases through it and
-recomputed its budgets. They reported the faults R1 to R15, each with a
-failing case. A second reading of the plan against the requirements, by
-reading alone, found the cases C1 to C6. Every fix below is in the design
-plan and, where it shows at the boundary, in the interface specification.
+The design plan was reviewed against the requirements before design work.
+Concrete cases were worked through it and its budgets recomputed, which gave
+the findings R1 to R15, each with a failing case. A second reading of the
+plan against the requirements gave the cases C1 to C6. Every fix below is in
+the design plan and, where it shows at the boundary, in the interface
+specification. The findings R1 to R15 are distinct from the layout runs R1
+to R21, which this document always calls runs.
 
 The severities are used as follows:
 
@@ -27,7 +28,8 @@ The severities are used as follows:
   function.
 
 Every bench run named in the cover column passes on the RTL of this
-revision. A cover marked planned has not run yet.
+revision. A cover marked planned has not run yet. This applies to R10 (the
+bench on the ECO revision) and R15, whose covers wait for the ECO.
 
 The findings are given in the table below.
 
@@ -68,7 +70,8 @@ The findings are given in the table below.
      - The lane keeps flop copies of each entry's kind and child base,
        written with the table and read inside the recurrence.
      - Run ``workload`` (nested and bytes fields), lane trace
-       comparison, placed timing of the recurrence in runs/
+       comparison, setup after placement (run P1) and at sign-off (run
+       R14), both over every path including the recurrence
    * - R4
      - The latency count left out the capture of the schema read data, which
        must happen before the tuple is built. The first tuple takes 13
@@ -96,8 +99,9 @@ The findings are given in the table below.
        350 µm.
      - Serious
      - ``N_LANES`` is chosen from 4 to 8, and the plan states the reason.
-     - Trial synthesis record in runs/ (runs S1 and S2), which sets
-       ``N_LANES`` to 4; sign-off check ``size`` (run R5, passing)
+     - Run records "Synthesis trial for N_LANES", section 4 (run S1),
+       and "P1: first placement, 4 lanes", section 2 (run S2), which set
+       ``N_LANES`` to 4, and sign-off check ``size`` (run R5, passing)
    * - R7
      - The first draft of the limits disagreed with the plan, with 4 fF port
        loads against 10 fF, a throughput bound of 0.90 against 0.85, and the
@@ -149,9 +153,9 @@ The findings are given in the table below.
      - Channels of about 18 µm (1,156 tracks) with the read data captured and
        selected inside, schema tables beside the tile, clear of the mouth,
        and an outline near 343 x 214 µm.
-     - Floorplan and scan check (run P1, passing); congestion of the
-       global route and router markers in record r1_route.rst (runs R1 to
-       R7)
+     - Floorplan and scan check (run P1, passing), and congestion of the
+       global route and router markers in the run record "R1 to R9: first
+       routed layouts", sections 2 and 7
    * - R12
      - The 6,816 macro inputs each need 50 ps of hold from typical-only
        views, and a scan flop gives about 30 ps at FF. That takes 3 to 5
@@ -161,12 +165,13 @@ The findings are given in the table below.
      - The macro clock pins are reached about 35 ps ahead of the register
        tree, and the remaining hold buffers are counted in the placed-cell
        projection that sets ``N_LANES``.
-     - Clock tree record c1_clock_tree.rst (hold buffer count), records
-       r1_route.rst and r10_overflow_and_macro_clock.rst (macro clock lead,
-       FF hold slack), sign-off check ``slack``. On R14 the lead is 34.5 ps
-       on average and the clock tree stage inserts 4,202 hold buffers
-       instead of 6,277; single pins lie from 21.6 to 51.9 ps ahead, which
-       stands in signoff/pending
+     - Run records "C1 to C4: first clock trees", section 4 (hold buffer
+       count), "R1 to R9: first routed layouts", section 5, and "R10 to
+       R14: global-route overflow and macro clock", section 3 (macro clock
+       lead, FF hold slack), and sign-off check ``slack``. On run R14 the
+       lead is 34.5 ps on average and the clock tree stage inserts 4,202
+       hold buffers instead of 6,277. Single pins lie from 21.6 to 51.9 ps
+       ahead, which stands in signoff/pending
    * - R13
      - With ``tuple_ready`` only into a flop, the output register still holds
        beat A in the cycle after its handshake. A is taken twice, or valid
@@ -252,3 +257,13 @@ The findings are given in the table below.
        is at its FIFO head and neither its queue nor its holding entry holds
        a tuple of h.
      - Run ``hotspot``; model ``dispatch_pipeline``
+
+2. Later findings
+=================
+
+Findings that arise after the plan review, in the layout, the ECO or a later
+reading, are added in this section in a table with the columns of section 1,
+each with its failing case, fix and cover, and with IDs of their own. None
+has been added yet. The open targets of
+the released layout are not findings of the plan and stand in
+signoff/pending.
