@@ -264,6 +264,5 @@ The findings are given in the table below.
 Findings that arise after the plan review, in the layout, the ECO or a later
 reading, are added in this section in a table with the columns of section 1,
 each with its failing case, fix and cover, and with IDs of their own. None
-has been added yet. The open targets of
-the released layout are not findings of the plan and stand in
-signoff/pending.
+has been added yet. The open targets of the released layout are not findings
+of the plan and stand in signoff/pending.
