@@ -3,10 +3,8 @@
 # Hand-off views of the routed block
 # ============================================================================
 
-# Inputs come from the environment: VIEW_KIND (liberty, sdc or lef),
-# VIEW_ODB, VIEW_LIBS, VIEW_SDC, VIEW_SPEF, VIEW_NAME and VIEW_OUT. Each run
-# loads one corner, because with several loaded the fast model takes the slow
-# clock-to-output, which hides hold misses at the level above.
+# Load one corner a run. With several corners loaded the fast model takes
+# the slow clock-to-output, which hides hold misses at the chip level.
 
 # ----------------------------------------------------------------------------
 # Design, libraries and constraints
@@ -18,7 +16,7 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 
-# The port budgets follow the built tree.
+# Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

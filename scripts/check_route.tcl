@@ -1,13 +1,7 @@
 # ============================================================================
 # check_route.tcl
-# Routed layout gate: constraints, macros, supplies, routes, slack
+# Checks of the routed layout and its timing
 # ============================================================================
-
-# Inputs come from the environment: ROUTE_LEFS, ROUTE_SS_LIBS, ROUTE_FF_LIBS,
-# ROUTE_DEF, ROUTE_SDC, ROUTE_MODE (the SDC's mode name), ROUTE_PENDING (the
-# open items, which may be absent), and either ROUTE_SPEF or ROUTE_RCX_RULES.
-# With ROUTE_LAYOUT=1 the layout items run as well, which need ROUTE_DRC (the
-# router's report) and ROUTE_FLOW_LOGS. ROUTE_SPEF_OUT keeps an extraction.
 
 set started [clock seconds]
 set failures 0
@@ -33,7 +27,7 @@ proc report {item ok detail {lines {}}} {
   }
 }
 
-# An item that cannot be evaluated fails, with the reason.
+# An item that cannot be evaluated fails and gives the reason.
 proc item {name body} {
   if {[catch {uplevel 1 $body} message]} {
     report $name 0 "cannot be checked: $message"
@@ -156,7 +150,7 @@ puts ""
 
 if {$layout} {
 
-  # Macros inside the core, on the grids, apart, in a legal orientation
+  # Macro placement
   item macros {
     set core [$block getCoreArea]
     set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
@@ -202,7 +196,7 @@ if {$layout} {
     report macros [expr {[llength $problems] == 0}] "$count macros, [llength $problems] problems" $problems
   }
 
-  # Every supply pin of every instance on a supply net of its own kind
+  # Supply pin connections
   item supply_pins {
     set problems {}
     set pins 0
@@ -227,7 +221,7 @@ if {$layout} {
     report supply_pins [expr {[llength $problems] == 0}] "$pins pins, [llength $problems] not connected" $problems
   }
 
-  # The grid reaches every instance that is on a supply net
+  # Grid reach
   item power_grid {
     foreach net {VDD VSS} {
       if {[$block findNet $net] eq "NULL"} {
@@ -238,7 +232,7 @@ if {$layout} {
     report power_grid 1 "VDD and VSS reach every connected instance"
   }
 
-  # Signal nets with two or more terminals and no wire
+  # Unrouted signal nets
   item routing {
     set unrouted {}
     set nets 0
@@ -257,7 +251,7 @@ if {$layout} {
     report routing [expr {[llength $unrouted] == 0}] "$nets signal nets, [llength $unrouted] without a wire" $unrouted
   }
 
-  # The router's own violation report
+  # Router violation report
   item router_drc {
     set stream [open $::env(ROUTE_DRC)]
     set types [dict create]
@@ -273,7 +267,7 @@ if {$layout} {
     report router_drc [expr {$total == 0}] "$total violations in [file tail $::env(ROUTE_DRC)]" $lines
   }
 
-  # Constraint objects that the flow's timer found nowhere
+  # Unmatched constraint objects
   item flow_sdc_log {
     set found {}
     foreach log $::env(ROUTE_FLOW_LOGS) {

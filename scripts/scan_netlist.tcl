@@ -3,9 +3,6 @@
 # Verilog netlist of a layout DEF
 # ============================================================================
 
-# Inputs come from the environment: NETLIST_LEFS, NETLIST_DEF and
-# NETLIST_OUT.
-
 foreach variable {NETLIST_LEFS NETLIST_DEF NETLIST_OUT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "ERROR: $variable is not set"
@@ -18,8 +15,7 @@ foreach lef $::env(NETLIST_LEFS) {
 }
 read_def $::env(NETLIST_DEF)
 
-# Physical-only cells
-# Taps, fill and decaps have no pins, so they are left out of the netlist.
+# Taps, fill and decaps have no signal pins and stay out of the netlist.
 set block [ord::get_db_block]
 set physical {}
 foreach inst [$block getInsts] {
