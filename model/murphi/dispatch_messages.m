@@ -3,11 +3,9 @@
 -- Dispatch and in-order retirement, message level
 -- ============================================================================
 
--- DISPATCH_RULE selects the dispatch rule: 0 released, 1 ECO, 2 ECO with the
--- distance test applied to every lane (known to deadlock, kept to show that
--- the checks fail).
-
 const
+  -- Rule 2 applies the ECO distance test to every lane and deadlocks. It is
+  -- kept to show that the checks fail.
   DISPATCH_RULE : 1;
   LANES         : 2;
   GROUPS        : 2;
@@ -124,9 +122,15 @@ var
 -- Record kinds
 -- ----------------------------------------------------------------------------
 
--- 0 length 0, 1 tuples to groups 0 then 1, 2 two tuples to group 0, 3 one
--- tuple to group 0 then a decoding error, 4 one tuple to group 0, 5 one tuple
--- to group 1, 6 tuples to groups 1 then 0, 7 framer error.
+-- Kind  Fields
+--   0   none, length 0
+--   1   group 0, then group 1
+--   2   group 0, then group 0
+--   3   group 0, then a decoding error
+--   4   group 0
+--   5   group 1
+--   6   group 1, then group 0
+--   7   none, framer error
 
 function field_count(k : kind_t) : pointer_t;
 begin

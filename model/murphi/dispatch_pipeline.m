@@ -3,11 +3,9 @@
 -- Dispatch and in-order retirement, cycle by cycle
 -- ============================================================================
 
--- DISPATCH_RULE selects the dispatch rule: 0 released, 1 ECO, 2 ECO with
--- the distance test applied to every lane (known to deadlock, kept to show
--- that the checks fail).
-
 const
+  -- Rule 2 applies the ECO distance test to every lane and deadlocks. It is
+  -- kept to show that the checks fail.
   DISPATCH_RULE : 1;
   LANES         : 2;
   GROUPS        : 2;
@@ -155,10 +153,16 @@ var
 -- Record kinds
 -- ----------------------------------------------------------------------------
 
--- Kinds in the order they are offered: 0 length 0, 1 tuples to groups 0
--- then 1, 2 two tuples to group 0, 3 one tuple to group 0 then a decoding
--- error, 4 one tuple to group 0, 5 one tuple to group 1, 6 tuples to groups
--- 1 then 0, 7 framer error.
+-- Kinds in the order they are offered
+-- Kind  Fields
+--   0   none, length 0
+--   1   group 0, then group 1
+--   2   group 0, then group 0
+--   3   group 0, then a decoding error
+--   4   group 0
+--   5   group 1
+--   6   group 1, then group 0
+--   7   none, framer error
 
 function field_count(k : kind_t) : pointer_t;
 begin
@@ -767,7 +771,7 @@ begin
     end;
   end;
 
-  -- Dispatch, the record's kind is chosen as it is taken
+  -- Dispatch and the record's kind
   w.in_flight := distance(st.next_seq, st.merge_head);
   for l : lane_t do
     w.dispatched[l] := false;
@@ -944,10 +948,9 @@ end;
 -- Clock cycle
 -- ----------------------------------------------------------------------------
 
--- ready is the output stage's registered ready toward the groups, which
--- follows tuple_ready a cycle late and is left free here. kind
--- is the kind plus one of the record dispatched this cycle (0 when none can
--- be), arrive a new record at the input and window a load window opening.
+-- The registered ready of the output stage follows tuple_ready a cycle
+-- late, so ready is left free here. The choice kind is the dispatched
+-- record's kind plus one, or 0 when no record can be dispatched.
 
 ruleset ready : boolean; kind : choice_t; arrive : boolean; window : boolean do
 rule "cycle"
