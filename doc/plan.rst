@@ -753,8 +753,8 @@ lane and cycle at 0.80, below the limit of 0.85, and at 9 or 10 lanes a row
 of five tiles needs about 423 µm against a core near 343 µm. The synthesized
 count must also stay within the sign-off capacity of about 110,000 cells in
 one level, and if trial synthesis gives more, ``N_LANES`` may go below 4.
-The record of the trial synthesis in runs/ holds the projection and the
-choice.
+The run record "Synthesis trial for N_LANES" holds the projection
+(section 3) and the choice (section 4).
 
 Synthesis gave about 17,700 cells a lane and 103,436 cells at 4 lanes, so
 every value of the range lies above 80,000 and ``N_LANES`` is 4. Clock gates
