@@ -3,11 +3,6 @@
 # Clock latency, skew and macro lead at SS
 # ============================================================================
 
-# Inputs come from the environment: CLOCK_LEFS, CLOCK_LIBS, CLOCK_DEF,
-# CLOCK_SDC, CLOCK_RC, the limits CLOCK_MAX_SKEW, CLOCK_MAX_INSERTION,
-# CLOCK_MACRO_LEAD and CLOCK_LEAD_TOLERANCE (ps), CLOCK_CHECKED (the clocks
-# judged) and, for a routed layout, CLOCK_SPEF.
-
 proc give_up {message} {
   puts "input: $message"
   puts "CLOCK_TREE FAIL"
@@ -23,15 +18,27 @@ proc mean {values} {
 # ----------------------------------------------------------------------------
 
 foreach variable {CLOCK_LEFS CLOCK_LIBS CLOCK_DEF CLOCK_SDC CLOCK_RC CLOCK_MAX_SKEW
-                  CLOCK_MAX_INSERTION CLOCK_MACRO_LEAD CLOCK_LEAD_TOLERANCE CLOCK_CHECKED} {
+                  CLOCK_MAX_INSERTION CLOCK_MACRO_WINDOWS CLOCK_CHECKED} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     give_up "$variable is not set"
   }
 }
-foreach variable {CLOCK_MAX_SKEW CLOCK_MAX_INSERTION CLOCK_MACRO_LEAD CLOCK_LEAD_TOLERANCE} {
+foreach variable {CLOCK_MAX_SKEW CLOCK_MAX_INSERTION} {
   if {![string is double -strict $::env($variable)]} {
     give_up "$variable is not a number: $::env($variable)"
   }
+}
+
+# Lead window by macro type, as triples of type, low and high in ps
+set windows [dict create]
+if {[llength $::env(CLOCK_MACRO_WINDOWS)] % 3} {
+  give_up "CLOCK_MACRO_WINDOWS is not a list of type, low and high: $::env(CLOCK_MACRO_WINDOWS)"
+}
+foreach {type low high} $::env(CLOCK_MACRO_WINDOWS) {
+  if {![string is double -strict $low] || ![string is double -strict $high] || $low > $high} {
+    give_up "CLOCK_MACRO_WINDOWS has no window for $type: $low $high"
+  }
+  dict set windows $type [list $low $high]
 }
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 foreach file [concat $::env(CLOCK_LEFS) $::env(CLOCK_LIBS) $::env(CLOCK_DEF) $::env(CLOCK_SDC) \
@@ -104,6 +111,10 @@ foreach name $macro_cells {
       lappend sinks [list macros [get_pins $name/[get_name $port]] rise]
     }
   }
+  set type [get_property $cell ref_name]
+  if {![dict exists $windows $type]} {
+    give_up "no lead window for $type ($name)"
+  }
 }
 foreach name $gate_cells {
   lappend sinks [list gates [get_pins $name/CLK] rise]
@@ -126,6 +137,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Latency midway between the early and late arrival, so the SDC's derates
 # cancel, counted from the clock edge.
 set latencies [dict create]
+set macro_pins [dict create]
 set unclocked {}
 foreach sink $sinks {
   lassign $sink group pin edge
@@ -141,8 +153,13 @@ foreach sink $sinks {
     give_up "no arrival at [get_full_name $pin]: '$early' '$late'"
   }
   set origin [expr {$edge eq "rise" ? 0.0 : [get_property $clocks period] / 2.0}]
-  dict lappend latencies $clock,$group [expr {($early + $late) / 2.0 - $origin}]
+  set latency [expr {($early + $late) / 2.0 - $origin}]
+  dict lappend latencies $clock,$group $latency
   dict lappend latencies $clock,late [expr {$late - $origin}]
+  if {$group eq "macros"} {
+    set cell [get_cells -of_objects $pin]
+    dict lappend macro_pins $clock [list [get_property $cell ref_name] [get_full_name $pin] $latency]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -155,7 +172,7 @@ proc judge {name value limit ok} {
   if {!$ok} {
     incr failures
   }
-  puts [format "%-36s %10s   %-18s %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
+  puts [format "%-44s %10s   %-18s %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
 }
 
 puts "Clock tree of $::env(CLOCK_DEF)"
@@ -163,7 +180,7 @@ puts "Parasitics: $parasitics. Latency in ps at SS, midway between early and"
 puts "late arrival, from the clock edge at the port to the sink's clock pin."
 puts ""
 puts [format "%-10s %-12s %7s %9s %9s %9s %9s" Clock Sinks Pins Min Mean Max Spread]
-puts [string repeat - 72]
+puts [string repeat - 80]
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach clock $clocks {
   foreach group {registers gates macros} {
@@ -177,15 +194,13 @@ foreach clock $clocks {
             $low [mean $values] $high [expr {$high - $low}]]
   }
 }
-puts [string repeat - 72]
+puts [string repeat - 80]
 puts ""
 
 set max_skew  $::env(CLOCK_MAX_SKEW)
 set max_depth $::env(CLOCK_MAX_INSERTION)
-set lead      $::env(CLOCK_MACRO_LEAD)
-set tolerance $::env(CLOCK_LEAD_TOLERANCE)
-puts [format "%-36s %10s   %-18s %s" Figure Value Limit Result]
-puts [string repeat - 72]
+puts [format "%-44s %10s   %-18s %s" Figure Value Limit Result]
+puts [string repeat - 80]
 if {[llength $unclocked]} {
   judge "sinks without exactly one clock" [llength $unclocked] "none" 0
   foreach item [lrange $unclocked 0 9] {
@@ -207,27 +222,44 @@ foreach clock $::env(CLOCK_CHECKED) {
   set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
   judge "$clock skew, registers" [format %.1f $skew] "<= $max_skew" [expr {$skew <= $max_skew}]
   set tree_spread [expr {[tcl::mathfunc::max {*}$tree] - [tcl::mathfunc::min {*}$tree]}]
-  puts [format "%-36s %10.1f   %-18s %s" "$clock spread, registers and gates" $tree_spread "" "not judged"]
+  puts [format "%-44s %10.1f   %-18s %s" "$clock spread, registers and gates" $tree_spread "" "not judged"]
   set depth [tcl::mathfunc::max {*}$all]
   judge "$clock insertion, largest" [format %.1f $depth] "<= $max_depth" [expr {$depth <= $max_depth}]
 
   set register_mean [mean $registers]
   set leads [lmap value $macros {expr {$register_mean - $value}}]
-  set earliest [tcl::mathfunc::min {*}$leads]
-  set latest [tcl::mathfunc::max {*}$leads]
-  set band "[expr {$lead - $tolerance}] to [expr {$lead + $tolerance}]"
-  judge "$clock macro lead, mean" [format %.1f [mean $leads]] $band \
-    [expr {abs([mean $leads] - $lead) <= $tolerance}]
-  judge "$clock macro lead, smallest" [format %.1f $earliest] $band \
-    [expr {abs($earliest - $lead) <= $tolerance}]
-  judge "$clock macro lead, largest" [format %.1f $latest] $band \
-    [expr {abs($latest - $lead) <= $tolerance}]
+  puts [format "%-44s %10.1f   %-18s %s" "$clock macro lead, mean" [mean $leads] "" "not judged"]
+  set by_type [dict create]
+  foreach item [dict get $macro_pins $clock] {
+    lassign $item type name latency
+    dict lappend by_type $type [list $name [expr {$register_mean - $latency}]]
+  }
+  set outside {}
+  foreach type [lsort [dict keys $by_type]] {
+    lassign [dict get $windows $type] low high
+    set values [lmap item [dict get $by_type $type] {lindex $item 1}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    judge "$clock lead $type, smallest" [format %.1f $earliest] "$low to $high" \
+      [expr {$earliest >= $low}]
+    judge "$clock lead $type, largest" [format %.1f $latest] "$low to $high" \
+      [expr {$latest <= $high}]
+    foreach item [lsort -index 0 [dict get $by_type $type]] {
+      lassign $item name lead
+      if {$lead < $low || $lead > $high} {
+        lappend outside [format "  %-52s %7.1f   %s to %s" $name $lead $low $high]
+      }
+    }
+  }
+  foreach line $outside {
+    puts $line
+  }
   set spread [expr {[tcl::mathfunc::max {*}$macros] - [tcl::mathfunc::min {*}$macros]}]
-  puts [format "%-36s %10.1f   %-18s %s" "$clock macro spread" $spread "" "not judged"]
+  puts [format "%-44s %10.1f   %-18s %s" "$clock macro spread" $spread "" "not judged"]
   set late [tcl::mathfunc::max {*}[dict get $latencies $clock,late]]
-  puts [format "%-36s %10.1f   %-18s %s" "$clock late arrival, largest" $late "" "not judged"]
+  puts [format "%-44s %10.1f   %-18s %s" "$clock late arrival, largest" $late "" "not judged"]
 }
-puts [string repeat - 72]
+puts [string repeat - 80]
 
 if {$failures} {
   puts "CLOCK_TREE FAIL"

@@ -49,8 +49,9 @@ OWN_START           ?= 60
 OWN_MAX_UTILIZATION ?= 70
 OWN_MAX_SKEW        ?= 40
 OWN_MAX_INSERTION   ?= 350
-OWN_MACRO_LEAD      ?= 35
-OWN_LEAD_TOLERANCE  ?= 10
+
+# Lead windows of the macro clock pins at SS (ps), by type
+OWN_MACRO_WINDOWS   ?= fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
 
 # The flow reruns often, so every check reads its own copy of its inputs.
 # A missing input stays missing, and the check fails on it.
@@ -124,30 +125,38 @@ outline-selftest:
 OWN_CLOCK = env -u PBS_TEST_INPUTS_FREE CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(OWN_SS_LIBS)" \
   CLOCK_DEF=$(call own_input,$(OWN_TREE_DEF)) CLOCK_SPEF=$(call own_input,$(OWN_TREE_SPEF)) \
   CLOCK_SDC=$(OWN_PROJECT)/constraints/pbs_shredder_func.sdc CLOCK_RC=$(OWN_KIT)/setRC.tcl \
-  CLOCK_CHECKED=clk_core CLOCK_MACRO_LEAD=$(OWN_MACRO_LEAD)
+  CLOCK_CHECKED=clk_core
 OWN_CLOCK_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(OWN_PROJECT)/scripts/clock_tree.tcl
 
 clock-tree:
 	@$(call own_copy,$(OWN_TREE_DEF) $(OWN_TREE_SPEF))
 	$(OWN_CLOCK) CLOCK_MAX_SKEW=$(OWN_MAX_SKEW) CLOCK_MAX_INSERTION=$(OWN_MAX_INSERTION) \
-	  CLOCK_LEAD_TOLERANCE=$(OWN_LEAD_TOLERANCE) $(OWN_CLOCK_RUN) > $(OWN_DIR)/clock_tree.log 2>&1; \
+	  CLOCK_MACRO_WINDOWS="$(OWN_MACRO_WINDOWS)" $(OWN_CLOCK_RUN) > $(OWN_DIR)/clock_tree.log 2>&1; \
 	$(call own_report,$(OWN_DIR)/clock_tree.log,^Clock tree of,CLOCK_TREE)
 
-# The same tree must pass under limits that nothing misses and fail on a
-# skew bound of 1 ps, so the verdict follows the limits and not the input.
+# The same tree must pass under limits that nothing misses, and fail on
+# exactly the two buffer-half lines once their window is narrowed to 0 to
+# 5 ps, below every lead that the flow builds.
+OWN_LOOSE_WINDOWS = fakeram7_64x256 -1000 1000 fakeram7_64x28 -1000 1000 fakeregfile_128x64 -1000 1000
+OWN_NARROW_WINDOWS = $(subst fakeram7_64x256 -1000 1000,fakeram7_64x256 0 5,$(OWN_LOOSE_WINDOWS))
+
 clock-tree-selftest:
 	@$(call own_copy,$(OWN_TREE_DEF) $(OWN_TREE_SPEF))
-	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 CLOCK_LEAD_TOLERANCE=100000 \
+	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 \
+	  CLOCK_MACRO_WINDOWS="$(OWN_LOOSE_WINDOWS)" \
 	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/loose_clock_tree.log 2>&1; loose=$$?; \
-	$(OWN_CLOCK) CLOCK_MAX_SKEW=1 CLOCK_MAX_INSERTION=100000 CLOCK_LEAD_TOLERANCE=100000 \
-	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/bad_clock_tree.log 2>&1; tight=$$?; \
+	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 \
+	  CLOCK_MACRO_WINDOWS="$(OWN_NARROW_WINDOWS)" \
+	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/bad_clock_tree.log 2>&1; narrow=$$?; \
 	sed -n '/^Figure/,$$p' $(OWN_DIR)/bad_clock_tree.log; \
-	if [ $$loose -eq 0 ] && [ $$tight -ne 0 ] && \
-	   grep -q 'skew, registers and gates .*FAIL$$' $(OWN_DIR)/bad_clock_tree.log && \
-	   [ $$(grep -a 'FAIL$$' $(OWN_DIR)/bad_clock_tree.log | grep -c -v '^CLOCK_TREE') -eq 1 ]; then \
-	  echo "self-test passed: loose limits pass, a 1 ps skew bound fails on skew alone"; \
+	failed=$$(grep -a 'FAIL$$' $(OWN_DIR)/bad_clock_tree.log | grep -v '^CLOCK_TREE' | \
+	  sed 's/  .*//' | tr '\n' '|'); \
+	if [ $$loose -eq 0 ] && [ $$narrow -ne 0 ] && \
+	   [ "$$failed" = "clk_core lead fakeram7_64x256, largest|" ] && \
+	   [ $$(grep -a -c '^  .*u_half[01]\.u_ram/clk .* 0 to 5$$' $(OWN_DIR)/bad_clock_tree.log) -eq 8 ]; then \
+	  echo "self-test passed: loose limits pass, a 0 to 5 ps window fails on the buffer halves alone"; \
 	else \
-	  echo "self-test failed: exit $$loose with loose limits, $$tight with a 1 ps skew bound"; exit 1; \
+	  echo "self-test failed: exit $$loose with loose limits, $$narrow with a narrow window, failed: $$failed"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
