@@ -709,25 +709,97 @@ taken over the register clock pins, is at most 40 ps at SS, and the insertion
 delay at most 350 ps at SS. A clock gate's own clock pin lies one gate delay
 ahead of its registers and is not counted in the skew.
 
-The macro clock pins are reached about 35 ps ahead of the register tree,
-because each macro input needs 50 ps of hold from a typical-only view. The
-hold budget at FF is derived as follows. A scan flop gives about 30 ps of
-clock to output at FF (kit table), and the early macro clock adds 35 ps,
-65 ps in all. The hold requirement is 55 ps derated plus 8 ps of
-uncertainty, 63 ps. The margin of about 2 ps is less than the local skew, so
-hold buffers remain on part of the 5,792 driven macro inputs. They are
-counted in the placed-cell projection of section 9. These figures are
-estimates.
+The macro clock pins are reached ahead of the register tree, because each
+macro input needs 50 ps of hold from a typical-only view, and a pin that is
+early saves the hold buffers in front of its inputs. The lead of a pin is the
+mean register clock latency less the pin's own, both at SS and midway between
+early and late arrival. Each macro type has a window for that lead, derived
+below from the timing of run R14 (routed layout, extracted parasitics). The
+macro views are typical only, so every figure of this section is an estimate.
+
+8.1 Largest lead
+----------------
+
+A pin that leads by more takes the time from the register-to-macro paths at
+SS, which must still cover their logic and wire, the macro's 50 ps setup and
+the 22 ps setup uncertainty. The largest lead of a pin is its lead on R14 plus
+the worst setup slack into its inputs, and the largest lead of a type is the
+smallest of its pins. The figures are given in the table below for the pin
+that sets each limit. The arrival is that of its worst input, counted from
+the mean register clock edge, and the slack is taken at its lead on R14.
+
+======================  =================  ========  ========  ============
+Type                    Worst input        Arrival   Slack     Largest lead
+======================  =================  ========  ========  ============
+``fakeram7_64x256``     lane 1, half 0     575.2 ps  63.7 ps   88.9 ps
+``fakeram7_64x28``      lane 0             610.4 ps  30.2 ps   54.5 ps
+``fakeregfile_128x64``  group 1, ``wclk``  501.0 ps  135.7 ps  172.6 ps
+======================  =================  ========  ========  ============
+
+The schema tables are tight because their address comes from the lane's
+decode in the same cycle.
+
+8.2 Smallest lead
+-----------------
+
+Hold at the macro inputs is checked at FF against 50 ps of hold and 8 ps of
+uncertainty. A pin that leads by less costs hold buffers, about 15 ps each at
+FF (``BUFx2_ASAP7_75t_L`` at 3 to 6 fF, kit table). The smallest lead of a
+pin is the lead at which its worst driven input closes hold at FF with a
+single hold buffer. It is found from the input's hold slack on R14 less the
+delay of the hold buffers in front of it. A change of lead at SS moves the
+lead at FF by 0.61 times as much, the ratio of the mean register latencies
+(156.1 ps at FF, 254.1 ps at SS). The figures are given in the table below
+for the pin that sets each limit, with the lead at which it would need no
+hold buffer at all.
+
+======================  =================  =======  =====================  ===============  =============
+Type                    Worst input        Lead     Unbuffered hold slack  No hold buffers  Smallest lead
+======================  =================  =======  =====================  ===============  =============
+``fakeram7_64x256``     lane 3, half 1     21.6 ps  -20.2 ps               54.4 ps          30.0 ps
+``fakeram7_64x28``      lane 0             24.3 ps  -19.5 ps               56.0 ps          31.6 ps
+``fakeregfile_128x64``  group 5, ``wclk``  33.7 ps  -8.9 ps                48.3 ps          23.8 ps
+======================  =================  =======  =====================  ===============  =============
+
+No lead inside the schema tables' window frees their inputs of hold buffers
+altogether, so every such input may keep one.
+
+8.3 Windows
+-----------
+
+The windows are the figures above rounded inward, and they are given in the
+table below. The read path is checked at both ends. At the smallest lead the
+read data leaves latest, and the worst setup slack at SS into the capturing
+registers is given. At the largest lead it leaves earliest, and the worst hold
+slack at FF is given. Clock to output is 218 ps, 240 ps with the 10% derate.
+
+======================  ====  ============  ===================  ===================
+Type                    Pins  Window        Read setup, low end  Read hold, high end
+======================  ====  ============  ===================  ===================
+``fakeram7_64x256``     8     30 to 88 ps   +297.9 ps            +142.7 ps
+``fakeram7_64x28``      4     32 to 54 ps   +383.7 ps            +153.5 ps
+``fakeregfile_128x64``  32    24 to 172 ps  +416.9 ps            +57.1 ps
+======================  ====  ============  ===================  ===================
+
+The clock tree script checks every macro clock pin against its type's window
+on the routed layout.
+
+8.4 Building the lead
+---------------------
 
 The tree builder balances the macro clock pins with the registers, so the
 lead is made after the tree, branch by branch. Each macro is clocked through
 a clock gate of its own (one for each buffer half and schema table, one for
 each bank pair). The gate may be swapped for a faster SLVT gate, its clock
-may be taken one tree level up, and the first level of buffers behind a bank
-pair's gate may be bypassed. Each combination is timed, and the one whose
-macro pins come nearest 35 ps ahead is kept, as long as their clock slew
-stays within 45 ps and the spread of the register clocks grows by at most
-3 ps. The tree above the gates is not changed otherwise.
+may be taken one tree level up, and the first level of buffers behind it may
+be bypassed where that level drives only buffers and macro clock pins. Each
+combination is timed at SS on the placement estimate, and the one with the
+fewest changes that brings the gate's pins at least 6 ps inside their window
+is kept, as long as their clock slew stays within 45 ps. A move up is kept
+only while the spread of the register clocks grows by at most 3 ps in all.
+A pin still ahead of
+its window gets delay buffers on its own branch. The tree above the gates is
+not changed otherwise.
 
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each
