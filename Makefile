@@ -41,6 +41,7 @@ include tools/views.mk
 include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
 include scripts/own_checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Test cases

@@ -1,0 +1,108 @@
+# ============================================================================
+# eco.mk
+# Source copy and function checks of the ECO revision
+# ============================================================================
+
+ECO_DIR   := build/eco
+ECO_SRC   := $(ECO_DIR)/src
+ECO_EDIT  := $(ECO_DIR)/edit
+ECO_JOBS  ?= 3
+
+# Patches of the released sources, in the order they are applied
+ECO_PATCHES := eco/pbs_dispatch.patch eco/pbs_model.patch eco/gen_cases.patch \
+  eco/pbs_shredder_tb.patch eco/dispatch_cases.patch
+
+# Released files that the patches after the RTL change, each patched by
+# eco/NAME.patch
+ECO_EDITED := model/pbs_model.py model/gen_cases.py tb/pbs_shredder_tb.sv
+
+ECO_CASES = $(ECO_SRC)/tests/cases/dispatch_*
+
+.PHONY: eco-src eco-bench eco-selftest eco-edit eco-patches
+
+# ----------------------------------------------------------------------------
+# Source copy
+# ----------------------------------------------------------------------------
+
+# The committed dispatch cases must equal what the patched model writes.
+eco-src:
+	rm -rf $(ECO_SRC) $(ECO_DIR)/committed
+	mkdir -p $(ECO_SRC)/tests $(ECO_DIR)/committed
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	set -e; for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $(ECO_SRC) < $$patch; \
+	done
+	cp $(ECO_CASES) $(ECO_DIR)/committed/
+	python3 $(ECO_SRC)/model/pbs_model.py
+	python3 $(ECO_SRC)/model/gen_cases.py
+	cd $(ECO_SRC)/tests/cases && for file in dispatch_*; do \
+	  cmp ../../../committed/$$file $$file || exit 1; done
+	python3 eco/eco_design.py $(ECO_SRC)
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+
+eco-bench: eco-src
+	signoff run signoff/pbs_shredder_eco.toml -j $(ECO_JOBS) --only lock,design,bench \
+	  --out build/signoff/eco_function
+
+# The ECO bench on the released RTL must miss the 14-record window and the
+# lead of 8, each with its own message.
+ECO_SELFTEST := $(ECO_DIR)/selftest
+ECO_RELEASED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+define eco_expect_fail
+	$(ECO_SELFTEST)/Vpbs_shredder_tb +test=dispatch +case=$(1) > $(ECO_SELFTEST)/$(1).log 2>&1; \
+	  grep -a '^BENCH' $(ECO_SELFTEST)/$(1).log; \
+	  if grep -a -q 'BENCH PASS' $(ECO_SELFTEST)/$(1).log || \
+	     ! grep -a -q '^BENCH FAIL $(2)' $(ECO_SELFTEST)/$(1).log; then \
+	    echo "self-test failed: $(1) on the released RTL does not fail with '$(2)'"; exit 1; fi
+endef
+
+eco-selftest: eco-src
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module pbs_shredder_tb --Mdir $(ECO_SELFTEST) \
+	  $(ECO_RELEASED_RTL) tb/models/*.sv $(ECO_SRC)/tb/pbs_shredder_tb.sv \
+	  > $(ECO_SELFTEST)/build.log 2>&1
+	$(call eco_expect_fail,dispatch_flight,step 17: dispatch does not hold)
+	$(call eco_expect_fail,dispatch_ahead,step 12: record 12 went to lane 3 where lane 0 is due)
+	$(call eco_expect_fail,dispatch_blocked,step 15: dispatch does not hold)
+	@echo "self-test passed: the released RTL fails the window, lead and blocked cases"
+
+# ----------------------------------------------------------------------------
+# Patch upkeep
+# ----------------------------------------------------------------------------
+
+# Edited copies of the released files, made by a three-way apply of the
+# patches, so that they follow later changes of the released files. Edit
+# there, then write the patches with eco-patches.
+eco-edit:
+	rm -rf $(ECO_EDIT)
+	mkdir -p $(ECO_EDIT)
+	cp --parents $(ECO_EDITED) $(ECO_EDIT)/
+	cd $(ECO_EDIT) && git init -q && git add -A && \
+	  for file in $(ECO_EDITED); do \
+	    GIT_ALTERNATE_OBJECT_DIRECTORIES=$$(git -C $(CURDIR) rev-parse --path-format=absolute --git-common-dir)/objects \
+	    git apply --3way $(CURDIR)/eco/$$(basename $${file%.*}).patch || exit 1; \
+	  done
+
+# Patches of the edited copies with two lines of context, and the dispatch
+# cases that the edited model writes
+eco-patches:
+	set -e; for file in $(ECO_EDITED); do \
+	  patch=eco/$$(basename $${file%.*}).patch; \
+	  { echo "diff --git a/$$file b/$$file"; \
+	    echo "index $$(git hash-object $$file)..$$(git hash-object $(ECO_EDIT)/$$file) 100644"; \
+	    diff -U2 --label a/$$file --label b/$$file $$file $(ECO_EDIT)/$$file || test $$? = 1; } > $$patch; \
+	done
+	rm -rf $(ECO_DIR)/cases
+	mkdir -p $(ECO_DIR)/cases
+	python3 $(ECO_EDIT)/model/gen_cases.py --out $(ECO_DIR)/cases
+	cd $(ECO_DIR)/cases && for file in dispatch_*; do \
+	  diff -N -U0 --label /dev/null --label b/tests/cases/$$file /dev/null $$file || test $$? = 1; \
+	done > $(CURDIR)/eco/dispatch_cases.patch
