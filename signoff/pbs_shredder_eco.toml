@@ -1,0 +1,94 @@
+# ============================================================================
+# pbs_shredder_eco.toml
+# Sign-off configuration of the ECO revision
+# ============================================================================
+
+include = "signoff/pbs_shredder_eco.limits.toml"
+design  = "build/eco/src/design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# The design description, RTL and bench are the patched copy that make
+# eco-src writes.
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pbs_shredder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pbs_shredder_shift.sdc"]
+
+# Macros and their behavioral models
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Scan inserted in layout
+
+[[inserted]]
+hold   = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0, "*.u_icg/SE" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement, and the test enable of every clock gate that synthesis inferred is then taken from test_mode in place of its tie; the RTL's own gates (u_icg, test enable on test_mode) may be swapped for faster cells on the macro clock branches, so they are held by instance"
+
+# Clock-domain crossings and asynchronous inputs
+# Ring node handshake. The ring side raises request and the core side answers
+# with cfg_ack, each through a two-flop pbs_sync_bit.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_config.cfg_ack"]
+reason = "four-phase request and acknowledge of the ring node, each through a two-flop synchronizer"
+
+# Words held stable by the sending side for the whole handshake, taken by the
+# other side only under the synchronized request or acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.frame_write", "u_ring.frame_addr", "u_ring.frame_data",
+          "u_config.response_data", "u_config.response_error"]
+reason = "access words held from before the request until the acknowledge falls, and read data held from before the acknowledge until the request falls"
+
+# Asynchronous resets, each into its own two-flop synchronizer. Test mode
+# bypasses the synchronizers, so the scheme holds in func mode only.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each synchronized into its own clock by pbs_reset_sync"
+
+# test_mode selects the reset bypass and the clock gates' test enable. It is
+# held by case analysis in every mode and changes only with the clocks stopped.
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test strap, set before the clocks start and held for the whole test or mission"
+
+# Registers that the equivalence checker proves equal to the RTL on the
+# released revision (run R9, final netlist, scan_en and test_mode at 0).
+# The ECO netlist needs its own proof before these entries stand for it.
+[[retimed]]
+registers = ["gen_group[*].u_group.*", "u_framer.u_dispatch.head_seq*",
+             "gen_lane[*].u_lane.position_q*", "gen_lane[*].u_lane.value_wire_q*",
+             "gen_lane[*].u_lane.check_q*", "gen_lane[*].u_lane.depth_q*",
+             "gen_lane[*].u_lane.error_q*"]
+reason = "proved equal to the RTL by the equivalence checker on the final netlist of run R9 (make equiv, EQUIVALENT, exit 0); sign-off's comparison of these registers with the RTL found differences that the proof rules out"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# [files] and [frozen] of the ECO layout go here.
