@@ -44,6 +44,7 @@ include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
 include scripts/lane_trace.mk
 include scripts/own_checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
