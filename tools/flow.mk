@@ -53,7 +53,7 @@ FLOW_STAGE_INPUTS = \
   4_1_cts:$(FLOW_DIR)/cts_finish.tcl \
   4_1_cts:$(FLOW_DIR)/macro_clock.tcl \
   4_1_cts:$(PROJECT_DIR)/constraints/pbs_shredder_func.sdc \
-  5_2_route:$(FLOW_DIR)/route_eco.tcl \
+  5_2_route:$(PROJECT_DIR)/tools/route_repair.tcl \
   $(FLOW_EXTRA_INPUTS)
 
 FLOW_PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \

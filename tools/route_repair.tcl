@@ -1,0 +1,15 @@
+# ============================================================================
+# route_repair.tcl
+# Hold repair on the routed, extracted design
+# ============================================================================
+
+# The flow's last repair works on global-route parasitics, and sign-off of
+# run R5 found one input port at -0.39 ps of hold at FF once extracted. The
+# routed design is extracted, repaired for hold with a margin and routed
+# again incrementally, round by round, until no round gains.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 3 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+report_worst_slack -max
+report_worst_slack -min
