@@ -85,7 +85,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 # Hold and setup repair on extracted parasitics after detailed routing
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
