@@ -16,7 +16,7 @@ set async_inputs {core_rst_n ring_rst_n}
 set sync_name    {(^|\.)u_[a-z0-9_]*(sync|rst)[a-z0-9_]*\.stage1($|[$_])}
 set stripe_um    8.0
 set enable_fanout 24
-set chain_file   [file join $::env(WORK_HOME) scan_chains.txt]
+set chain_file   [file join $::env(WORK_HOME) scan_chains_placed.txt]
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set tree_master   [$db findMaster BUFx4f_ASAP7_75t_L]

@@ -6,7 +6,7 @@
 CHECK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECK_FLOW    ?= $(CHECK_PROJECT)/build/flow
 CHECK_DEF     ?= $(CHECK_FLOW)/results/asap7/pbs_shredder/base/3_5_place_dp.def
-CHECK_CHAINS  ?= $(CHECK_FLOW)/scan_chains.txt
+CHECK_CHAINS  ?= $(CHECK_FLOW)/scan_chains_placed.txt
 CHECK_CONFIG  ?= $(CHECK_PROJECT)/flow/config.mk
 CHECK_BAD     ?= $(CHECK_FLOW)/selftest/bad_floorplan.def
 CHECK_KIT     ?= /opt/orfs/flow/platforms/asap7
