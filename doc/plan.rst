@@ -333,7 +333,7 @@ The following rules apply to the macros:
 The macros have 4,560 data and control inputs (264 on each buffer half, 36 on
 each schema table and 144 on each bank half). The 1,024 write-mask inputs are
 constant and need no hold repair, which leaves 3,536 driven inputs for the
-hold budget of section 8 (5,792 in the 8-lane plan).
+hold budget of section 8.
 
 4. Clocks, resets and modes
 ===========================
