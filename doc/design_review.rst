@@ -15,8 +15,9 @@ Concrete cases were worked through it and its budgets recomputed, which gave
 the findings R1 to R15, each with a failing case. A second reading of the
 plan against the requirements gave the cases C1 to C6. Every fix below is in
 the design plan and, where it shows at the boundary, in the interface
-specification. The findings R1 to R15 are distinct from the layout runs R1
-to R21, which this document always calls runs.
+specification. The findings share the letter R with the layout runs of the
+Table of runs, so this document and the run records write finding R12 for a
+finding and run R12 for a run.
 
 The severities are used as follows:
 
@@ -28,8 +29,8 @@ The severities are used as follows:
   function.
 
 Every bench run named in the cover column passes on the RTL of this
-revision. A cover marked planned has not run yet. This applies to R10 (the
-bench on the ECO revision) and R15, whose covers wait for the ECO.
+revision. A cover marked planned has not run yet. This applies to findings
+R10 (the bench on the ECO revision) and R15, whose covers wait for the ECO.
 
 The findings are given in the table below.
 
@@ -37,7 +38,7 @@ The findings are given in the table below.
    :header-rows: 1
    :widths: 5 35 9 31 20
 
-   * - ID
+   * - Finding
      - Failing case
      - Severity
      - Fix or reason for none

@@ -12,10 +12,10 @@ R10 to R14: global-route overflow and macro clock
 
 R9 left two targets of the specification open: global routing ended 31
 tracks over capacity on 30 gcell edges, and the macro clock pins arrived
-with the registers instead of about 35 ps ahead (design review R12). Each run
-below takes the netlist of S2 through the whole layout flow on 8 threads,
-except R13 (6 threads), from the floorplan to the GDS in about three to five
-minutes. Figures marked extracted come from the clock tree script on the
+with the registers instead of about 35 ps ahead (design review finding
+R12). Each run below takes the netlist of S2 through the whole layout flow
+on 8 threads, except R13 (6 threads), from the floorplan to the GDS in about
+three to five minutes. Figures marked extracted come from the clock tree script on the
 routed layout and its parasitics at SS, and the others are the layout flow's
 own. R10 and R14 were kept, and R11, R12 and R13 were taken back. The runs
 are compared in the table below.
