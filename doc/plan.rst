@@ -567,6 +567,23 @@ later costs that margin. If the crossbar needs a second register stage, the
 lane saves a cycle by loading its window from the write bus as the last row
 is written.
 
+The ``latency`` run measures the count on a single-field record at byte 0 of
+a beat on each of the four lanes, into each of the eight groups, with
+one-byte and two-byte length prefixes. The two-byte prefixes are non-minimal
+encodings of short lengths, because a single scalar field never reaches 128
+bytes. Dispatch sends a record to lane ``k`` only while lanes 0 to ``k-1``
+hold records, so each such record follows ``k`` short records of unknown
+fields, sent four cycles ahead of it so that they end in every group before
+its tuple arrives. Its count is ``FIGURE latency_cycles``, which the limit
+applies to.
+
+A record that starts inside a beat (bytes 13, 30 and 31, the last two
+crossing into the next beat) always shares that beat with an older record.
+The framer starts the older record first, and every group retires it first,
+so the count includes that contention. These records are measured on lanes
+1 to 3 with both prefix lengths and printed as
+``FIGURE latency_shared_cycles``, which no limit applies to.
+
 6. Floorplan
 ============
 

@@ -25,12 +25,13 @@ BEAT_BYTES = 32
 # ----------------------------------------------------------------------------
 
 class Transfer:
-    def __init__(self, data, gap=0, keep_noise=False, mark=False, pause=False):
+    def __init__(self, data, gap=0, keep_noise=False, mark=False, pause=False, shared=False):
         self.data = bytes(data)
         self.gap = gap
         self.keep_noise = keep_noise
         self.mark = mark
         self.pause = pause
+        self.shared = shared
 
 
 def beats_of(transfers, rng):
@@ -49,9 +50,11 @@ def beats_of(transfers, rng):
                 keep = 0xFFFFFFFF
             padded = chunk + bytes(rng.getrandbits(8) for _ in range(BEAT_BYTES - len(chunk)))
             gap = transfer.gap if index == 0 else 0
-            # Flags: tlast, latency mark, wait for the testbench before this beat
+            # Flags: tlast, latency mark, wait for the testbench before this
+            # beat, mark of a record that shares its beat
             flags = int(last) | (int(last and transfer.mark) << 1)
             flags |= int(index == 0 and transfer.pause) << 2
+            flags |= int(last and transfer.mark and transfer.shared) << 3
             beats.append((gap, flags, keep, int.from_bytes(padded, "little")))
     return beats
 
@@ -365,11 +368,39 @@ def case_workload():
 
 
 def case_latency():
+    # Field g of the top message lands in column 9g, which is in group g
     schema = pm.Schema()
-    schema.entries[1] = pm.scalar(0)
-    schema.set_column(0, True, 0)
-    transfers = [Transfer(record(field_varint(1, value)), gap=300, mark=True)
-                 for value in (5, 100, 7, 1)]
+    for group in range(pm.N_GROUPS):
+        schema.entries[1 + group] = pm.scalar(9 * group)
+        schema.set_column(9 * group, True, 0)
+
+    # Dispatch takes the lowest lane of least outstanding bytes, so a record
+    # lands on lane k while lanes 0 to k-1 hold short records sent 4 cycles
+    # ahead of it. Those end before its tuple reaches the groups. A record
+    # inside a beat follows a record of unknown fields that fills the bytes
+    # ahead of it and takes a lane of its own, so it is marked as sharing
+    # its beat.
+    places = [(lane, 0) for lane in range(4)]
+    places += [(lane, offset) for lane in (1, 2, 3) for offset in (13, 30, 31)]
+    transfers = []
+    alone = 0
+    shared = 0
+    for prefix in (1, 2):
+        for lane, offset in places:
+            if offset == 0:
+                group = alone % pm.N_GROUPS
+                alone += 1
+            else:
+                group = shared % pm.N_GROUPS
+                shared += 1
+            value = (5, 100, 300, 1)[(alone + shared) % 4]
+            ahead = b"" if offset == 0 else record(field_bytes(15, bytes(offset - 3)))
+            loads = lane - (1 if offset else 0)
+            if loads:
+                transfers.append(Transfer(record(field_bytes(15, b"")) * loads, gap=300))
+            measured = record(field_varint(1 + group, value), prefix)
+            transfers.append(Transfer(ahead + measured, gap=4 if loads else 300, mark=True,
+                                      shared=offset != 0))
     return write_case("latency", transfers, schema, seed=2)
 
 
