@@ -11,7 +11,8 @@ export PDK_ROOT  ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/pbs_shredder.toml
 SIGNOFF_JOBS   ?= 4
 
-.PHONY: help ci cases cases-check bench coverage lane-trace synth place route \
+.PHONY: help ci cases cases-check bench coverage lane-trace reset-ports reset-ports-selftest \
+        synth place route \
         sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff own-scripts views check-views check-views-selftest picture clean
 
@@ -20,6 +21,8 @@ help:
 	@echo "cases         regenerate tests/cases from the reference model"
 	@echo "bench         lock, design and bench checks with mutants"
 	@echo "lane-trace    lane against its reference, cycle by cycle"
+	@echo "reset-ports   transfers at the edge where each port's logic enters reset"
+	@echo "reset-ports-selftest  the reset bound on a copy with a late tready reset"
 	@echo "synth         netlist in build/synth"
 	@echo "place         layout flow to detailed placement"
 	@echo "route         layout flow through detailed routing, fill and GDS"
@@ -66,6 +69,50 @@ bench:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage \
 	  --out build/signoff/coverage
+
+# The reset port run: every port is offered a transfer in the cycle before it
+# closes. It fails while that transfer completes with the logic behind the
+# port in reset, which tb/pending lists under reset_ports.
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RESET_DIR := build/reset_ports
+VERILATE_BENCH = verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style --x-initial unique --x-assign unique --top-module pbs_shredder_tb
+
+reset-ports:
+	rm -rf $(RESET_DIR)/clean
+	mkdir -p $(RESET_DIR)
+	$(VERILATE_BENCH) --Mdir $(RESET_DIR)/clean tb/models/*.sv $(BENCH_RTL) \
+	  tb/pbs_shredder_tb.sv > $(RESET_DIR)/clean.log 2>&1
+	$(RESET_DIR)/clean/Vpbs_shredder_tb +test=reset_ports +period_ns=0.7407 \
+	  > $(RESET_DIR)/run.log 2>&1; grep -e '^  ' -e '^BENCH' $(RESET_DIR)/run.log; \
+	  if grep -qx 'BENCH PASS' $(RESET_DIR)/run.log; then \
+	    ! grep -q '^reset_ports' tb/pending || { echo "reset_ports passes: remove its row from tb/pending"; exit 1; }; \
+	  elif grep -q '^BENCH FAIL .* transfers completed with the logic behind the port in reset' $(RESET_DIR)/run.log \
+	    && grep -q '^reset_ports' tb/pending; then \
+	    echo "reset_ports OPEN: listed in tb/pending"; \
+	  else \
+	    echo "reset_ports FAIL"; exit 1; \
+	  fi
+
+# A copy of the RTL whose s_axis_tready takes the core reset one cycle late
+# must fail the bench's bound on that port in the reset_min run.
+reset-ports-selftest:
+	rm -rf $(RESET_DIR)/late_rtl $(RESET_DIR)/late
+	mkdir -p $(RESET_DIR)/late_rtl
+	cp rtl/*.sv $(RESET_DIR)/late_rtl/
+	sed -i -e "s/^      s_axis_tready <= 1'b0;/      s_axis_tready <= s_axis_tready \&\& !rst_late;/" \
+	  -e '/^  logic         skid_valid_next;/a\  logic         rst_late;\n\n  always_ff @(posedge clk)\n    rst_late <= rst;' \
+	  $(RESET_DIR)/late_rtl/pbs_input.sv
+	! diff -q rtl/pbs_input.sv $(RESET_DIR)/late_rtl/pbs_input.sv > /dev/null
+	$(VERILATE_BENCH) --Mdir $(RESET_DIR)/late tb/models/*.sv \
+	  $(subst rtl/,$(RESET_DIR)/late_rtl/,$(BENCH_RTL)) tb/pbs_shredder_tb.sv > $(RESET_DIR)/late.log 2>&1
+	$(RESET_DIR)/late/Vpbs_shredder_tb +test=reset_min +seed=1 +period_ns=0.7407 \
+	  > $(RESET_DIR)/late_run.log 2>&1; grep '^BENCH' $(RESET_DIR)/late_run.log; \
+	  if grep -q '^BENCH FAIL s_axis_tready is not 0 from cycle 4 of a core reset' $(RESET_DIR)/late_run.log; then \
+	    echo "self-test passed: the late tready reset fails the bound"; \
+	  else \
+	    echo "self-test failed: the late tready reset passes the bench"; exit 1; \
+	  fi
 
 LANE_TRACE_DIR := build/lane_trace
 

@@ -94,7 +94,7 @@ relative to each other and to traffic.
 
 Behaviour while ``core_rst_n`` is asserted, and after it ends:
 
-* ``s_axis_tready`` and ``tuple_valid`` are 0. No input beat is accepted.
+* ``s_axis_tready`` and ``tuple_valid`` are 0 from cycle 4 of the reset.
 * Every record in the block is lost. Sequence numbering restarts at 0.
 * The schema kind copies and the group column tables are cleared, so every
   field is unknown and no null is inserted until the schema is loaded again.
@@ -105,18 +105,51 @@ Behaviour while ``core_rst_n`` is asserted, and after it ends:
   ends, so its frame returns normally. An access that had already completed
   in the core before the reset may be carried out a second time. Every
   register access is idempotent, so this is harmless.
-* ``s_axis_tready`` may rise in the first cycle after the synchronized reset
-  ends, and a beat offered in that cycle is accepted normally.
+* ``s_axis_tready`` rises in cycle 4 after the reset ends, and a beat
+  offered in that cycle is accepted normally.
 
 Behaviour while ``ring_rst_n`` is asserted, and after it ends:
 
-* ``ring_out_valid`` is 0 and ring input words are ignored. A frame that was
-  being received or held is lost and is not returned.
+* ``ring_out_valid`` is 0 from cycle 3 of the reset, and ring input words are
+  ignored from its third edge. A frame that was being received or held is
+  lost and is not returned.
 * The core domain is not affected. A register access already handed to the
   core is completed there, but its result is discarded.
 * The node accepts a new frame from the first ring cycle after its
   synchronized reset ends. If the core is still finishing the discarded
   access, the new frame waits for it (section 8.4).
+
+Cycle ``n`` of a reset is the clock cycle that begins with the ``n``-th
+rising edge of the domain's clock after the reset input falls, and cycle
+``n`` after the reset the one that begins with the ``n``-th rising edge after
+it rises. In func mode the core reset passes two synchronizer flops and one
+distribution register before the port registers take it, and the ring reset
+passes two synchronizer flops. In shift mode the synchronizers are bypassed.
+The cycles in which each port closes and opens are given in the table below,
+for func mode and shift mode.
+
+=====================  =================  ==========================================
+Port                   0 from cycle       May open after the reset
+=====================  =================  ==========================================
+``s_axis_tready``      4, shift mode 2    Rises in cycle 4, shift mode 2
+``tuple_valid``        4, shift mode 2    With the first slot of a record taken
+                                          after the reset
+``ring_out_valid``     3, shift mode 1    From cycle 3, shift mode 1
+Ring input words       Ignored from       Taken from edge 3, shift mode 1
+                       edge 3, shift
+                       mode 1
+=====================  =================  ==========================================
+
+A transfer that completes before its port closes is handled as the lists
+above give. An input beat taken in the first four edges of a core reset is
+lost with every record in the block. An output beat taken then is a correct
+slot of a record that is lost, and ring words taken or sent then belong to a
+frame that is lost. The logic behind each port is in reset from one cycle
+before the port closes (cycle 3 of a core reset, cycle 2 of a ring reset,
+and cycle 1 and cycle 0 in shift mode), so one transfer can still complete
+at the edge where that logic takes the reset. In this revision a port
+therefore accepts a transfer at that one edge while the logic behind it is
+in reset.
 
 3.3 Modes
 ---------

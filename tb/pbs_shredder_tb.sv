@@ -16,8 +16,18 @@ module pbs_shredder_tb;
   localparam int MAX_EXPECT    = 32768;
   localparam int MAX_RECORDS   = 1024;
   localparam int NEVER         = 32'h3fffffff;
-  localparam int CORE_GRACE    = 6;
-  localparam int RING_GRACE    = 3;
+
+  // Cycles after a reset's falling edge, from the synchronizers and the
+  // reset distribution register: the port logic is in reset from the reach
+  // cycle, and the port is closed from the closed cycle on.
+  localparam int CORE_REACH       = 3;
+  localparam int CORE_CLOSED      = 4;
+  localparam int RING_REACH       = 2;
+  localparam int RING_CLOSED      = 3;
+  localparam int CORE_REACH_TEST  = 1;
+  localparam int CORE_CLOSED_TEST = 2;
+  localparam int RING_REACH_TEST  = 0;
+  localparam int RING_CLOSED_TEST = 1;
   localparam int CORE_RESET    = 16;
   localparam int RING_RESET    = 4;
   localparam int RING_TIMEOUT  = 6000;
@@ -404,6 +414,7 @@ module pbs_shredder_tb;
 
   bit stim_running;
   bit stim_abort;
+  bit stim_flood;
   int stim_position;
   bit stim_offering;
   bit stim_gap_loaded;
@@ -420,6 +431,7 @@ module pbs_shredder_tb;
   initial begin
     stim_running = 1'b0;
     stim_abort = 1'b0;
+    stim_flood = 1'b0;
     stim_position = 1;
     stim_offering = 1'b0;
     stim_gap_loaded = 1'b0;
@@ -470,7 +482,7 @@ module pbs_shredder_tb;
         stim_gap_loaded = 1'b0;
       end
     end
-    s_axis_tvalid <= stim_offering;
+    s_axis_tvalid <= stim_offering || stim_flood;
     if (stim_offering) begin
       s_axis_tdata <= stim_mem[stim_position][255:0];
       s_axis_tkeep <= stim_mem[stim_position][287:256];
@@ -618,7 +630,15 @@ module pbs_shredder_tb;
   // Reset monitors
   // ==========================================================================
 
+  int    reset_beats;
+  string reset_overlaps [$];
+
+  initial
+    reset_beats = 0;
+
   always @(posedge clk_core) begin
+    int reach;
+    int closed;
     if (!core_rst_n) begin
       core_low++;
       core_high = 0;
@@ -627,17 +647,36 @@ module pbs_shredder_tb;
       if (core_high < NEVER)
         core_high++;
     end
-    if ((!core_rst_n && core_low > CORE_GRACE) || (core_rst_n && core_high <= 2)) begin
+    reach = test_mode ? CORE_REACH_TEST : CORE_REACH;
+    closed = test_mode ? CORE_CLOSED_TEST : CORE_CLOSED;
+
+    // Closed from its cycle of the reset until the same cycle after it
+    if ((!core_rst_n && core_low > closed) || (core_rst_n && core_high <= closed)) begin
       if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not 0 during core reset");
+        fail($sformatf("s_axis_tready is not 0 from cycle %0d of a core reset to cycle %0d after it",
+                       closed, closed));
       if (tuple_valid !== 1'b0)
-        fail("tuple_valid is not 0 during core reset");
+        fail($sformatf("tuple_valid is not 0 from cycle %0d of a core reset to cycle %0d after it",
+                       closed, closed));
     end
-    if (!core_rst_n && core_low == CORE_GRACE)
+    if (core_rst_n && core_high == closed + 1 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready does not open in cycle %0d after a core reset", closed));
+
+    // Transfers at the edges before the port closes
+    if (!core_rst_n && s_axis_tvalid && s_axis_tready)
+      reset_beats++;
+    if (!core_rst_n && core_low > reach && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+      reset_overlaps.push_back($sformatf("an input beat was taken at edge %0d of a core reset", core_low));
+    if (!core_rst_n && core_low > reach && tuple_valid === 1'b1 && tuple_ready === 1'b1)
+      reset_overlaps.push_back($sformatf("an output beat was taken at edge %0d of a core reset", core_low));
+
+    if (!core_rst_n && core_low == closed + 1)
       core_checks = 1'b1;
   end
 
   always @(posedge clk_ring) begin
+    int reach;
+    int closed;
     if (!ring_rst_n) begin
       ring_low++;
       ring_high = 0;
@@ -646,9 +685,15 @@ module pbs_shredder_tb;
       if (ring_high < NEVER)
         ring_high++;
     end
-    if (!ring_rst_n && ring_low > RING_GRACE && ring_out_valid !== 1'b0)
-      fail("ring_out_valid is not 0 during ring reset");
-    if (!ring_rst_n && ring_low == RING_GRACE)
+    reach = test_mode ? RING_REACH_TEST : RING_REACH;
+    closed = test_mode ? RING_CLOSED_TEST : RING_CLOSED;
+    if (((!ring_rst_n && ring_low > closed) || (ring_rst_n && ring_high <= closed)) &&
+        ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid is not 0 from cycle %0d of a ring reset to cycle %0d after it",
+                     closed, closed));
+    if (!ring_rst_n && ring_low > reach && ring_out_valid === 1'b1)
+      reset_overlaps.push_back($sformatf("a ring word left at edge %0d of a ring reset", ring_low));
+    if (!ring_rst_n && ring_low == closed + 1)
       ring_checks = 1'b1;
   end
 
@@ -1104,7 +1149,11 @@ module pbs_shredder_tb;
     @(posedge clk_core);
     #(0.3 * period_ns);
     core_rst_n = 1'b0;
-    wait_cycles(CORE_GRACE);
+
+    // Beats offered in every cycle until two past the closing one
+    stim_flood = 1'b1;
+    wait_cycles(CORE_CLOSED + 2);
+    stim_flood = 1'b0;
     stim_abort = 1'b1;
     stim_running = 1'b0;
     case_active = 1'b0;
@@ -1118,7 +1167,7 @@ module pbs_shredder_tb;
       start_stim();
     end else
       stim_abort = 1'b0;
-    wait_cycles(length - CORE_GRACE - 2);
+    wait_cycles(length - CORE_CLOSED - 4);
     #(0.3 * period_ns);
     core_rst_n = 1'b1;
   endtask
@@ -1619,11 +1668,11 @@ module pbs_shredder_tb;
     join
     ring_after_reset();
 
-    // Words sent during a ring reset are ignored
+    // Words from the first edge of the node's reset on are ignored
     fork
       ring_reset(12);
       begin
-        wait_ring(RING_GRACE + 3);
+        wait_ring(RING_REACH);
         ring_frames.delete();
         ring_send(make_frame(OP_READ, 4'h0, 1'b0, ADDR_ID, 32'h0));
       end
@@ -1655,6 +1704,86 @@ module pbs_shredder_tb;
     check_counts();
     check_idle_status();
     run_test_mode();
+    $display("%0d beats taken in core resets before the input closed", reset_beats);
+  endtask
+
+  // Reset from the falling edge to the end, with the block's state dropped
+  task automatic core_reset_edge(int edges);
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    wait_cycles(edges);
+  endtask
+
+  task automatic core_reset_end(int edges);
+    stim_abort = 1'b1;
+    stim_running = 1'b0;
+    case_active = 1'b0;
+    mark_pending = 1'b0;
+    forget_schema();
+    records_base = 0;
+    errors_base = 0;
+    wait_cycles(CORE_RESET - edges);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(2);
+    stim_abort = 1'b0;
+  endtask
+
+  // Each port with a transfer offered in the last cycle before it closes,
+  // when the logic behind it is already in reset. Every such transfer is
+  // listed, and the run fails on any.
+  task automatic run_reset_ports();
+    logic [63:0] answer;
+    bit got;
+    read_id();
+
+    // Input beat in cycle 3, with the input idle and open
+    wait_cycles(20);
+    core_reset_edge(CORE_REACH - 1);
+    #(0.5 * period_ns);
+    stim_flood = 1'b1;
+    @(posedge clk_core);
+    #(0.5 * period_ns);
+    stim_flood = 1'b0;
+    wait_cycles(2);
+    core_reset_end(CORE_REACH + 2);
+
+    // Output beat waiting with tuple_ready low, taken in cycle 3
+    load_case("reset_min_check");
+    load_schema(0, 1'b1);
+    ready_mode = 3;
+    start_stim();
+    while (!tuple_valid)
+      @(posedge clk_core);
+    wait_cycles(4);
+    core_reset_edge(CORE_REACH - 1);
+    #(0.5 * period_ns);
+    ready_mode = 0;
+    wait_cycles(3);
+    core_reset_end(CORE_REACH + 2);
+    run_case("reset_min_check");
+    check_counts();
+
+    // Frame forwarded while the ring reset arrives
+    fork
+      begin
+        ring_busy = 1'b1;
+        ring_exchange(make_frame(OP_READ, 4'h1, 1'b0, ADDR_ID, 32'h0), answer, got, 50);
+        ring_busy = 1'b0;
+      end
+      begin
+        wait (ring_in_valid);
+        ring_reset(RING_RESET);
+      end
+    join
+    ring_after_reset();
+
+    foreach (reset_overlaps[i])
+      $display("  %s", reset_overlaps[i]);
+    if (reset_overlaps.size() != 0)
+      fail($sformatf("%0d transfers completed with the logic behind the port in reset",
+                     reset_overlaps.size()));
   endtask
 
   // test_mode changes only with both clocks stopped
@@ -1679,10 +1808,11 @@ module pbs_shredder_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_epoch++;
-    repeat (3) @(posedge clk_core);
+    repeat (CORE_CLOSED_TEST) @(posedge clk_core);
     #(0.1 * period_ns);
     if (s_axis_tready !== 1'b0 || tuple_valid !== 1'b0)
-      fail("in test mode a core reset takes more than three cycles to reach the outputs");
+      fail($sformatf("in test mode a core reset takes more than %0d cycles to reach the outputs",
+                     CORE_CLOSED_TEST));
     wait_cycles(CORE_RESET);
     forget_schema();
     records_base = 0;
@@ -1876,6 +2006,7 @@ module pbs_shredder_tb;
       "schema":    run_schema();
       "reset":     run_reset();
       "reset_min": run_reset_min();
+      "reset_ports": run_reset_ports();
       "records":   run_records();
       "repeated":  run_repeated();
       "hotspot":   run_hotspot();
