@@ -204,18 +204,18 @@ module pbs_shredder_tb;
   int expect_start [2][GROUPS][MAX_RECORDS];
   int expect_count [2][GROUPS][MAX_RECORDS];
 
-  // Schema boundary: records below lo_bound use the first schema, records at
-  // or above hi_bound the second; decisions made from the slots themselves
+  // Schema boundary: records below lower_bound use the first schema, records at
+  // or above upper_bound the second; decisions made from the slots themselves
   // tighten the range from inside.
-  int lo_bound;
-  int hi_bound;
+  int lower_bound;
+  int upper_bound;
   int first_max;
   int second_min;
 
   int       group_record [GROUPS];
   int       group_index  [GROUPS];
   bit       group_open   [GROUPS];
-  bit [1:0] group_cand   [GROUPS];
+  bit [1:0] group_options [GROUPS];
   bit [1:0] group_first  [GROUPS];
 
   int slots_taken;
@@ -280,11 +280,11 @@ module pbs_shredder_tb;
       group_record[g] = 0;
       group_index[g] = 0;
       group_open[g] = 1'b0;
-      group_cand[g] = 2'b00;
+      group_options[g] = 2'b00;
       group_first[g] = 2'b00;
     end
-    lo_bound = NEVER;
-    hi_bound = NEVER;
+    lower_bound = NEVER;
+    upper_bound = NEVER;
     first_max = -1;
     second_min = NEVER;
     slots_taken = 0;
@@ -294,19 +294,19 @@ module pbs_shredder_tb;
   endtask
 
   function automatic bit [1:0] candidates(int record_index);
-    bit [1:0] cand;
-    cand = 2'b00;
-    if (record_index < hi_bound && record_index < second_min)
-      cand[0] = 1'b1;
-    if (case_variants > 1 && record_index >= lo_bound && record_index > first_max)
-      cand[1] = 1'b1;
-    return cand;
+    bit [1:0] options;
+    options = 2'b00;
+    if (record_index < upper_bound && record_index < second_min)
+      options[0] = 1'b1;
+    if (case_variants > 1 && record_index >= lower_bound && record_index > first_max)
+      options[1] = 1'b1;
+    return options;
   endfunction
 
-  function automatic int candidate_count(int group, int record_index, bit [1:0] cand);
+  function automatic int candidate_count(int group, int record_index, bit [1:0] options);
     int count;
-    count = cand[0] ? expect_count[0][group][record_index] : expect_count[1][group][record_index];
-    if (cand == 2'b11 && expect_count[0][group][record_index] != expect_count[1][group][record_index])
+    count = options[0] ? expect_count[0][group][record_index] : expect_count[1][group][record_index];
+    if (options == 2'b11 && expect_count[0][group][record_index] != expect_count[1][group][record_index])
       fail($sformatf("group %0d record %0d: the schema boundary is ambiguous in this case", group,
                      record_index));
     return count;
@@ -317,7 +317,7 @@ module pbs_shredder_tb;
     int record_index;
     int index;
     int count;
-    bit [1:0] cand;
+    bit [1:0] options;
     bit [1:0] match;
     logic [79:0] first;
     logic [79:0] second;
@@ -331,43 +331,43 @@ module pbs_shredder_tb;
         fail($sformatf("group %0d gives a slot after its last record: %s", group, slot_text(slot)));
         return;
       end
-      cand = candidates(record_index);
-      if (cand == 2'b00) begin
-        fail($sformatf("record %0d fits neither schema (bounds %0d..%0d)", record_index, lo_bound,
-                       hi_bound));
+      options = candidates(record_index);
+      if (options == 2'b00) begin
+        fail($sformatf("record %0d fits neither schema (bounds %0d..%0d)", record_index, lower_bound,
+                       upper_bound));
         return;
       end
-      if (candidate_count(group, record_index, cand) == 0)
+      if (candidate_count(group, record_index, options) == 0)
         group_record[group]++;
       else begin
         group_open[group] = 1'b1;
         group_index[group] = 0;
-        group_cand[group] = cand;
-        group_first[group] = cand;
+        group_options[group] = options;
+        group_first[group] = options;
       end
     end
     record_index = group_record[group];
     index = group_index[group];
-    cand = group_cand[group];
-    count = candidate_count(group, record_index, cand);
+    options = group_options[group];
+    count = candidate_count(group, record_index, options);
     first = expect_mem[expect_start[0][group][record_index] + index][79:0];
     second = expect_mem[expect_start[1][group][record_index] + index][79:0];
     match = 2'b00;
-    if (cand[0] && first === slot)
+    if (options[0] && first === slot)
       match[0] = 1'b1;
-    if (cand[1] && second === slot)
+    if (options[1] && second === slot)
       match[1] = 1'b1;
     if (match == 2'b00) begin
-      if (cand[0])
+      if (options[0])
         $display("  expected   %s", slot_text(first));
-      if (cand[1])
+      if (options[1])
         $display("  or         %s", slot_text(second));
       $display("  received   %s", slot_text(slot));
       fail($sformatf("group %0d record %0d slot %0d differs from the model", group, record_index,
                      index));
       return;
     end
-    group_cand[group] = match;
+    group_options[group] = match;
     group_index[group] = index + 1;
     slots_taken++;
     if (!slot[77] && !slot[78])
@@ -377,7 +377,7 @@ module pbs_shredder_tb;
         first_max = record_index;
       if (group_first[group] == 2'b11 && match == 2'b10 && record_index < second_min)
         second_min = record_index;
-      if (first_max >= second_min || first_max >= hi_bound || second_min < lo_bound)
+      if (first_max >= second_min || first_max >= upper_bound || second_min < lower_bound)
         fail($sformatf("records are not shredded under one schema in order (first up to %0d, second from %0d)",
                        first_max, second_min));
       group_open[group] = 1'b0;
@@ -386,14 +386,14 @@ module pbs_shredder_tb;
   endfunction
 
   function automatic bit group_done(int group);
-    bit [1:0] cand;
+    bit [1:0] options;
     if (group_open[group])
       return 1'b0;
     for (int r = group_record[group]; r < case_records; r++) begin
-      cand = candidates(r);
-      if (cand == 2'b00)
+      options = candidates(r);
+      if (options == 2'b00)
         return 1'b0;
-      if (candidate_count(group, r, cand) != 0)
+      if (candidate_count(group, r, options) != 0)
         return 1'b0;
     end
     return 1'b1;
@@ -1359,17 +1359,17 @@ module pbs_shredder_tb;
     int count_after;
     load_case(name);
     load_schema(0, 1'b1);
-    lo_bound = 0;
+    lower_bound = 0;
     start_stim();
     wait_beats(30);
     ring_read(ADDR_COUNTS, data);
     count_before = int'(data[15:0]) - records_base;
-    lo_bound = count_before;
+    lower_bound = count_before;
     load_schema(1, 1'b0);
     ring_read(ADDR_COUNTS, data);
     count_after = int'(data[15:0]) - records_base;
-    hi_bound = count_after;
-    if (first_max >= hi_bound || second_min < lo_bound)
+    upper_bound = count_after;
+    if (first_max >= upper_bound || second_min < lower_bound)
       fail("records do not follow the single table write");
     finish_case();
     if (first_max + 1 != second_min)
@@ -1399,8 +1399,8 @@ module pbs_shredder_tb;
     boundary = int'(data[15:0]) - records_base;
     if (boundary <= 0 || boundary >= case_records)
       fail($sformatf("load window opened after %0d of %0d records", boundary, case_records));
-    lo_bound = boundary;
-    hi_bound = boundary;
+    lower_bound = boundary;
+    upper_bound = boundary;
     if (first_max >= boundary)
       fail("a record after the window used the first schema");
     load_schema(1, 1'b0);
@@ -1429,8 +1429,8 @@ module pbs_shredder_tb;
     boundary = int'(data[15:0]) - records_base;
     if (boundary <= 0 || boundary >= case_records - 20)
       fail($sformatf("load window opened after %0d of %0d records", boundary, case_records));
-    lo_bound = boundary;
-    hi_bound = boundary;
+    lower_bound = boundary;
+    upper_bound = boundary;
     load_schema(1, 1'b0);
     ring_write(ADDR_CTRL, 32'h0);
     finish_case();
