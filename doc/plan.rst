@@ -24,11 +24,13 @@ its merger retires them in record order and inserts a null for each column
 that a record lacks. Tuples leave on a 640-bit valid/ready link as eight
 80-bit slots. The schema is loaded over a register ring at 100 MHz.
 
-The block is one flat level. The plan was sized at ``N_LANES = 8``, with 40
-macros and an estimated 80,000 standard cells as placed. The first synthesis
-set ``N_LANES = 4`` (section 9), with 28 macros. Ports, registers and the behaviour
-seen at them are given in the Alliston-PBS interface specification, and are
-not repeated here.
+The block is one flat level. The plan was first sized at ``N_LANES = 8``,
+with 40 macros and an estimated 80,000 standard cells as placed. The
+synthesis trial (run S1) showed that no lane count from 4 to 8 comes near
+that count, so the block has ``N_LANES = 4`` and 28 macros, and is planned at
+about 94,000 synthesized and 117,000 placed cells (section 9). Ports,
+registers and the behaviour seen at them are given in the Alliston-PBS
+interface specification, and are not repeated here.
 
 The targets are given in the table below.
 
@@ -43,6 +45,8 @@ Modes                           func, shift (both clocks 10 ns)
 Fields per lane and cycle       at least 0.85, sustained dense workload
 First-tuple latency             at most 14 ``clk_core`` cycles
 Threshold voltage               LVT, SLVT at most 28% of cells
+Size                            ``N_LANES = 4``, 28 macros (section 9)
+Standard cells                  about 94,000 synthesized, 117,000 placed
 Outline                         rectangle about 1.6:1, 60% starting utilization
 Routing layers                  signals M1 to M7, power M8 and M9
 Static IR drop                  within 3% per rail
@@ -88,18 +92,18 @@ master and instance name.
    * - Field lane
      - ``pbs_lane``
      - ``gen_lane[i].u_lane``
-     - 8
+     - 4
      - Window over the buffer, tag and value decode, nesting stack of four
        levels, schema lookup, tuple build, end-of-record token
    * - Record buffer
      - ``pbs_record_buffer``
      - ``u_half0``, ``u_half1``
-     - 16
+     - 8
      - One ``fakeram7_64x256`` behind a clock gate
    * - Schema table
      - ``pbs_schema_table``
      - ``u_schema``
-     - 8
+     - 4
      - One ``fakeram7_64x28``
    * - Crossbar
      - ``pbs_crossbar``
@@ -178,7 +182,7 @@ column and the error flag, and then releases the half.
 
 Group ``g`` takes the columns whose low three bits equal ``g``. Fields
 usually arrive in ascending field number, so a lane visits the groups in
-rotation. The crossbar holds one tuple for each group and lane in flops, and a
+rotation. The crossbar holds two tuples for each group and lane in flops, and a
 lane stalls only when its entry at the target group is still full. A group
 writes one held tuple per cycle into its bank, which is split into one queue
 per lane, or passes it straight to its output slot when it is the next tuple
@@ -206,7 +210,7 @@ and the column tables of the groups.
 2.3 Sizes
 ---------
 
-The main sizes are given in the table below, for ``N_LANES = 8``.
+The main sizes are given in the table below, for ``N_LANES = 4``.
 
 .. list-table::
    :header-rows: 1
@@ -229,15 +233,14 @@ The main sizes are given in the table below, for ``N_LANES = 8``.
      - 2
      - One for each buffer half
    * - Lane queue in a group
-     - 16 entries
+     - 32 entries
      - 128 bank words divided by ``N_LANES`` rounded up to a power of two
-       (32 entries at 4 lanes)
    * - Bank word
      - 128 bits
      - Holds one 81-bit ``tuple_t``
    * - Holding entries
      - 64
-     - One 81-bit tuple for each group and lane, 5,184 data flops
+     - Two 81-bit tuples for each group and lane, 5,184 data flops
    * - Token FIFO
      - 4 tokens
      - One FIFO for each group and lane (``TOKEN_DEPTH``)
@@ -245,8 +248,8 @@ The main sizes are given in the table below, for ``N_LANES = 8``.
      - 4 levels
      - Interface specification, section 5.3
 
-A dense record of 64 steps gives each group about 8 tuples, so a 16-entry
-queue lets a lane run about two dense records ahead of a group before it
+A dense record of 64 steps gives each group about 8 tuples, so a 32-entry
+queue lets a lane run about four dense records ahead of a group before it
 stalls.
 
 The token-full flag that reaches a lane is registered, and each group sets
@@ -279,18 +282,18 @@ below.
      - Power
    * - Record buffer half
      - ``fakeram7_64x256``
-     - 16
+     - 8
      - 33.25 x 46.80
      - 1,556.1
-     - 24,898
+     - 12,449
      - 1RW
      - 3 mW
    * - Schema table
      - ``fakeram7_64x28``
-     - 8
+     - 4
      - 14.63 x 6.00
      - 87.8
-     - 702
+     - 351
      - 1RW
      - 1 mW
    * - Reorder bank half
@@ -303,12 +306,12 @@ below.
      - 2 mW
    * - Total
      -
-     - 40
+     - 28
      -
      -
-     - 30,094
+     - 17,294
      -
-     - 88 mW
+     - 60 mW
 
 The pins sit on M4 along one edge of each macro, and the macros block M1 to
 M4 only, so signals can cross them on M5 to M7. The macros have a single
@@ -327,10 +330,10 @@ The following rules apply to the macros:
 * The bank macros have ``rclk`` and ``wclk`` on ``clk_core`` and their write
   masks tied high.
 
-The macros have 6,816 data and control inputs (264 on each buffer half, 36 on
+The macros have 4,560 data and control inputs (264 on each buffer half, 36 on
 each schema table and 144 on each bank half). The 1,024 write-mask inputs are
-constant and need no hold repair, which leaves 5,792 driven inputs for the
-hold budget of section 8.
+constant and need no hold repair, which leaves 3,536 driven inputs for the
+hold budget of section 8 (5,792 in the 8-lane plan).
 
 4. Clocks, resets and modes
 ===========================
@@ -482,7 +485,7 @@ that involve a macro pin rest on the typical macro view and are estimates.
      - 600 ps, 18 to 20 levels
    * - Least-loaded choice
      - The 13-bit outstanding-byte counters feed a one-level pairwise
-       comparison matrix (28 comparators at 8 lanes), and the choice updates
+       comparison matrix (6 comparators at 4 lanes), and the choice updates
        the counters in the same cycle. The ECO adds about 100 gates and one
        flop on this loop, so the released loop must leave room for them.
      - 600 ps
@@ -591,21 +594,24 @@ so the count includes that contention. These records are measured on lanes
 -----------
 
 The outline is a rectangle of about 1.6:1, wide along the west-to-east data
-flow. The macros take 30,094 µm² (section 3), about 30,100 µm². The cells
-are estimated at 14,000 µm², which counts the hold buffers at the macro inputs
-and the 64 holding entries of the crossbar. At 60% utilization the core is
+flow. It was first derived for the 8-lane plan, whose 40 macros take
+30,094 µm². The cells were estimated at 14,000 µm², which counts the hold
+buffers at the macro inputs and the holding entries of the crossbar. At 60%
+utilization the core was
 
    (30,100 + 14,000) / 0.60 = 73,500 µm²,
 
-and at 1.6:1 this gives a core near 343 x 214 µm. The cell area is an
-estimate, so the outline is recomputed from the cell area of the first
-placement and then fixed at RTL freeze.
+and at 1.6:1 this gives a core near 343 x 214 µm. The cell area was an
+estimate, so the outline was recomputed from the cell area of the first
+placement and then fixed at RTL freeze. At 4 lanes the 28 macros take
+17,294 µm² (section 3). The die is 312.12 x 196.56 µm and the core
+309.96 x 194.40 µm (aspect 1.59), 1.08 µm inside the die, at 59% utilization
+in run P1.
 
-The height holds two macro rows of 46.80 µm and a center band of about
-110 µm, 203.6 µm in all, which leaves about 10 µm for halos and the core
-edges. The width holds four lane tiles of 84.5 µm, 338 µm in all, which
-leaves about 5 µm. Neighbouring tiles meet at macro edges without pins, so
-the halos there stay narrow.
+The height holds two macro rows of 46.80 µm and the center band between
+them. Each row holds two lane tiles of 84.5 µm from the west end.
+Neighbouring tiles meet at macro edges without pins, so the halos there stay
+narrow.
 
 6.2 Regions
 -----------
@@ -713,7 +719,7 @@ M9        Block power pins (``VDD``, ``VSS``)
 
 Signals use M1 to M7 only. The static IR drop must stay within 3% per rail.
 The power of the sustained workload is simulated on the final netlist with
-its parasitics, and the macro powers of section 3 (88 mW in all) are added.
+its parasitics, and the macro powers of section 3 (60 mW in all) are added.
 The 3% is the block's share and is measured from its M9 pins.
 
 8. Clock tree
@@ -726,25 +732,97 @@ taken over the register clock pins, is at most 40 ps at SS, and the insertion
 delay at most 350 ps at SS. A clock gate's own clock pin lies one gate delay
 ahead of its registers and is not counted in the skew.
 
-The macro clock pins are reached about 35 ps ahead of the register tree,
-because each macro input needs 50 ps of hold from a typical-only view. The
-hold budget at FF is derived as follows. A scan flop gives about 30 ps of
-clock to output at FF (kit table), and the early macro clock adds 35 ps,
-65 ps in all. The hold requirement is 55 ps derated plus 8 ps of
-uncertainty, 63 ps. The margin of about 2 ps is less than the local skew, so
-hold buffers remain on part of the 5,792 driven macro inputs. They are
-counted in the placed-cell projection of section 9. These figures are
-estimates.
+The macro clock pins are reached ahead of the register tree, because each
+macro input needs 50 ps of hold from a typical-only view, and a pin that is
+early saves the hold buffers in front of its inputs. The lead of a pin is the
+mean register clock latency less the pin's own, both at SS and midway between
+early and late arrival. Each macro type has a window for that lead, derived
+below from the timing of run R14 (routed layout, extracted parasitics). The
+macro views are typical only, so every figure of this section is an estimate.
+
+8.1 Largest lead
+----------------
+
+A pin that leads by more takes the time from the register-to-macro paths at
+SS, which must still cover their logic and wire, the macro's 50 ps setup and
+the 22 ps setup uncertainty. The largest lead of a pin is its lead on R14 plus
+the worst setup slack into its inputs, and the largest lead of a type is the
+smallest of its pins. The figures are given in the table below for the pin
+that sets each limit. The arrival is that of its worst input, counted from
+the mean register clock edge, and the slack is taken at its lead on R14.
+
+======================  =================  ========  ========  ============
+Type                    Worst input        Arrival   Slack     Largest lead
+======================  =================  ========  ========  ============
+``fakeram7_64x256``     lane 1, half 0     575.2 ps  63.7 ps   88.9 ps
+``fakeram7_64x28``      lane 0             610.4 ps  30.2 ps   54.5 ps
+``fakeregfile_128x64``  group 1, ``wclk``  501.0 ps  135.7 ps  172.6 ps
+======================  =================  ========  ========  ============
+
+The schema tables are tight because their address comes from the lane's
+decode in the same cycle.
+
+8.2 Smallest lead
+-----------------
+
+Hold at the macro inputs is checked at FF against 50 ps of hold and 8 ps of
+uncertainty. A pin that leads by less costs hold buffers, about 15 ps each at
+FF (``BUFx2_ASAP7_75t_L`` at 3 to 6 fF, kit table). The smallest lead of a
+pin is the lead at which its worst driven input closes hold at FF with a
+single hold buffer. It is found from the input's hold slack on R14 less the
+delay of the hold buffers in front of it. A change of lead at SS moves the
+lead at FF by 0.61 times as much, the ratio of the mean register latencies
+(156.1 ps at FF, 254.1 ps at SS). The figures are given in the table below
+for the pin that sets each limit, with the lead at which it would need no
+hold buffer at all.
+
+======================  =================  =======  =====================  ===============  =============
+Type                    Worst input        Lead     Unbuffered hold slack  No hold buffers  Smallest lead
+======================  =================  =======  =====================  ===============  =============
+``fakeram7_64x256``     lane 3, half 1     21.6 ps  -20.2 ps               54.4 ps          30.0 ps
+``fakeram7_64x28``      lane 0             24.3 ps  -19.5 ps               56.0 ps          31.6 ps
+``fakeregfile_128x64``  group 5, ``wclk``  33.7 ps  -8.9 ps                48.3 ps          23.8 ps
+======================  =================  =======  =====================  ===============  =============
+
+No lead inside the schema tables' window frees their inputs of hold buffers
+altogether, so every such input may keep one.
+
+8.3 Windows
+-----------
+
+The windows are the figures above rounded inward, and they are given in the
+table below. The read path is checked at both ends. At the smallest lead the
+read data leaves latest, and the worst setup slack at SS into the capturing
+registers is given. At the largest lead it leaves earliest, and the worst hold
+slack at FF is given. Clock to output is 218 ps, 240 ps with the 10% derate.
+
+======================  ====  ============  ===================  ===================
+Type                    Pins  Window        Read setup, low end  Read hold, high end
+======================  ====  ============  ===================  ===================
+``fakeram7_64x256``     8     30 to 88 ps   +297.9 ps            +142.7 ps
+``fakeram7_64x28``      4     32 to 54 ps   +383.7 ps            +153.5 ps
+``fakeregfile_128x64``  32    24 to 172 ps  +416.9 ps            +57.1 ps
+======================  ====  ============  ===================  ===================
+
+The clock tree script checks every macro clock pin against its type's window
+on the routed layout.
+
+8.4 Building the lead
+---------------------
 
 The tree builder balances the macro clock pins with the registers, so the
 lead is made after the tree, branch by branch. Each macro is clocked through
 a clock gate of its own (one for each buffer half and schema table, one for
 each bank pair). The gate may be swapped for a faster SLVT gate, its clock
-may be taken one tree level up, and the first level of buffers behind a bank
-pair's gate may be bypassed. Each combination is timed, and the one whose
-macro pins come nearest 35 ps ahead is kept, as long as their clock slew
-stays within 45 ps and the spread of the register clocks grows by at most
-3 ps. The tree above the gates is not changed otherwise.
+may be taken one tree level up, and the first level of buffers behind it may
+be bypassed where that level drives only buffers and macro clock pins. Each
+combination is timed at SS on the placement estimate, and the one with the
+fewest changes that brings the gate's pins at least 6 ps inside their window
+is kept, as long as their clock slew stays within 45 ps. A move up is kept
+only while the spread of the register clocks grows by at most 3 ps in all.
+A pin still ahead of
+its window gets delay buffers on its own branch. The tree above the gates is
+not changed otherwise.
 
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each
@@ -764,16 +842,17 @@ lane and cycle at 0.80, below the limit of 0.85, and at 9 or 10 lanes a row
 of five tiles needs about 423 µm against a core near 343 µm. The synthesized
 count must also stay within the sign-off capacity of about 110,000 cells in
 one level, and if trial synthesis gives more, ``N_LANES`` may go below 4.
-The record of the trial synthesis in runs/ holds the projection and the
-choice.
+The run record "Synthesis trial for N_LANES" holds the projection
+(section 3) and the choice (section 4).
 
 Synthesis gave about 17,700 cells a lane and 103,436 cells at 4 lanes, so
 every value of the range lies above 80,000 and ``N_LANES`` is 4. Clock gates
 inferred from register enables bring 4 lanes to 93,579 synthesized cells.
 The two rows of the floorplan then hold two lane tiles each, packed from the
-west, and the outline follows from the placed cell area (run P1): a die of
-312.1 x 196.6 µm at 59% utilization. The sizes of sections 3 and 6 are those
-of the 8-lane plan and are kept for reference.
+west, and the outline follows from the placed cell area of run P1
+(section 6.1). The planned size is therefore 4 lanes and 28 macros, with
+about 94,000 synthesized and 117,000 placed cells. Sign-off of run R14
+counts 93,551 synthesized cells, and its layout holds 117,416 logic cells.
 
 10. ECO
 =======
@@ -858,7 +937,7 @@ The runs are selected by name and are given in the table below.
    * - ``reset_min``
      - Resets at their minimum length, alone and together, from a random
        start state, and at each cycle of a ring crossing.
-   * - ``beats``
+   * - ``records``
      - Several records in one beat, zero-length records, bytes values of 0,
        1, 8, 9 and 16 bytes, sparse records that send nothing to a group.
    * - ``repeated``
@@ -876,9 +955,9 @@ field number from 1 to 15 in each message, and one nesting level, sent back
 to back. Most fields are one- and two-byte varints, with a few longer ones
 and some fixed32, fixed64 and short bytes fields. The figure is the field
 decode steps (scalar fields, bytes lengths and chunks) divided by
-``N_LANES`` and by the cycles of the steady window. At 8 lanes the input
-carries 32 / 8 = 4 bytes per lane and cycle, so at 0.85 a step may take at
-most 4.7 bytes with its share of tags, headers and prefixes. The workload
+``N_LANES`` and by the cycles of the steady window. At 4 lanes the input
+carries 32 / 4 = 8 bytes per lane and cycle, so at 0.85 a step may take at
+most 9.4 bytes with its share of tags, headers and prefixes. The workload
 keeps each step under 4.5 bytes. The latency
 figure counts ``clk_core`` cycles from the handshake of the beat with the
 record's last byte to the handshake of the beat with its first tuple.
@@ -886,9 +965,88 @@ record's last byte to the handshake of the beat with its first tuple.
 11.2 Lane trace comparison
 --------------------------
 
-A restructured lane must be cycle-exact against ``pbs_lane_ref``. Both lanes
-run the sustained workload, and their tuple and token traces must match cycle
-for cycle. Where the flop mapping allows, the two are also proved equal.
+The lane has not been restructured for closure. ``pbs_lane`` and
+``pbs_lane_ref`` differ only in their module name. Both were written in the
+same two commits, before the RTL freeze, and neither has changed since. A lane
+restructured later keeps ``pbs_lane_ref`` as its reference and must pass the
+comparison below unchanged, with identical tuples on identical cycles.
+
+The comparison runs the final netlist of the layout flow under the top-level
+testbench with the sustained workload (``+test=workload``). The netlist is
+simulated in four states with the kit's cell models and no delays, with the
+macros' behavioral models and with ``scan_en`` and ``test_mode`` at 0. One
+``pbs_lane_ref`` per lane runs beside it, fed from that lane's inputs in the
+netlist. The flat netlist keeps no net names at the lane boundary, but every
+lane input and output is a register, and synthesis keeps each flop under its
+register's name and polarity. The taps are therefore taken at the flops
+listed in the table below.
+
+============================  ======================================================
+Lane signal                   Flop in the netlist
+============================  ======================================================
+``wr_data``, ``wr_en``,       ``u_framer.wr_data``, ``wr_en``, ``wr_half``,
+``wr_half``, ``wr_row``       ``wr_row``
+``rec_valid``, ``rec``        ``u_framer.rec_valid``, ``u_framer.rec``
+``entry_full``                ``u_crossbar.gen_group[g].gen_lane[i].second_valid``
+``token_full``                ``u_crossbar.token_full``
+``cfg_schema_*``              ``u_config.cfg_schema_wr``, ``rd``, ``addr``,
+                              ``wdata``
+``rst``                       ``rst_lane``
+``tuple_valid``, ``tuple``    ``gen_lane[i].u_lane.tuple_valid_q``, ``tuple_q``
+``token_valid``, ``token``    ``gen_lane[i].u_lane.token_valid_q``, ``token_q``
+``release_half``              ``gen_lane[i].u_lane.release_q``
+============================  ======================================================
+
+The taps are sampled on the falling edge of ``clk_core`` and held for the
+reference lanes over the rising edge. From the first cycle after each lane's
+reset, the valid flags and ``release_half`` must be equal in every cycle, and
+the tuple and token words must be equal in every cycle in which they are
+valid. A difference fails the run. So do a tap flop missing from the netlist,
+a lane without a tuple or a token, and a failure of the top-level testbench.
+The schema register reads are not compared, because the workload makes none.
+
+The targets are given in the table below. CI runs ``make lane-trace`` and its
+self-test after the layout flow, and ``make own-scripts`` runs
+``make lane-trace``. The netlist is named by a make variable, so that both
+revisions run through the same comparison.
+
+============================  ======================================================
+Target                        Netlist
+============================  ======================================================
+``lane-trace``                ``LANE_TRACE_NETLIST``, by default the final netlist
+                              of the layout flow
+``lane-trace-eco``            ``LANE_TRACE_ECO_NETLIST``, by default
+                              ``build/eco/flow/6_final.v``, and a failure when it
+                              is missing
+``lane-trace-selftest``       A copy of ``LANE_TRACE_NETLIST`` with the inverter
+                              nearest a ``tuple_q`` flop of lane 2 made a buffer,
+                              which must fail on lane 2 alone
+============================  ======================================================
+
+On the final netlist of run R14 the comparison passes with the counts given in
+the table below. The simulation took 6 s. The self-test on the same netlist
+ends with 66 mismatches on lane 2, the first at cycle 8,495, and none on the
+other lanes. The ECO revision's netlist has not been compared yet.
+
+======  ===============  ======  ======  ========  ==========
+Lane    Cycles compared  Tuples  Tokens  Releases  Mismatches
+======  ===============  ======  ======  ========  ==========
+0       14,133           4,096   64      64        0
+1       14,136           4,096   64      64        0
+2       14,133           4,096   64      64        0
+3       14,133           4,096   64      64        0
+======  ===============  ======  ======  ========  ==========
+
+The formal part is the equivalence proof of the final netlist against the RTL
+(``make equiv``). It compares the block at its ports and at the pins of its 28
+macros, with ``scan_en`` and ``test_mode`` at 0, and leaves the registers free
+rather than pairing them one to one. On the final netlist of run R14 it ends
+equivalent (exit 0), and the whole run took 73 s. The proof holds the routed
+lanes to ``pbs_lane``, and so to ``pbs_lane_ref``, wherever a lane difference
+can reach a port or a macro pin. The lane's tuple and token registers are not
+compared by the proof itself, which is why the trace comparison runs as well.
+A restructured lane is proved the same way only where the equivalence checker
+reaches a verdict on it.
 
 11.3 Protocol models
 --------------------

@@ -3,9 +3,6 @@
 # Floorplan and scan rules on a placed DEF
 # ============================================================================
 
-# Inputs come from the environment: CHECK_LEFS, CHECK_DEF, CHECK_CONFIG and,
-# if set, CHECK_CHAINS (the chain list that the stitching wrote).
-
 set failures 0
 
 proc report {rule ok detail} {
@@ -18,7 +15,7 @@ proc report {rule ok detail} {
   }
 }
 
-# A rule that cannot be evaluated fails, with the reason.
+# A rule that cannot be evaluated fails and gives the reason.
 proc rule {name body} {
   if {[catch {uplevel 1 $body} message]} {
     report $name 0 "cannot be checked: $message"
@@ -134,8 +131,8 @@ rule utilization {
        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 }
 
-# The dispatch region is the box round the dispatch unit's registers, and
-# it must lie at the west end of the die.
+# The dispatch region is the box round the dispatch unit's registers. It
+# must lie at the west end of the die.
 rule dispatch_room {
   set x0 ""
   foreach inst $cells {
@@ -224,8 +221,7 @@ rule orientation {
     [expr {[llength $bad] ? "not R0, MY, MX or R180: [join $bad {, }]" : "all macros in R0, MY, MX or R180"}]
 }
 
-# Origins on the manufacturing grid, and every macro signal pin centred on
-# an M4 track.
+# Macro origins and pin tracks
 rule macro_grid {
   set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
   set tracks [$block findTrackGrid [$tech findLayer M4]]
@@ -253,7 +249,7 @@ rule macro_grid {
     "[llength $off_grid] macros off the [um $grid] um grid, $off_track macro pins off the M4 tracks"
 }
 
-# Halos on every side, no cell inside a halo, no macro over another.
+# Halos and overlaps
 rule keepout {
   set short {}
   set keepouts {}
@@ -305,8 +301,8 @@ proc macro {name} {
 }
 
 # Pins of half 0 face east and those of half 1 west, across an 18 um
-# channel. The north row holds the first half of the lanes (0 to 3 of 8)
-# and the south row the rest, flipped.
+# channel. The north row holds lanes 0 and 1 of the 4, and the south row
+# holds lanes 2 and 3, flipped.
 rule lane_tiles {
   set problems {}
   set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -385,7 +381,9 @@ proc interface_of {name} {
     s_axis_*  { return {west M4 0} }
     tuple_*   { return {east M4 0} }
     ring_*    -
-    clk_ring  { return {north M5 1} }
+    clk_ring  -
+    {scan_in\[15\]} -
+    {scan_out\[15\]} { return {north M5 1} }
     clk_core  -
     core_rst_n -
     test_mode -
@@ -399,9 +397,8 @@ proc interface_of {name} {
 rule pin_sides {
   set wrong {}
   set count 0
-  # x spans of the macros in the rows along the north and south edges; the
-  # pins of those edges lie clear of them, so that their nets do not climb
-  # through a lane channel
+  # Pins on the north and south edges must lie clear of the macros along
+  # those edges, so that their nets do not climb through a lane channel.
   set core_box [$block getCoreArea]
   set row_spans [dict create north {} south {}]
   foreach inst [$block getInsts] {
@@ -503,8 +500,7 @@ proc clock_root {net} {
   return ""
 }
 
-# Follows a net through buffers and inverters to the SI pins and scan
-# outputs that it reaches.
+# SI pins and scan outputs behind a net
 proc scan_stops {net} {
   set stops {}
   set nets [list $net]
@@ -662,6 +658,55 @@ rule chain_ends {
     [expr {[llength $bad] ? [join $bad {; }] : "no chain ends on a synchronizer's first stage"}]
 }
 
+# Each chain starts on the flop nearest its scan_in pin and ends on the one
+# nearest its scan_out pin, since both hops are timed in functional mode.
+# Detailed placement moves flops after stitching, hence the 5 um allowance.
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_distance {inst pin} {
+  lassign $pin pin_x pin_y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+
+rule scan_ports {
+  set allowance [expr {5.0 * $::dbu}]
+  set bad {}
+  set worst 0
+  dict for {chain order} $chains {
+    if {[llength $order] < 2} {
+      continue
+    }
+    foreach {end port candidates} [list \
+        head "scan_in\[$chain\]" [lrange $order 0 end-1] \
+        tail "scan_out\[$chain\]" [lrange $order 1 end]] {
+      set pin [pin_center $port]
+      set end_inst [expr {$end eq "head" ? [lindex $order 0] : [lindex $order end]}]
+      set distance [pin_distance $end_inst $pin]
+      set nearest $distance
+      foreach inst $candidates {
+        if {[regexp {(^|\.)u_[a-z0-9_]*(sync|rst)[a-z0-9_]*\.stage1($|[$_])} [clean_name [$inst getName]]]} {
+          continue
+        }
+        set nearest [expr {min($nearest, [pin_distance $inst $pin])}]
+      }
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > $nearest + $allowance} {
+        lappend bad [format "chain %d %s %.1f um from %s, nearest flop %.1f um" \
+                       $chain $end [um $distance] $port [um $nearest]]
+      }
+    }
+  }
+  report scan_ports [expr {[llength $bad] == 0 && [dict size $chains] > 0}] \
+    [expr {[llength $bad] ? [join [lrange $bad 0 3] {, }] : \
+      [format "every chain starts and ends on the flop nearest its scan pins, at most %.1f um away" [um $worst]]}]
+}
+
 # SE pins reach scan_en through buffers and pairs of inverters only.
 rule scan_enable {
   set stray 0
@@ -791,9 +836,8 @@ rule layers {
     [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : "signals on M2 to M7, M8 and M9 hold the supplies, whose pins are on M9"}]
 }
 
-# Every supply shape and pin joins the M9 pins. The platform gives M8 and M9
-# no resistance, which the check refuses, so the extraction rules' values
-# are set first.
+# The platform gives M8 and M9 no resistance, which check_power_grid
+# refuses, so the extraction rules' values are set first.
 rule grid {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
