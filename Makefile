@@ -74,13 +74,16 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage \
 	  --out build/signoff/coverage
 
-# The reset port run: every port is offered a transfer in the cycle before it
-# closes. It fails while that transfer completes with the logic behind the
-# port in reset, which tb/pending lists under reset_ports.
+# The reset port run: every port is offered a transfer in the first cycle in
+# which the logic behind it is in reset, and the run fails if one completes.
+# A failure passes as open only while tb/pending lists reset_ports.
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESET_DIR := build/reset_ports
+# Built at -O1 in split files, as sign-off builds the bench, which compiles
+# faster than the default build of one large file.
 VERILATE_BENCH = verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-  -Wno-style --x-initial unique --x-assign unique --top-module pbs_shredder_tb
+  -Wno-style --x-initial unique --x-assign unique --top-module pbs_shredder_tb \
+  --output-groups 3 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 reset-ports:
 	rm -rf $(RESET_DIR)/clean
@@ -98,21 +101,20 @@ reset-ports:
 	    echo "reset_ports FAIL"; exit 1; \
 	  fi
 
-# A copy of the RTL whose s_axis_tready takes the core reset one cycle late
-# must fail the bench's bound on that port in the reset_min run.
+# A copy of the RTL whose s_axis_tready closes one cycle late, with the input
+# unit's reset, must fail the bench's bound on that port in the reset_min run.
 reset-ports-selftest:
 	rm -rf $(RESET_DIR)/late_rtl $(RESET_DIR)/late
 	mkdir -p $(RESET_DIR)/late_rtl
 	cp rtl/*.sv $(RESET_DIR)/late_rtl/
-	sed -i -e "s/^      s_axis_tready <= 1'b0;/      s_axis_tready <= s_axis_tready \&\& !rst_late;/" \
-	  -e '/^  logic         skid_valid_next;/a\  logic         rst_late;\n\n  always_ff @(posedge clk)\n    rst_late <= rst;' \
+	sed -i -z "s/    if (port_rst)\n      s_axis_tready <= 1'b0;/    if (port_rst \&\& rst)\n      s_axis_tready <= 1'b0;/" \
 	  $(RESET_DIR)/late_rtl/pbs_input.sv
 	! diff -q rtl/pbs_input.sv $(RESET_DIR)/late_rtl/pbs_input.sv > /dev/null
 	$(VERILATE_BENCH) --Mdir $(RESET_DIR)/late tb/models/*.sv \
 	  $(subst rtl/,$(RESET_DIR)/late_rtl/,$(BENCH_RTL)) tb/pbs_shredder_tb.sv > $(RESET_DIR)/late.log 2>&1
 	$(RESET_DIR)/late/Vpbs_shredder_tb +test=reset_min +seed=1 +period_ns=0.7407 \
 	  > $(RESET_DIR)/late_run.log 2>&1; grep '^BENCH' $(RESET_DIR)/late_run.log; \
-	  if grep -q '^BENCH FAIL s_axis_tready is not 0 from cycle 4 of a core reset' $(RESET_DIR)/late_run.log; then \
+	  if grep -q '^BENCH FAIL s_axis_tready is not 0 from cycle 3 of a core reset' $(RESET_DIR)/late_run.log; then \
 	    echo "self-test passed: the late tready reset fails the bound"; \
 	  else \
 	    echo "self-test failed: the late tready reset passes the bench"; exit 1; \
@@ -203,7 +205,7 @@ sequence-flops-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check bench coverage reset-xcheck early check-floorplan \
+ci: cases-check bench coverage reset-ports reset-ports-selftest reset-xcheck early check-floorplan \
   check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest \
   lane-trace lane-trace-selftest views check-views check-views-selftest
 

@@ -97,7 +97,9 @@ relative to each other and to traffic.
 
 Behaviour while ``core_rst_n`` is asserted, and after it ends:
 
-* ``s_axis_tready`` and ``tuple_valid`` are 0 from cycle 4 of the reset.
+* ``s_axis_tready`` and ``tuple_valid`` are 0 in every cycle in which the
+  input and output units are in reset, so no input beat and no tuple is
+  taken at an edge at which the unit behind the port is in reset.
 * Every record in the block is lost. Sequence numbering restarts at 0.
 * The schema kind copies and the group column tables are cleared, so every
   field is unknown and no null is inserted until the schema is loaded again.
@@ -108,14 +110,17 @@ Behaviour while ``core_rst_n`` is asserted, and after it ends:
   ends, so its frame returns normally. An access that had already completed
   in the core before the reset may be carried out a second time. Every
   register access is idempotent, so this is harmless.
-* ``s_axis_tready`` rises in cycle 4 after the reset ends, and a beat
+* ``s_axis_tready`` rises in the cycle given in the table below, and a beat
   offered in that cycle is accepted normally.
 
 Behaviour while ``ring_rst_n`` is asserted, and after it ends:
 
-* ``ring_out_valid`` is 0 from cycle 3 of the reset, and ring input words are
-  ignored from its third edge. A frame that was being received or held is
-  lost and is not returned.
+* Ring input words are ignored from the first edge at which the node is in
+  reset. A frame that was being received or held is lost and is not
+  returned.
+* ``ring_out_valid`` is driven from a register of the node, so the word it
+  shows in the first cycle of the node's reset was launched before the
+  reset. The port is 0 from the next cycle.
 * The core domain is not affected. A register access already handed to the
   core is completed there, but its result is discarded.
 * The node accepts a new frame from the first ring cycle after its
@@ -123,36 +128,39 @@ Behaviour while ``ring_rst_n`` is asserted, and after it ends:
   access, the new frame waits for it (section 8.4).
 
 Cycle ``n`` of a reset is the clock cycle that begins with the ``n``-th
-rising edge of the domain's clock after the reset input falls, and cycle
-``n`` after the reset the one that begins with the ``n``-th rising edge after
-it rises. In func mode the core reset passes two synchronizer flops and one
-distribution register before the port registers take it, and the ring reset
-passes two synchronizer flops. In shift mode the synchronizers are bypassed.
-The cycles in which each port closes and opens are given in the table below,
-for func mode and shift mode.
+rising edge (edge ``n``) of the domain's clock after the reset input falls,
+and cycle ``n`` after the reset the one that begins with edge ``n`` after it
+rises. A transfer completes at the edge that ends the cycle in which it is
+offered. In func mode each reset input passes two synchronizer flops, so the
+synchronized reset is asserted from cycle 2. The ring node and the
+``s_axis_tready`` and ``tuple_valid`` registers take it directly. The input
+and output units take it through one distribution register, from cycle 3.
+In shift mode the synchronizers are bypassed, and each synchronized reset
+follows its input within cycle 0.
 
-=====================  =================  ==========================================
-Port                   0 from cycle       May open after the reset
-=====================  =================  ==========================================
-``s_axis_tready``      4, shift mode 2    Rises in cycle 4, shift mode 2
-``tuple_valid``        4, shift mode 2    With the first slot of a record taken
-                                          after the reset
-``ring_out_valid``     3, shift mode 1    From cycle 3, shift mode 1
-Ring input words       Ignored from       Taken from edge 3, shift mode 1
-                       edge 3, shift
-                       mode 1
-=====================  =================  ==========================================
+The table below gives, for func mode and shift mode, the cycle from which
+the logic behind each port is in reset, the cycle from which the port is
+closed, and when it opens after the reset.
 
-A transfer that completes before its port closes is handled as the lists
-above give. An input beat taken in the first four edges of a core reset is
-lost with every record in the block. An output beat taken then is a correct
-slot of a record that is lost, and ring words taken or sent then belong to a
-frame that is lost. The logic behind each port is in reset from one cycle
-before the port closes (cycle 3 of a core reset, cycle 2 of a ring reset,
-and cycle 1 and cycle 0 in shift mode), so one transfer can still complete
-at the edge where that logic takes the reset. In this revision a port
-therefore accepts a transfer at that one edge while the logic behind it is
-in reset.
+=====================  ===============  ==================  ====================================
+Port                   Logic in reset   Port closed from    Port open after the reset
+                       from cycle       cycle
+=====================  ===============  ==================  ====================================
+``s_axis_tready``      3, shift mode 1  3, shift mode 1     Rises in cycle 3, shift mode 1
+``tuple_valid``        3, shift mode 1  3, shift mode 1     With the first slot of a record
+                                                            taken after the reset
+``ring_out_valid``     2, shift mode 0  3, shift mode 1     From cycle 3, shift mode 1
+Ring input words       2, shift mode 0  Ignored from edge   Taken from edge 3, shift mode 1
+                                        3, shift mode 1
+=====================  ===============  ==================  ====================================
+
+A transfer that completes after the reset input falls but before its port
+closes is handled as the lists above give. In func mode an input beat taken
+at edges 1 to 3 of a core reset enters the input unit before that unit is
+reset, and is lost with every record in the block. An output beat taken then
+is a correct slot of a record that is lost. Ring words taken at edges 1 and 2
+of a ring reset, and the word shown in cycle 2, belong to a frame that is
+lost.
 
 3.3 Modes
 ---------

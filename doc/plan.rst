@@ -411,9 +411,12 @@ The effect of a reset of one domain alone is given in the table below.
        cycle after its reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``tuple_valid`` are 0 during a core reset, and
-``ring_out_valid`` is 0 and ring input words are ignored during a ring reset.
-``s_axis_tready`` may rise in the first cycle after the core reset ends.
+``s_axis_tready`` and ``tuple_valid`` take the synchronized core reset, one
+cycle ahead of the input and output units. The ring node ignores input words
+from its first reset edge, and ``ring_out_valid`` is one of its registers,
+so the word it shows in its first reset cycle was launched before the reset.
+The interface specification, section 3.2, gives the cycle in which each
+port closes and opens.
 
 4.3 Modes and scan
 ------------------

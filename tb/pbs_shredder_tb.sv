@@ -17,15 +17,17 @@ module pbs_shredder_tb;
   localparam int MAX_RECORDS   = 1024;
   localparam int NEVER         = 32'h3fffffff;
 
-  // Cycles after a reset's falling edge, from the synchronizers and the
-  // reset distribution register: the port logic is in reset from the reach
-  // cycle, and the port is closed from the closed cycle on.
+  // Cycles after a reset's falling edge: the logic behind a port is in reset
+  // from the reach cycle, and the port is closed from the closed cycle on.
+  // The core ports take the synchronized reset, a cycle ahead of their units,
+  // so both numbers match. ring_out_valid is a register of the node, so the
+  // word shown in the node's first reset cycle was launched before it.
   localparam int CORE_REACH       = 3;
-  localparam int CORE_CLOSED      = 4;
+  localparam int CORE_CLOSED      = 3;
   localparam int RING_REACH       = 2;
   localparam int RING_CLOSED      = 3;
   localparam int CORE_REACH_TEST  = 1;
-  localparam int CORE_CLOSED_TEST = 2;
+  localparam int CORE_CLOSED_TEST = 1;
   localparam int RING_REACH_TEST  = 0;
   localparam int RING_CLOSED_TEST = 1;
   localparam int CORE_RESET    = 16;
@@ -662,7 +664,7 @@ module pbs_shredder_tb;
     if (core_rst_n && core_high == closed + 1 && s_axis_tready !== 1'b1)
       fail($sformatf("s_axis_tready does not open in cycle %0d after a core reset", closed));
 
-    // Transfers at the edges before the port closes
+    // Transfers at edges where the unit behind the port is in reset
     if (!core_rst_n && s_axis_tvalid && s_axis_tready)
       reset_beats++;
     if (!core_rst_n && core_low > reach && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
@@ -691,8 +693,9 @@ module pbs_shredder_tb;
         ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid is not 0 from cycle %0d of a ring reset to cycle %0d after it",
                      closed, closed));
-    if (!ring_rst_n && ring_low > reach && ring_out_valid === 1'b1)
-      reset_overlaps.push_back($sformatf("a ring word left at edge %0d of a ring reset", ring_low));
+    if (!ring_rst_n && ring_low > reach + 1 && ring_out_valid === 1'b1)
+      reset_overlaps.push_back($sformatf("a ring word was launched at edge %0d of a ring reset",
+                                         ring_low - 1));
     if (!ring_rst_n && ring_low == closed + 1)
       ring_checks = 1'b1;
   end
@@ -1730,18 +1733,20 @@ module pbs_shredder_tb;
     stim_abort = 1'b0;
   endtask
 
-  // Each port with a transfer offered in the last cycle before it closes,
-  // when the logic behind it is already in reset. Every such transfer is
-  // listed, and the run fails on any.
+  // Each port with a transfer offered in the first cycle in which the logic
+  // behind it is in reset. Every transfer that completes at an edge where
+  // that logic is in reset is listed, and the run fails on any.
   task automatic run_reset_ports();
     logic [63:0] answer;
     bit got;
     read_id();
 
-    // Input beat in cycle 3, with the input idle and open
+    // Input beat in cycle 3, with the input idle and open up to cycle 2
     wait_cycles(20);
     core_reset_edge(CORE_REACH - 1);
     #(0.5 * period_ns);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready closes before cycle %0d of a core reset", CORE_CLOSED));
     stim_flood = 1'b1;
     @(posedge clk_core);
     #(0.5 * period_ns);
@@ -1749,7 +1754,7 @@ module pbs_shredder_tb;
     wait_cycles(2);
     core_reset_end(CORE_REACH + 2);
 
-    // Output beat waiting with tuple_ready low, taken in cycle 3
+    // Output beat waiting with tuple_ready low, offered the take in cycle 3
     load_case("reset_min_check");
     load_schema(0, 1'b1);
     ready_mode = 3;
@@ -1759,6 +1764,8 @@ module pbs_shredder_tb;
     wait_cycles(4);
     core_reset_edge(CORE_REACH - 1);
     #(0.5 * period_ns);
+    if (tuple_valid !== 1'b1)
+      fail($sformatf("tuple_valid falls before cycle %0d of a core reset", CORE_CLOSED));
     ready_mode = 0;
     wait_cycles(3);
     core_reset_end(CORE_REACH + 2);
@@ -1797,9 +1804,10 @@ module pbs_shredder_tb;
   endtask
 
   // In test mode the raw reset ports act as the synchronized resets. The
-  // block is only reset there: synthesis turns register enables into clock
-  // gates that test_mode holds open, so it has no function to check. Both
-  // resets stay asserted across the return to func mode.
+  // block carries no traffic there: synthesis turns register enables into
+  // clock gates that test_mode holds open, so it has no function to check.
+  // The core reset is released once, with no beat offered, to see tready
+  // open. Both resets stay asserted across the return to func mode.
   task automatic run_test_mode();
     set_mode(1'b1, 10.0);
     wait_cycles(4);
@@ -1813,6 +1821,14 @@ module pbs_shredder_tb;
     if (s_axis_tready !== 1'b0 || tuple_valid !== 1'b0)
       fail($sformatf("in test mode a core reset takes more than %0d cycles to reach the outputs",
                      CORE_CLOSED_TEST));
+    wait_cycles(CORE_RESET);
+
+    // Core release and a second reset, for the opening cycle of s_axis_tready
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(CORE_CLOSED_TEST + 3);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
     wait_cycles(CORE_RESET);
     forget_schema();
     records_base = 0;
