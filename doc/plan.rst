@@ -1065,7 +1065,45 @@ Each counterexample becomes a testbench case. The models run under
 ``make model``, outside CI. A model that runs past five minutes is cut down,
 and its documentation says what it leaves out.
 
-11.4 Sign-off
+11.4 Mutation survivors
+-----------------------
+
+Two mutants of the sign-off mutation check survive every run. In the first,
+the write enable of the low register file in the reorder bank of group 1 is
+held at 1. In the second, the skip step of lane 0 is left out of the logic
+of ``length_next``. Neither changes an output for any input sequence from
+reset or from the all-zero start, as shown below. The check's own proof did
+not finish in its time, so it reports both as survivors within its bars.
+
+The bank's clock gate opens for a read, a write or a reset, so the first
+mutant adds a write in every cycle in which the bank is read but not
+written, and in every reset cycle. The write address is ``write_lane`` with
+``alloc_ptr[write_lane] - 1`` and the data is ``write_payload``.
+``write_lane`` and ``write_payload`` change only with ``write_any``, and the
+``alloc_ptr`` of a lane changes only with its ``write_select``, which also
+sets ``write_any``. Every ``write_any`` is followed in the next cycle by a
+real write of the new lane, pointer and payload. In a cycle without
+``write_valid`` the address and data are therefore those of the last real
+write, and the extra write stores the word that the entry already holds. In
+the second and later cycles of a reset, and from the all-zero start, the
+address is the last entry of lane 0 and the payload is stale. Reset clears
+the pointers and record counts, and a lane's entries are read in order and
+only once they are counted, so that entry is written again before it is
+read.
+
+In the second mutant a skip of an unknown length-delimited field that does
+not reach the record end may load ``length_q`` with the length decoded at
+the current position instead of holding it. That step sets ``mode_q`` to
+``MODE_TAG`` and ``check_q`` to ``CHECK_NONE`` in both designs. ``length_q``
+is read only through ``length_zero``, ``chunk_left`` and
+``position_plus_length``, and these reach a register or an output only in
+``MODE_LENGTH`` (the length step, the skip position and the stack limits) or
+with ``check_q`` at ``CHECK_LENGTH`` (the late length check). The only step
+that enters either state loads ``length_q`` in the same cycle, and
+``advance`` enables the three registers together. The changed value is
+therefore overwritten before it is read.
+
+11.5 Sign-off
 -------------
 
 Sign-off uses the installed sign-off command, configured for the released
