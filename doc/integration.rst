@@ -89,11 +89,13 @@ A reset sequence runs as follows:
 3. Release them in any order.
 4. Load the schema and column tables (section 6) before sending records.
 
-``s_axis_tready`` and ``tuple_valid`` are 0 during a core reset, and
-``s_axis_tready`` may rise in the first cycle after it. A core reset loses
-every record in the block and clears the schema kinds and column tables, so
-the schema must be loaded again after each core reset. A ring reset alone
-loses the frame that the node holds, and does not disturb traffic.
+``s_axis_tready`` and ``tuple_valid`` are 0 while the units behind them are
+in reset. The interface specification, section 3.2, gives the cycles in
+which they close after ``core_rst_n`` falls and in which ``s_axis_tready``
+opens after it rises. A core reset loses every record in the block and
+clears the schema kinds and column tables, so the schema must be loaded
+again after each core reset. A ring reset alone loses the frame that the
+node holds, and does not disturb traffic.
 
 5. Register ring
 ================
