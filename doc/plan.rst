@@ -936,7 +936,8 @@ The runs are selected by name and are given in the table below.
        single table write outside a window, forwarding and error responses.
    * - ``reset``
      - Each reset alone in mid-traffic and in mid-access, then an access in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. A core reset released in shift
+       mode, with no traffic.
    * - ``reset_min``
      - Resets at their minimum length, alone and together, from a random
        start state, and at each cycle of a ring crossing.
