@@ -79,8 +79,7 @@ coverage:
 # A failure passes as open only while tb/pending lists reset_ports.
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESET_DIR := build/reset_ports
-# Built at -O1 in split files, as sign-off builds the bench, which compiles
-# faster than the default build of one large file.
+# Built at -O1 in split files, as sign-off builds the bench
 VERILATE_BENCH = verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style --x-initial unique --x-assign unique --top-module pbs_shredder_tb \
   --output-groups 3 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
@@ -93,9 +92,9 @@ reset-ports:
 	$(RESET_DIR)/clean/Vpbs_shredder_tb +test=reset_ports +period_ns=0.7407 \
 	  > $(RESET_DIR)/run.log 2>&1; grep -e '^  ' -e '^BENCH' $(RESET_DIR)/run.log; \
 	  if grep -qx 'BENCH PASS' $(RESET_DIR)/run.log; then \
-	    ! grep -q '^reset_ports' tb/pending || { echo "reset_ports passes: remove its row from tb/pending"; exit 1; }; \
+	    ! grep -qs '^reset_ports' tb/pending || { echo "reset_ports passes: remove its row from tb/pending"; exit 1; }; \
 	  elif grep -q '^BENCH FAIL .* transfers completed with the logic behind the port in reset' $(RESET_DIR)/run.log \
-	    && grep -q '^reset_ports' tb/pending; then \
+	    && grep -qs '^reset_ports' tb/pending; then \
 	    echo "reset_ports OPEN: listed in tb/pending"; \
 	  else \
 	    echo "reset_ports FAIL"; exit 1; \
