@@ -411,9 +411,12 @@ The effect of a reset of one domain alone is given in the table below.
        cycle after its reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
-``s_axis_tready`` and ``tuple_valid`` are 0 during a core reset, and
-``ring_out_valid`` is 0 and ring input words are ignored during a ring reset.
-``s_axis_tready`` may rise in the first cycle after the core reset ends.
+``s_axis_tready`` and ``tuple_valid`` take the synchronized core reset, one
+cycle ahead of the input and output units. The ring node ignores input words
+from its first reset edge, and ``ring_out_valid`` is one of its registers,
+so the word it shows in its first reset cycle was launched before the reset.
+The interface specification, section 3.2, gives the cycle in which each
+port closes and opens.
 
 4.3 Modes and scan
 ------------------
@@ -569,6 +572,23 @@ a tuple back until it knows whether the tuple is the last. A token one cycle
 later costs that margin. If the crossbar needs a second register stage, the
 lane saves a cycle by loading its window from the write bus as the last row
 is written.
+
+The ``latency`` run measures the count on a single-field record at byte 0 of
+a beat on each of the four lanes, into each of the eight groups, with
+one-byte and two-byte length prefixes. The two-byte prefixes are non-minimal
+encodings of short lengths, because a single scalar field never reaches 128
+bytes. Dispatch sends a record to lane ``k`` only while lanes 0 to ``k-1``
+hold records, so each such record follows ``k`` short records of unknown
+fields, sent four cycles ahead of it so that they end in every group before
+its tuple arrives. Its count is ``FIGURE latency_cycles``, which the limit
+applies to.
+
+A record that starts inside a beat (bytes 13, 30 and 31, the last two
+crossing into the next beat) always shares that beat with an older record.
+The framer starts the older record first, and every group retires it first,
+so the count includes that contention. These records are measured on lanes
+1 to 3 with both prefix lengths and printed as
+``FIGURE latency_shared_cycles``, which no limit applies to.
 
 6. Floorplan
 ============
@@ -916,7 +936,8 @@ The runs are selected by name and are given in the table below.
        single table write outside a window, forwarding and error responses.
    * - ``reset``
      - Each reset alone in mid-traffic and in mid-access, then an access in
-       the first cycle after the reset ends.
+       the first cycle after the reset ends. A core reset released in shift
+       mode, with no traffic.
    * - ``reset_min``
      - Resets at their minimum length, alone and together, from a random
        start state, and at each cycle of a ring crossing.
@@ -1045,7 +1066,45 @@ Each counterexample becomes a testbench case. The models run under
 ``make model``, outside CI. A model that runs past five minutes is cut down,
 and its documentation says what it leaves out.
 
-11.4 Sign-off
+11.4 Mutation survivors
+-----------------------
+
+Two mutants of the sign-off mutation check survive every run. In the first,
+the write enable of the low register file in the reorder bank of group 1 is
+held at 1. In the second, the skip step of lane 0 is left out of the logic
+of ``length_next``. Neither changes an output for any input sequence from
+reset or from the all-zero start, as shown below. The check's own proof did
+not finish in its time, so it reports both as survivors within its bars.
+
+The bank's clock gate opens for a read, a write or a reset, so the first
+mutant adds a write in every cycle in which the bank is read but not
+written, and in every reset cycle. The write address is ``write_lane`` with
+``alloc_ptr[write_lane] - 1`` and the data is ``write_payload``.
+``write_lane`` and ``write_payload`` change only with ``write_any``, and the
+``alloc_ptr`` of a lane changes only with its ``write_select``, which also
+sets ``write_any``. Every ``write_any`` is followed in the next cycle by a
+real write of the new lane, pointer and payload. In a cycle without
+``write_valid`` the address and data are therefore those of the last real
+write, and the extra write stores the word that the entry already holds. In
+the second and later cycles of a reset, and from the all-zero start, the
+address is the last entry of lane 0 and the payload is stale. Reset clears
+the pointers and record counts, and a lane's entries are read in order and
+only once they are counted, so that entry is written again before it is
+read.
+
+In the second mutant a skip of an unknown length-delimited field that does
+not reach the record end may load ``length_q`` with the length decoded at
+the current position instead of holding it. That step sets ``mode_q`` to
+``MODE_TAG`` and ``check_q`` to ``CHECK_NONE`` in both designs. ``length_q``
+is read only through ``length_zero``, ``chunk_left`` and
+``position_plus_length``, and these reach a register or an output only in
+``MODE_LENGTH`` (the length step, the skip position and the stack limits) or
+with ``check_q`` at ``CHECK_LENGTH`` (the late length check). The only step
+that enters either state loads ``length_q`` in the same cycle, and
+``advance`` enables the three registers together. The changed value is
+therefore overwritten before it is read.
+
+11.5 Sign-off
 -------------
 
 Sign-off uses the installed sign-off command, configured for the released

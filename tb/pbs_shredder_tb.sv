@@ -16,8 +16,20 @@ module pbs_shredder_tb;
   localparam int MAX_EXPECT    = 32768;
   localparam int MAX_RECORDS   = 1024;
   localparam int NEVER         = 32'h3fffffff;
-  localparam int CORE_GRACE    = 6;
-  localparam int RING_GRACE    = 3;
+
+  // Cycles after a reset's falling edge: the logic behind a port is in reset
+  // from the reach cycle, and the port is closed from the closed cycle on.
+  // The core ports take the synchronized reset, a cycle ahead of their units,
+  // so both numbers match. ring_out_valid is a register of the node, so the
+  // word shown in the node's first reset cycle was launched before it.
+  localparam int CORE_REACH       = 3;
+  localparam int CORE_CLOSED      = 3;
+  localparam int RING_REACH       = 2;
+  localparam int RING_CLOSED      = 3;
+  localparam int CORE_REACH_TEST  = 1;
+  localparam int CORE_CLOSED_TEST = 1;
+  localparam int RING_REACH_TEST  = 0;
+  localparam int RING_CLOSED_TEST = 1;
   localparam int CORE_RESET    = 16;
   localparam int RING_RESET    = 4;
   localparam int RING_TIMEOUT  = 6000;
@@ -194,18 +206,18 @@ module pbs_shredder_tb;
   int expect_start [2][GROUPS][MAX_RECORDS];
   int expect_count [2][GROUPS][MAX_RECORDS];
 
-  // Schema boundary: records below lo_bound use the first schema, records at
-  // or above hi_bound the second; decisions made from the slots themselves
+  // Schema boundary: records below lower_bound use the first schema, records at
+  // or above upper_bound the second; decisions made from the slots themselves
   // tighten the range from inside.
-  int lo_bound;
-  int hi_bound;
+  int lower_bound;
+  int upper_bound;
   int first_max;
   int second_min;
 
   int       group_record [GROUPS];
   int       group_index  [GROUPS];
   bit       group_open   [GROUPS];
-  bit [1:0] group_cand   [GROUPS];
+  bit [1:0] group_options [GROUPS];
   bit [1:0] group_first  [GROUPS];
 
   int slots_taken;
@@ -270,11 +282,11 @@ module pbs_shredder_tb;
       group_record[g] = 0;
       group_index[g] = 0;
       group_open[g] = 1'b0;
-      group_cand[g] = 2'b00;
+      group_options[g] = 2'b00;
       group_first[g] = 2'b00;
     end
-    lo_bound = NEVER;
-    hi_bound = NEVER;
+    lower_bound = NEVER;
+    upper_bound = NEVER;
     first_max = -1;
     second_min = NEVER;
     slots_taken = 0;
@@ -284,19 +296,19 @@ module pbs_shredder_tb;
   endtask
 
   function automatic bit [1:0] candidates(int record_index);
-    bit [1:0] cand;
-    cand = 2'b00;
-    if (record_index < hi_bound && record_index < second_min)
-      cand[0] = 1'b1;
-    if (case_variants > 1 && record_index >= lo_bound && record_index > first_max)
-      cand[1] = 1'b1;
-    return cand;
+    bit [1:0] options;
+    options = 2'b00;
+    if (record_index < upper_bound && record_index < second_min)
+      options[0] = 1'b1;
+    if (case_variants > 1 && record_index >= lower_bound && record_index > first_max)
+      options[1] = 1'b1;
+    return options;
   endfunction
 
-  function automatic int candidate_count(int group, int record_index, bit [1:0] cand);
+  function automatic int candidate_count(int group, int record_index, bit [1:0] options);
     int count;
-    count = cand[0] ? expect_count[0][group][record_index] : expect_count[1][group][record_index];
-    if (cand == 2'b11 && expect_count[0][group][record_index] != expect_count[1][group][record_index])
+    count = options[0] ? expect_count[0][group][record_index] : expect_count[1][group][record_index];
+    if (options == 2'b11 && expect_count[0][group][record_index] != expect_count[1][group][record_index])
       fail($sformatf("group %0d record %0d: the schema boundary is ambiguous in this case", group,
                      record_index));
     return count;
@@ -307,7 +319,7 @@ module pbs_shredder_tb;
     int record_index;
     int index;
     int count;
-    bit [1:0] cand;
+    bit [1:0] options;
     bit [1:0] match;
     logic [79:0] first;
     logic [79:0] second;
@@ -321,43 +333,43 @@ module pbs_shredder_tb;
         fail($sformatf("group %0d gives a slot after its last record: %s", group, slot_text(slot)));
         return;
       end
-      cand = candidates(record_index);
-      if (cand == 2'b00) begin
-        fail($sformatf("record %0d fits neither schema (bounds %0d..%0d)", record_index, lo_bound,
-                       hi_bound));
+      options = candidates(record_index);
+      if (options == 2'b00) begin
+        fail($sformatf("record %0d fits neither schema (bounds %0d..%0d)", record_index, lower_bound,
+                       upper_bound));
         return;
       end
-      if (candidate_count(group, record_index, cand) == 0)
+      if (candidate_count(group, record_index, options) == 0)
         group_record[group]++;
       else begin
         group_open[group] = 1'b1;
         group_index[group] = 0;
-        group_cand[group] = cand;
-        group_first[group] = cand;
+        group_options[group] = options;
+        group_first[group] = options;
       end
     end
     record_index = group_record[group];
     index = group_index[group];
-    cand = group_cand[group];
-    count = candidate_count(group, record_index, cand);
+    options = group_options[group];
+    count = candidate_count(group, record_index, options);
     first = expect_mem[expect_start[0][group][record_index] + index][79:0];
     second = expect_mem[expect_start[1][group][record_index] + index][79:0];
     match = 2'b00;
-    if (cand[0] && first === slot)
+    if (options[0] && first === slot)
       match[0] = 1'b1;
-    if (cand[1] && second === slot)
+    if (options[1] && second === slot)
       match[1] = 1'b1;
     if (match == 2'b00) begin
-      if (cand[0])
+      if (options[0])
         $display("  expected   %s", slot_text(first));
-      if (cand[1])
+      if (options[1])
         $display("  or         %s", slot_text(second));
       $display("  received   %s", slot_text(slot));
       fail($sformatf("group %0d record %0d slot %0d differs from the model", group, record_index,
                      index));
       return;
     end
-    group_cand[group] = match;
+    group_options[group] = match;
     group_index[group] = index + 1;
     slots_taken++;
     if (!slot[77] && !slot[78])
@@ -367,7 +379,7 @@ module pbs_shredder_tb;
         first_max = record_index;
       if (group_first[group] == 2'b11 && match == 2'b10 && record_index < second_min)
         second_min = record_index;
-      if (first_max >= second_min || first_max >= hi_bound || second_min < lo_bound)
+      if (first_max >= second_min || first_max >= upper_bound || second_min < lower_bound)
         fail($sformatf("records are not shredded under one schema in order (first up to %0d, second from %0d)",
                        first_max, second_min));
       group_open[group] = 1'b0;
@@ -376,14 +388,14 @@ module pbs_shredder_tb;
   endfunction
 
   function automatic bit group_done(int group);
-    bit [1:0] cand;
+    bit [1:0] options;
     if (group_open[group])
       return 1'b0;
     for (int r = group_record[group]; r < case_records; r++) begin
-      cand = candidates(r);
-      if (cand == 2'b00)
+      options = candidates(r);
+      if (options == 2'b00)
         return 1'b0;
-      if (candidate_count(group, r, cand) != 0)
+      if (candidate_count(group, r, options) != 0)
         return 1'b0;
     end
     return 1'b1;
@@ -404,6 +416,7 @@ module pbs_shredder_tb;
 
   bit stim_running;
   bit stim_abort;
+  bit stim_flood;
   int stim_position;
   bit stim_offering;
   bit stim_gap_loaded;
@@ -412,12 +425,15 @@ module pbs_shredder_tb;
   int stim_extra_gap_pct;
   int mark_cycle;
   bit mark_pending;
+  bit mark_shared;
   int latency_max;
+  int latency_shared_max;
   int latency_count;
 
   initial begin
     stim_running = 1'b0;
     stim_abort = 1'b0;
+    stim_flood = 1'b0;
     stim_position = 1;
     stim_offering = 1'b0;
     stim_gap_loaded = 1'b0;
@@ -426,7 +442,9 @@ module pbs_shredder_tb;
     stim_extra_gap_pct = 0;
     mark_pending = 1'b0;
     mark_cycle = 0;
+    mark_shared = 1'b0;
     latency_max = 0;
+    latency_shared_max = 0;
     latency_count = 0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
@@ -439,6 +457,7 @@ module pbs_shredder_tb;
       if (stim_mem[stim_position][289]) begin
         mark_cycle = cycle;
         mark_pending = 1'b1;
+        mark_shared = stim_mem[stim_position][291];
       end
       beats_taken++;
       stim_position++;
@@ -465,7 +484,7 @@ module pbs_shredder_tb;
         stim_gap_loaded = 1'b0;
       end
     end
-    s_axis_tvalid <= stim_offering;
+    s_axis_tvalid <= stim_offering || stim_flood;
     if (stim_offering) begin
       s_axis_tdata <= stim_mem[stim_position][255:0];
       s_axis_tkeep <= stim_mem[stim_position][287:256];
@@ -565,7 +584,13 @@ module pbs_shredder_tb;
         if (tuple_seen && mark_pending) begin
           mark_pending = 1'b0;
           latency_count++;
-          if (cycle - mark_cycle > latency_max)
+          if (mark_shared)
+            $display("latency mark %0d: %0d cycles, beat shared", latency_count, cycle - mark_cycle);
+          else
+            $display("latency mark %0d: %0d cycles", latency_count, cycle - mark_cycle);
+          if (mark_shared && cycle - mark_cycle > latency_shared_max)
+            latency_shared_max = cycle - mark_cycle;
+          else if (!mark_shared && cycle - mark_cycle > latency_max)
             latency_max = cycle - mark_cycle;
         end
         if (tuples_taken >= figure_low && figure_low_cycle == 0) begin
@@ -607,7 +632,15 @@ module pbs_shredder_tb;
   // Reset monitors
   // ==========================================================================
 
+  int    reset_beats;
+  string reset_overlaps [$];
+
+  initial
+    reset_beats = 0;
+
   always @(posedge clk_core) begin
+    int reach;
+    int closed;
     if (!core_rst_n) begin
       core_low++;
       core_high = 0;
@@ -616,17 +649,36 @@ module pbs_shredder_tb;
       if (core_high < NEVER)
         core_high++;
     end
-    if ((!core_rst_n && core_low > CORE_GRACE) || (core_rst_n && core_high <= 2)) begin
+    reach = test_mode ? CORE_REACH_TEST : CORE_REACH;
+    closed = test_mode ? CORE_CLOSED_TEST : CORE_CLOSED;
+
+    // Closed from its cycle of the reset until the same cycle after it
+    if ((!core_rst_n && core_low > closed) || (core_rst_n && core_high <= closed)) begin
       if (s_axis_tready !== 1'b0)
-        fail("s_axis_tready is not 0 during core reset");
+        fail($sformatf("s_axis_tready is not 0 from cycle %0d of a core reset to cycle %0d after it",
+                       closed, closed));
       if (tuple_valid !== 1'b0)
-        fail("tuple_valid is not 0 during core reset");
+        fail($sformatf("tuple_valid is not 0 from cycle %0d of a core reset to cycle %0d after it",
+                       closed, closed));
     end
-    if (!core_rst_n && core_low == CORE_GRACE)
+    if (core_rst_n && core_high == closed + 1 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready does not open in cycle %0d after a core reset", closed));
+
+    // Transfers at edges where the unit behind the port is in reset
+    if (!core_rst_n && s_axis_tvalid && s_axis_tready)
+      reset_beats++;
+    if (!core_rst_n && core_low > reach && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+      reset_overlaps.push_back($sformatf("an input beat was taken at edge %0d of a core reset", core_low));
+    if (!core_rst_n && core_low > reach && tuple_valid === 1'b1 && tuple_ready === 1'b1)
+      reset_overlaps.push_back($sformatf("an output beat was taken at edge %0d of a core reset", core_low));
+
+    if (!core_rst_n && core_low == closed + 1)
       core_checks = 1'b1;
   end
 
   always @(posedge clk_ring) begin
+    int reach;
+    int closed;
     if (!ring_rst_n) begin
       ring_low++;
       ring_high = 0;
@@ -635,9 +687,16 @@ module pbs_shredder_tb;
       if (ring_high < NEVER)
         ring_high++;
     end
-    if (!ring_rst_n && ring_low > RING_GRACE && ring_out_valid !== 1'b0)
-      fail("ring_out_valid is not 0 during ring reset");
-    if (!ring_rst_n && ring_low == RING_GRACE)
+    reach = test_mode ? RING_REACH_TEST : RING_REACH;
+    closed = test_mode ? RING_CLOSED_TEST : RING_CLOSED;
+    if (((!ring_rst_n && ring_low > closed) || (ring_rst_n && ring_high <= closed)) &&
+        ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid is not 0 from cycle %0d of a ring reset to cycle %0d after it",
+                     closed, closed));
+    if (!ring_rst_n && ring_low > reach + 1 && ring_out_valid === 1'b1)
+      reset_overlaps.push_back($sformatf("a ring word was launched at edge %0d of a ring reset",
+                                         ring_low - 1));
+    if (!ring_rst_n && ring_low == closed + 1)
       ring_checks = 1'b1;
   end
 
@@ -1093,7 +1152,11 @@ module pbs_shredder_tb;
     @(posedge clk_core);
     #(0.3 * period_ns);
     core_rst_n = 1'b0;
-    wait_cycles(CORE_GRACE);
+
+    // Beats offered in every cycle until two past the closing one
+    stim_flood = 1'b1;
+    wait_cycles(CORE_CLOSED + 2);
+    stim_flood = 1'b0;
     stim_abort = 1'b1;
     stim_running = 1'b0;
     case_active = 1'b0;
@@ -1107,7 +1170,7 @@ module pbs_shredder_tb;
       start_stim();
     end else
       stim_abort = 1'b0;
-    wait_cycles(length - CORE_GRACE - 2);
+    wait_cycles(length - CORE_CLOSED - 4);
     #(0.3 * period_ns);
     core_rst_n = 1'b1;
   endtask
@@ -1176,6 +1239,7 @@ module pbs_shredder_tb;
     if (latency_count != case_marks)
       fail($sformatf("%0d latency marks of %0d measured", latency_count, case_marks));
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_shared_cycles %0d", latency_shared_max);
     check_counts();
     if (latency_max > 14)
       fail($sformatf("latency_cycles %0d is above 14", latency_max));
@@ -1298,17 +1362,17 @@ module pbs_shredder_tb;
     int count_after;
     load_case(name);
     load_schema(0, 1'b1);
-    lo_bound = 0;
+    lower_bound = 0;
     start_stim();
     wait_beats(30);
     ring_read(ADDR_COUNTS, data);
     count_before = int'(data[15:0]) - records_base;
-    lo_bound = count_before;
+    lower_bound = count_before;
     load_schema(1, 1'b0);
     ring_read(ADDR_COUNTS, data);
     count_after = int'(data[15:0]) - records_base;
-    hi_bound = count_after;
-    if (first_max >= hi_bound || second_min < lo_bound)
+    upper_bound = count_after;
+    if (first_max >= upper_bound || second_min < lower_bound)
       fail("records do not follow the single table write");
     finish_case();
     if (first_max + 1 != second_min)
@@ -1338,8 +1402,8 @@ module pbs_shredder_tb;
     boundary = int'(data[15:0]) - records_base;
     if (boundary <= 0 || boundary >= case_records)
       fail($sformatf("load window opened after %0d of %0d records", boundary, case_records));
-    lo_bound = boundary;
-    hi_bound = boundary;
+    lower_bound = boundary;
+    upper_bound = boundary;
     if (first_max >= boundary)
       fail("a record after the window used the first schema");
     load_schema(1, 1'b0);
@@ -1368,8 +1432,8 @@ module pbs_shredder_tb;
     boundary = int'(data[15:0]) - records_base;
     if (boundary <= 0 || boundary >= case_records - 20)
       fail($sformatf("load window opened after %0d of %0d records", boundary, case_records));
-    lo_bound = boundary;
-    hi_bound = boundary;
+    lower_bound = boundary;
+    upper_bound = boundary;
     load_schema(1, 1'b0);
     ring_write(ADDR_CTRL, 32'h0);
     finish_case();
@@ -1607,11 +1671,11 @@ module pbs_shredder_tb;
     join
     ring_after_reset();
 
-    // Words sent during a ring reset are ignored
+    // Words from the first edge of the node's reset on are ignored
     fork
       ring_reset(12);
       begin
-        wait_ring(RING_GRACE + 3);
+        wait_ring(RING_REACH);
         ring_frames.delete();
         ring_send(make_frame(OP_READ, 4'h0, 1'b0, ADDR_ID, 32'h0));
       end
@@ -1643,6 +1707,90 @@ module pbs_shredder_tb;
     check_counts();
     check_idle_status();
     run_test_mode();
+    $display("%0d beats taken in core resets before the input closed", reset_beats);
+  endtask
+
+  // Reset from the falling edge to the end, with the block's state dropped
+  task automatic core_reset_edge(int edges);
+    @(posedge clk_core);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+    wait_cycles(edges);
+  endtask
+
+  task automatic core_reset_end(int edges);
+    stim_abort = 1'b1;
+    stim_running = 1'b0;
+    case_active = 1'b0;
+    mark_pending = 1'b0;
+    forget_schema();
+    records_base = 0;
+    errors_base = 0;
+    wait_cycles(CORE_RESET - edges);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(2);
+    stim_abort = 1'b0;
+  endtask
+
+  // Each port with a transfer offered in the first cycle in which the logic
+  // behind it is in reset. Every transfer that completes at an edge where
+  // that logic is in reset is listed, and the run fails on any.
+  task automatic run_reset_ports();
+    logic [63:0] answer;
+    bit got;
+    read_id();
+
+    // Input beat in cycle 3, with the input idle and open up to cycle 2
+    wait_cycles(20);
+    core_reset_edge(CORE_REACH - 1);
+    #(0.5 * period_ns);
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready closes before cycle %0d of a core reset", CORE_CLOSED));
+    stim_flood = 1'b1;
+    @(posedge clk_core);
+    #(0.5 * period_ns);
+    stim_flood = 1'b0;
+    wait_cycles(2);
+    core_reset_end(CORE_REACH + 2);
+
+    // Output beat waiting with tuple_ready low, offered the take in cycle 3
+    load_case("reset_min_check");
+    load_schema(0, 1'b1);
+    ready_mode = 3;
+    start_stim();
+    while (!tuple_valid)
+      @(posedge clk_core);
+    wait_cycles(4);
+    core_reset_edge(CORE_REACH - 1);
+    #(0.5 * period_ns);
+    if (tuple_valid !== 1'b1)
+      fail($sformatf("tuple_valid falls before cycle %0d of a core reset", CORE_CLOSED));
+    ready_mode = 0;
+    wait_cycles(3);
+    core_reset_end(CORE_REACH + 2);
+    run_case("reset_min_check");
+    check_counts();
+
+    // Frame forwarded while the ring reset arrives
+    fork
+      begin
+        ring_busy = 1'b1;
+        ring_exchange(make_frame(OP_READ, 4'h1, 1'b0, ADDR_ID, 32'h0), answer, got, 50);
+        ring_busy = 1'b0;
+      end
+      begin
+        wait (ring_in_valid);
+        ring_reset(RING_RESET);
+      end
+    join
+    ring_after_reset();
+
+    foreach (reset_overlaps[i])
+      $display("  %s", reset_overlaps[i]);
+    if (reset_overlaps.size() != 0)
+      fail($sformatf("%0d transfers completed with the logic behind the port in reset",
+                     reset_overlaps.size()));
   endtask
 
   // test_mode changes only with both clocks stopped
@@ -1656,9 +1804,10 @@ module pbs_shredder_tb;
   endtask
 
   // In test mode the raw reset ports act as the synchronized resets. The
-  // block is only reset there: synthesis turns register enables into clock
-  // gates that test_mode holds open, so it has no function to check. Both
-  // resets stay asserted across the return to func mode.
+  // block carries no traffic there: synthesis turns register enables into
+  // clock gates that test_mode holds open, so it has no function to check.
+  // The core reset is released once, with no beat offered, to see tready
+  // open. Both resets stay asserted across the return to func mode.
   task automatic run_test_mode();
     set_mode(1'b1, 10.0);
     wait_cycles(4);
@@ -1667,10 +1816,19 @@ module pbs_shredder_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_epoch++;
-    repeat (3) @(posedge clk_core);
+    repeat (CORE_CLOSED_TEST) @(posedge clk_core);
     #(0.1 * period_ns);
     if (s_axis_tready !== 1'b0 || tuple_valid !== 1'b0)
-      fail("in test mode a core reset takes more than three cycles to reach the outputs");
+      fail($sformatf("in test mode a core reset takes more than %0d cycles to reach the outputs",
+                     CORE_CLOSED_TEST));
+    wait_cycles(CORE_RESET);
+
+    // Core release and a second reset, for the opening cycle of s_axis_tready
+    #(0.3 * period_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(CORE_CLOSED_TEST + 3);
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
     wait_cycles(CORE_RESET);
     forget_schema();
     records_base = 0;
@@ -1864,6 +2022,7 @@ module pbs_shredder_tb;
       "schema":    run_schema();
       "reset":     run_reset();
       "reset_min": run_reset_min();
+      "reset_ports": run_reset_ports();
       "records":   run_records();
       "repeated":  run_repeated();
       "hotspot":   run_hotspot();
