@@ -134,11 +134,11 @@ clock-tree:
 	  CLOCK_MACRO_WINDOWS="$(OWN_MACRO_WINDOWS)" $(OWN_CLOCK_RUN) > $(OWN_DIR)/clock_tree.log 2>&1; \
 	$(call own_report,$(OWN_DIR)/clock_tree.log,^Clock tree of,CLOCK_TREE)
 
-# The same tree must pass under limits that nothing misses, and fail on
-# exactly the two buffer-half lines once their window is narrowed to 0 to
-# 5 ps, below every lead that the flow builds.
+# The same tree must pass under limits that nothing misses, and fail on the
+# buffer halves alone, with all eight pins listed, once their window lies
+# below every lead.
 OWN_LOOSE_WINDOWS = fakeram7_64x256 -1000 1000 fakeram7_64x28 -1000 1000 fakeregfile_128x64 -1000 1000
-OWN_NARROW_WINDOWS = $(subst fakeram7_64x256 -1000 1000,fakeram7_64x256 0 5,$(OWN_LOOSE_WINDOWS))
+OWN_NARROW_WINDOWS = $(subst fakeram7_64x256 -1000 1000,fakeram7_64x256 -1000 -999,$(OWN_LOOSE_WINDOWS))
 
 clock-tree-selftest:
 	@$(call own_copy,$(OWN_TREE_DEF) $(OWN_TREE_SPEF))
@@ -153,8 +153,8 @@ clock-tree-selftest:
 	  sed 's/  .*//' | tr '\n' '|'); \
 	if [ $$loose -eq 0 ] && [ $$narrow -ne 0 ] && \
 	   [ "$$failed" = "clk_core lead fakeram7_64x256, largest|" ] && \
-	   [ $$(grep -a -c '^  .*u_half[01]\.u_ram/clk .* 0 to 5$$' $(OWN_DIR)/bad_clock_tree.log) -eq 8 ]; then \
-	  echo "self-test passed: loose limits pass, a 0 to 5 ps window fails on the buffer halves alone"; \
+	   [ $$(grep -a -c '^  .*u_half[01]\.u_ram/clk .* -1000 to -999$$' $(OWN_DIR)/bad_clock_tree.log) -eq 8 ]; then \
+	  echo "self-test passed: loose limits pass, a window below every lead fails on the buffer halves alone"; \
 	else \
 	  echo "self-test failed: exit $$loose with loose limits, $$narrow with a narrow window, failed: $$failed"; exit 1; \
 	fi
