@@ -796,16 +796,25 @@ on the routed layout.
 The tree builder balances the macro clock pins with the registers, so the
 lead is made after the tree, branch by branch. Each macro is clocked through
 a clock gate of its own (one for each buffer half and schema table, one for
-each bank pair). The gate may be swapped for a faster SLVT gate, its clock
-may be taken one tree level up, and the first level of buffers behind it may
-be bypassed where that level drives only buffers and macro clock pins. Each
-combination is timed at SS on the placement estimate, and the one with the
-fewest changes that brings the gate's pins at least 6 ps inside their window
-is kept, as long as their clock slew stays within 45 ps. A move up is kept
-only while the spread of the register clocks grows by at most 3 ps in all.
-A pin still ahead of
-its window gets delay buffers on its own branch. The tree above the gates is
-not changed otherwise.
+each bank pair), and one or two buffers behind the gate drive the macro pins.
+The gate is made SLVT and is clocked from a tap buffer (``BUFx4_ASAP7_75t_SL``)
+of its own, placed on an ungated tree net whose arrival at SS gives the lead.
+Only the tap buffer's input is added to that net, so the registers below it
+keep their clock. The aim is the middle of the window, but no more than 20 ps
+above its low end, because a larger lead takes time from the register-to-macro
+paths. A pin must come at least 6 ps inside its window on the placement
+estimate, to allow for the routed tree.
+
+The tree nets within 25 µm of the gate are ranked by the arrival at their
+nearest pin, and the reach grows to 50, 100 and 150 µm while none comes
+within 8 ps of the wanted arrival. A net that already has eight loads is
+passed over, because the library's fanout limit binds the tree. The best
+twelve are timed at SS with the tap buffer on them, and the one nearest the
+aim is kept, as long as the macro pins' clock slew stays within 45 ps and
+the spread of the register clocks grows by at most 6 ps in all. A second
+pass takes up the gates that the later moves left outside their windows. A
+pin that then leads by more than its window less the guard gets delay
+buffers on its own branch. The tree is not changed otherwise.
 
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each

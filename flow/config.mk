@@ -99,14 +99,15 @@ export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
-# macro_clock.tcl brings the macro clock pins this many ps ahead of the mean
-# register clock. It holds their clock slew within the second figure, taken
-# at SS on the placement estimate, which is tighter than the 60 ps at TT that
-# sign-off allows. The spread of the register clocks may grow by at most the
-# last figure.
-export PBS_MACRO_CLOCK_LEAD   = 35
-export PBS_MACRO_CLOCK_SLEW   = 45
-export PBS_MACRO_CLOCK_SPREAD = 3
+# macro_clock.tcl holds each macro clock pin inside its type's lead window
+# (type, low and high in ps at SS), less the guard at both ends. It holds
+# their clock slew within PBS_MACRO_CLOCK_SLEW, taken at SS on the placement
+# estimate, which is tighter than the 60 ps at TT that sign-off allows. The
+# spread of the register clocks may grow by at most PBS_MACRO_CLOCK_SPREAD.
+export PBS_MACRO_CLOCK_WINDOWS = fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
+export PBS_MACRO_CLOCK_GUARD   = 6
+export PBS_MACRO_CLOCK_SLEW    = 45
+export PBS_MACRO_CLOCK_SPREAD  = 6
 
 # The specification allows 40 ps of skew. Without a bound the tree builder
 # spends skew on timing (75 ps in the first tree). The tree is built of SLVT

@@ -1,63 +1,76 @@
 # ============================================================================
 # macro_clock.tcl
-# Macro clock pins ahead of the register tree
+# Macro clock pins into their lead windows
 # ============================================================================
 
-# The plan reaches every macro clock pin about 35 ps before the mean
-# register clock, so that the macro inputs' 50 ps of hold costs fewer
-# buffers (design review R12). The tree builder balances the macros with
-# the registers instead (1.2 ps late on R9). Each macro is clocked through
-# a clock gate of its own (one for each buffer half and schema table, one
-# for each bank pair), and behind the gate one or two buffers drive the
-# macro pins' 25 fF each. Moving a macro pin up the tree loaded buffers that
-# also clock registers, and made both later (R6); moving its gate up the
-# tree made the macros early but the register skew 54.7 ps (R11).
-#
-# The branch from the gate's driver to the macro pins is made faster
-# instead, and the tree above it is left as it is. Three changes are tried
-# on each gate, alone and together: a faster gate (SLVT, of one to three
-# times the drive); the gate's clock taken one level up the tree, from the
-# input of the buffer that drives it; and the first level of buffers behind
-# the gate bypassed, where all that it drives are buffers. Each choice is timed with
-# the placement's wire estimate, and the one whose macro pins come nearest
-# the aim, with their clock slew within the bound, is kept. Sourced by
-# cts_finish.tcl once the clocks are propagated.
+global scene windows guard register_pins register_mean tap_places
 
-global macro_clock_lead macro_clock_slew
-set macro_clock_lead $::env(PBS_MACRO_CLOCK_LEAD)
-set macro_clock_slew $::env(PBS_MACRO_CLOCK_SLEW)
-set gate_masters {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-proc clock_arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late  [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    utl::error FLW 941 "No clock arrival at [get_full_name $pin]."
+set windows [dict create]
+foreach {type low high} $::env(PBS_MACRO_CLOCK_WINDOWS) {
+  dict set windows $type [list $low $high]
+}
+set guard $::env(PBS_MACRO_CLOCK_GUARD)
+set slew_bound $::env(PBS_MACRO_CLOCK_SLEW)
+set delay_buffer BUFx2_ASAP7_75t_SL
+set fanout_limit 8
+
+# Leads are taken at the slow scene alone. The pin properties give the
+# earliest arrival over all scenes, which mixes FF into the figure and made
+# the leads of run R14 read about a fifth short.
+set scene [lindex $::env(CORNERS) 0]
+
+# ----------------------------------------------------------------------------
+# Arrivals and leads
+# ----------------------------------------------------------------------------
+
+proc clock_arrival {pin {missing error}} {
+  with_output_to_variable text [list report_arrival -scene $::scene -digits 4 $pin]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {$missing ne "error"} {
+      return $missing
+    }
+    utl::error FLW 941 "No clock arrival at [get_full_name $pin] in scene $::scene."
   }
   return [expr {($early + $late) / 2.0}]
 }
 
-# Mean register clock on clk_core; the spread is kept in ::register_spread
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set register_pins {}
+foreach pin [all_registers -edge_triggered -rise_clock clk_core -clock_pins] {
+  if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins $pin
+  }
+}
+if {![llength $register_pins]} {
+  utl::error FLW 942 "No register on clk_core."
+}
+
 proc mean_register_clock {} {
   set sum 0.0
-  set count 0
+  foreach pin $::register_pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $::register_pins]}]
+}
+
+# Late arrivals are enough to compare spreads, and far cheaper than the
+# midway figure.
+proc register_spread {} {
   set low 1e9
   set high -1e9
-  foreach pin [all_registers -edge_triggered -rise_clock clk_core -clock_pins] {
-    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set arrival [clock_arrival $pin]
-    set sum [expr {$sum + $arrival}]
+  foreach pin $::register_pins {
+    set arrival [get_property $pin arrival_max_rise]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
-    incr count
   }
-  if {$count == 0} {
-    utl::error FLW 942 "No register on clk_core."
-  }
-  set ::register_spread [expr {$high - $low}]
-  return [expr {$sum / $count}]
+  return [expr {$high - $low}]
 }
 
 proc macro_clock_iterms {} {
@@ -75,8 +88,74 @@ proc macro_clock_iterms {} {
   return [lsort -unique $iterms]
 }
 
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+proc pin_lead {iterm} {
+  return [expr {$::register_mean - [clock_arrival [sta_pin $iterm]]}]
+}
+
+proc pin_window {iterm} {
+  return [dict get $::windows [[[$iterm getInst] getMaster] getName]]
+}
+
+# Aim at the middle of the window, but no more than 20 ps above its bottom,
+# because a larger lead takes time from the register-to-macro paths.
+proc pin_aim {iterm} {
+  lassign [pin_window $iterm] low high
+  return [expr {min(($low + $high) / 2.0, $low + 20.0)}]
+}
+
+# Distance of a lead from its window less the guard, zero inside
+proc pin_miss {iterm lead} {
+  lassign [pin_window $iterm] low high
+  set low [expr {$low + $::guard}]
+  set high [expr {$high - $::guard}]
+  return [expr {$lead < $low ? $low - $lead : ($lead > $high ? $lead - $high : 0.0)}]
+}
+
+# Cost of a gate's pins (a miss weighs far more than the distance from the
+# aim), their mean lead and their largest clock slew
+proc gate_timing {iterms} {
+  set cost 0.0
+  set sum 0.0
+  set slew 0.0
+  foreach iterm $iterms {
+    set lead [pin_lead $iterm]
+    set cost [expr {$cost + abs($lead - [pin_aim $iterm]) + 20.0 * [pin_miss $iterm $lead]}]
+    set sum [expr {$sum + $lead}]
+    set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max_rise])}]
+  }
+  return [list $cost [expr {$sum / [llength $iterms]}] $slew]
+}
+
+proc pin_leads {} {
+  set leads [dict create]
+  foreach iterm [macro_clock_iterms] {
+    dict lappend leads [[[$iterm getInst] getMaster] getName] [pin_lead $iterm]
+  }
+  return $leads
+}
+
+proc lead_summary {leads} {
+  set parts {}
+  foreach type [lsort [dict keys $leads]] {
+    set values [dict get $leads $type]
+    lappend parts [format "%s %.1f to %.1f ps" $type \
+                     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return [join $parts ", "]
+}
+
+# ----------------------------------------------------------------------------
+# Tree structure
+# ----------------------------------------------------------------------------
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 # The clock gate that a macro clock pin hangs from, through buffers alone
@@ -100,151 +179,254 @@ proc macro_gate {iterm} {
   return ""
 }
 
-# Mean lead of a gate's macro pins, and their largest clock slew
-proc gate_timing {iterms register_mean} {
-  set sum 0.0
-  set slew 0.0
-  foreach iterm $iterms {
-    set pin [sta_pin $iterm]
-    set sum [expr {$sum + $register_mean - [clock_arrival $pin]}]
-    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-  }
-  return [list [expr {$sum / [llength $iterms]}] $slew]
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Loads of a net other than its driver
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} {
-      lappend loads $iterm
+# Ungated nets of clk_core, from the port down through the tree's buffers.
+# Each is kept with its driver and loads as {iterm x y}.
+proc tree_points {} {
+  set root [[[ord::get_db_block] findBTerm clk_core] getNet]
+  set nets [list $root]
+  set tree_points [dict create]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set points {}
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend points [list $driver {*}[iterm_center $driver]]
     }
-  }
-  return $loads
-}
-
-# Pin moves that a change makes: a list of {iterm net_off net_on}
-proc output_bypass {gate} {
-  set out_net [[$gate findITerm GCLK] getNet]
-  set moves {}
-  foreach load [net_loads $out_net] {
-    set inst [$load getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return {}
-    }
-    set buffer_net [[$inst findITerm Y] getNet]
-    foreach deeper [net_loads $buffer_net] {
-      if {![string match BUF* [[[$deeper getInst] getMaster] getName]]} {
-        return {}
+    foreach load [net_loads $net] {
+      lappend points [list $load {*}[iterm_center $load]]
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL"} {
+          lappend nets $out_net
+        }
       }
-      lappend moves [list $deeper $buffer_net $out_net]
+    }
+    dict set tree_points $net $points
+  }
+  return $tree_points
+}
+
+# Tree nets within reach of a point, each as {net distance nearest_iterm}
+proc nets_near {tree_points x y reach} {
+  set near {}
+  dict for {net points} $tree_points {
+    set best 1e18
+    set nearest ""
+    foreach point $points {
+      lassign $point iterm px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $iterm
+      }
+    }
+    if {$best <= $reach} {
+      lappend near [list $net $best $nearest]
     }
   }
-  return [expr {[llength $moves] <= 8 ? $moves : {}}]
+  return $near
 }
 
-# The gate's clock taken one level up the tree: from the input of the
-# buffer that drives it. Where that buffer clocks the gate alone, it is a
-# delay that the tree put in; elsewhere the move adds the gate's clock pin
-# of about 1 fF to a tree net nearby.
-proc clock_bypass {gate} {
-  set clock_pin [$gate findITerm CLK]
-  set clock_net [$clock_pin getNet]
-  set driver [$clock_net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return {}
-  }
-  return [list [list $clock_pin $clock_net [[$inst findITerm A] getNet]]]
-}
+# ----------------------------------------------------------------------------
+# Leads before
+# ----------------------------------------------------------------------------
 
-proc apply_moves {moves on} {
-  foreach move $moves {
-    lassign $move iterm net_off net_on
-    set net [expr {$on ? $net_on : $net_off}]
-    if {[$iterm getNet] ne $net} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
-
-set block [ord::get_db_block]
-set db [ord::get_db]
 estimate_parasitics -placement
 set register_mean [mean_register_clock]
-set spread_before $::register_spread
-set before {}
+set spread_before [register_spread]
+set leads_before [pin_leads]
+
 set gates [dict create]
 foreach iterm [macro_clock_iterms] {
-  lappend before [expr {$register_mean - [clock_arrival [sta_pin $iterm]]}]
   set gate [macro_gate $iterm]
   if {$gate eq ""} {
-    utl::warn FLW 945 "[[$iterm getInst] getName] is not clocked through a clock gate and buffers; its clock stays."
-    continue
+    utl::error FLW 945 "[[$iterm getInst] getName] is not clocked through a clock gate and buffers."
   }
   dict lappend gates [$gate getName] $iterm
 }
 
-# A gate whose clock moves up leaves its old tree net lighter, so the
-# registers there come earlier and the register spread can grow. The best
-# choice with the move is kept only if the spread stays within the bound
-# that PBS_MACRO_CLOCK_SPREAD adds to the spread before any change;
-# otherwise the best choice without it is taken.
-set spread_bound [expr {$spread_before + $::env(PBS_MACRO_CLOCK_SPREAD)}]
-set changes [dict create master 0 clock 0 output 0 refused 0]
-proc apply_choice {gate choice clock_moves output_moves} {
-  lassign $choice master clock_on output_on
-  $gate swapMaster [[ord::get_db] findMaster $master]
-  apply_moves $clock_moves $clock_on
-  apply_moves $output_moves $output_on
-}
-dict for {gate_name iterms} $gates {
+# ----------------------------------------------------------------------------
+# Gate clocks from the tree
+# ----------------------------------------------------------------------------
+
+# Each gate is clocked from a tap buffer of its own on a tree net. Hung on
+# the net directly, the gate's pin and wire made the registers below it
+# later, and the register spread stopped most moves.
+foreach gate_name [dict keys $gates] {
   set gate [$block findInst $gate_name]
-  set original [[$gate getMaster] getName]
-  set clock_moves [clock_bypass $gate]
-  set output_moves [output_bypass $gate]
-  lassign [gate_timing $iterms $register_mean] lead slew
-  set best [dict create 0 [list $original 0 0] 1 {}]
-  set best_error [dict create 0 [expr {abs($lead - $macro_clock_lead)}] 1 1e9]
-  foreach clock_on [expr {[llength $clock_moves] ? {0 1} : {0}}] {
-    apply_moves $clock_moves $clock_on
-    foreach output_on [expr {[llength $output_moves] ? {0 1} : {0}}] {
-      apply_moves $output_moves $output_on
-      foreach master [concat [list $original] $gate_masters] {
-        $gate swapMaster [$db findMaster $master]
-        estimate_parasitics -placement
-        lassign [gate_timing $iterms $register_mean] lead slew
-        set error [expr {abs($lead - $macro_clock_lead)}]
-        if {$slew <= $macro_clock_slew && $error < [dict get $best_error $clock_on]} {
-          dict set best $clock_on [list $master $clock_on $output_on]
-          dict set best_error $clock_on $error
-        }
-      }
-    }
+  regsub {_75t_[A-Z]+$} [[$gate getMaster] getName] _75t_SL master
+  $gate swapMaster [$db findMaster $master]
+}
+estimate_parasitics -placement
+
+proc place_tap {tap net x y} {
+  set input [$tap findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
   }
-  set choice [dict get $best 0]
-  if {[dict get $best_error 1] < [dict get $best_error 0]} {
-    apply_choice $gate [dict get $best 1] $clock_moves $output_moves
-    estimate_parasitics -placement
-    mean_register_clock
-    if {$::register_spread <= $spread_bound} {
-      set choice [dict get $best 1]
-    } else {
-      dict incr changes refused
-    }
-  }
-  apply_choice $gate $choice $clock_moves $output_moves
-  lassign $choice master clock_on output_on
-  dict incr changes master [expr {$master ne $original}]
-  dict incr changes clock $clock_on
-  dict incr changes output $output_on
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
 }
 
-# Buffers that now drive nothing
+# The gate's clock as a list: the tap buffer, its net, the tree net and the
+# distance and place of the tap, or the home net alone
+proc gate_clock {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match macro_clock_tap_* [[$driver getInst] getName]]} {
+    set tap [$driver getInst]
+    return [list $tap $net [[$tap findITerm A] getNet] {*}[dict get $::tap_places [$tap getName]]]
+  }
+  return [list "" $net]
+}
+
+set tree_points [tree_points]
+set tap_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set tap_places [dict create]
+set spread_bound [expr {$spread_before + $::env(PBS_MACRO_CLOCK_SPREAD)}]
+set tap_count 0
+set refused 0
+
+# The second pass takes up the gates that the moves of the others, and the
+# new mean register clock, left outside their windows.
+foreach pass {1 2} {
+  if {$pass > 1} {
+    estimate_parasitics -placement
+    set register_mean [mean_register_clock]
+  }
+  dict for {gate_name iterms} $gates {
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set before [gate_clock $gate]
+    lassign $before tap tap_net
+    if {$pass > 1} {
+      set misses 0.0
+      foreach iterm $iterms {
+        set misses [expr {$misses + [pin_miss $iterm [pin_lead $iterm]]}]
+      }
+      if {$misses == 0.0} {
+        continue
+      }
+    }
+    lassign [iterm_center $clock_iterm] x y
+
+    set below 0.0
+    set aim 0.0
+    foreach iterm $iterms {
+      set below [expr {$below + [clock_arrival [sta_pin $iterm]]}]
+      set aim [expr {$aim + [pin_aim $iterm]}]
+    }
+    set gate_arrival [clock_arrival [sta_pin $clock_iterm]]
+    set below [expr {$below / [llength $iterms] - $gate_arrival}]
+    set aim [expr {$aim / [llength $iterms]}]
+    set tap_delay 15.0
+    if {$tap ne ""} {
+      set tap_delay [expr {$gate_arrival - [clock_arrival [sta_pin [$tap findITerm A]]]}]
+    }
+    set wanted [expr {$register_mean - $aim - $below - $tap_delay}]
+
+    foreach reach {25 50 100 150} {
+      set ranked {}
+      foreach candidate [nets_near $tree_points $x $y [expr {$reach * $dbu}]] {
+        lassign $candidate net distance nearest
+        if {[llength [net_loads $net]] >= $fanout_limit} {
+          continue
+        }
+        set arrival [clock_arrival [sta_pin $nearest] none]
+        if {$arrival eq "none"} {
+          continue
+        }
+        lassign [iterm_center $nearest] tap_x tap_y
+        lappend ranked [list [expr {abs($arrival - $wanted)}] $net $distance $tap_x $tap_y]
+      }
+      set ranked [lsort -real -index 0 $ranked]
+      if {[llength $ranked] && [lindex $ranked 0 0] < 8.0} {
+        break
+      }
+    }
+    if {![llength $ranked]} {
+      continue
+    }
+
+    lassign [gate_timing $iterms] stay_cost
+    set options [list [list $stay_cost "" 0 0 0]]
+    if {$tap eq ""} {
+      set tap [odb::dbInst_create $block $tap_master macro_clock_tap_[incr tap_count]]
+      set tap_net [odb::dbNet_create $block macro_clock_tap_net_$tap_count]
+      $tap_net setSigType CLOCK
+      [$tap findITerm Y] connect $tap_net
+      $clock_iterm disconnect
+      $clock_iterm connect $tap_net
+    }
+    foreach candidate [lrange $ranked 0 11] {
+      lassign $candidate error net distance tap_x tap_y
+      place_tap $tap $net $tap_x $tap_y
+      estimate_parasitics -placement
+      lassign [gate_timing $iterms] cost lead slew
+      utl::info FLW 948 [format "Pass %d, %s: %s at %.1f um, %.1f ps off the wanted arrival, lead %.1f ps, slew %.1f ps." \
+        $pass $gate_name [$net getName] [expr {double($distance) / $dbu}] $error $lead $slew]
+      if {$slew <= $slew_bound} {
+        lappend options [list $cost $net $distance $tap_x $tap_y]
+      }
+    }
+
+    set chosen ""
+    foreach option [lsort -real -index 0 $options] {
+      lassign $option cost net distance tap_x tap_y
+      if {$net eq ""} {
+        break
+      }
+      place_tap $tap $net $tap_x $tap_y
+      estimate_parasitics -placement
+      if {[register_spread] <= $spread_bound} {
+        set chosen $net
+        dict set tap_places [$tap getName] [list $distance $tap_x $tap_y]
+        break
+      }
+      utl::info FLW 948 "Pass $pass, $gate_name: [$net getName] refused for the register spread."
+      incr refused
+    }
+    if {$chosen eq ""} {
+      if {[llength $before] > 2} {
+        lassign $before tap tap_net net distance tap_x tap_y
+        place_tap $tap $net $tap_x $tap_y
+      } else {
+        $clock_iterm disconnect
+        $clock_iterm connect [lindex $before 1]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        incr tap_count -1
+      }
+      estimate_parasitics -placement
+    }
+  }
+}
+
+set sources [dict create]
+set moved 0
+dict for {gate_name iterms} $gates {
+  set clock [gate_clock [$block findInst $gate_name]]
+  if {[llength $clock] > 2} {
+    lassign $clock tap tap_net net distance
+    incr moved
+    dict set sources $gate_name [format "a tap buffer on %s at %.1f um" \
+      [$net getName] [expr {double($distance) / $dbu}]]
+  } else {
+    dict set sources $gate_name "[[lindex $clock 1] getName], as built"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Idle buffers
+# ----------------------------------------------------------------------------
+
 set removed 1
 set dropped 0
 while {$removed} {
@@ -264,21 +446,91 @@ while {$removed} {
   }
 }
 
-estimate_parasitics -placement
-set register_mean [mean_register_clock]
-set after {}
-foreach iterm [macro_clock_iterms] {
-  lappend after [expr {$register_mean - [clock_arrival [sta_pin $iterm]]}]
+# ----------------------------------------------------------------------------
+# Late pins
+# ----------------------------------------------------------------------------
+
+# The tap buffer of a gate whose pins lead by too much is first made weaker
+# or slower, which moves them by a few ps. Only where that is not enough,
+# delay buffers go right behind the gate. A delay buffer at the macro pin
+# itself drove the pin's long wire, and its slew reached 100 ps.
+proc gate_late {iterms} {
+  foreach iterm $iterms {
+    if {[pin_lead $iterm] > [lindex [pin_window $iterm] 1] - $::guard} {
+      return 1
+    }
+  }
+  return 0
 }
-proc lead_summary {values} {
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  return [format "mean %.1f ps, %.1f to %.1f ps" $mean \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+
+estimate_parasitics -placement
+set tap_masters {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set weakened 0
+set delays 0
+dict for {gate_name iterms} $gates {
+  if {![gate_late $iterms]} {
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set tap [lindex [gate_clock $gate] 0]
+  if {$tap ne ""} {
+    set best {}
+    foreach master $tap_masters {
+      $tap swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      lassign [gate_timing $iterms] cost lead slew
+      if {$slew <= $slew_bound && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $master]
+      }
+    }
+    $tap swapMaster [$db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    if {[lindex $best 1] ne [lindex $tap_masters 0]} {
+      incr weakened
+    }
+  }
+
+  for {set step 0} {$step < 4 && [gate_late $iterms]} {incr step} {
+    set loads [lmap load [net_loads [[$gate findITerm GCLK] getNet]] {sta_pin $load}]
+    incr delays
+    insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+      -buffer_name macro_clock_delay_$delays -net_name macro_clock_delay_net_$delays
+    set box [$gate getBBox]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $gate} {
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leads after
+# ----------------------------------------------------------------------------
+
+set register_mean [mean_register_clock]
+set leads_after [pin_leads]
+set outside 0
+foreach iterm [macro_clock_iterms] {
+  lassign [pin_window $iterm] low high
+  set lead [pin_lead $iterm]
+  if {$lead < $low + $guard || $lead > $high - $guard} {
+    incr outside
+    utl::warn FLW 947 [format "%s/%s leads by %.1f ps, outside %s to %s ps less the guard." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $lead $low $high]
+  }
 }
 dict for {gate_name iterms} $gates {
-  lassign [gate_timing $iterms $register_mean] lead slew
-  utl::info FLW 946 [format "Macro clock lead %.1f ps, slew %.1f ps, behind %s (%s)." \
-    $lead $slew $gate_name [[[$block findInst $gate_name] getMaster] getName]]
+  set parts [lmap iterm $iterms {format %.1f [pin_lead $iterm]}]
+  lassign [gate_timing $iterms] cost lead slew
+  utl::info FLW 946 [format "Macro clock lead %s ps, slew %.1f ps, behind %s, clocked from %s." \
+    [join $parts " "] $slew $gate_name [dict get $sources $gate_name]]
 }
-utl::info FLW 943 [format "Macro clock lead before: %s; register spread %.1f ps." [lead_summary $before] $spread_before]
-utl::info FLW 944 "Macro clock lead after: [lead_summary $after]; register spread [format %.1f $::register_spread] ps; [dict size $gates] gates, [dict get $changes master] swapped, [dict get $changes clock] clocks moved up ([dict get $changes refused] refused for the spread), [dict get $changes output] output buffers bypassed, $dropped buffers removed."
+utl::info FLW 943 [format "Macro clock lead before: %s. Register spread %.1f ps." \
+  [lead_summary $leads_before] $spread_before]
+utl::info FLW 944 [format "Macro clock lead after: %s. Register spread %.1f ps." \
+  [lead_summary $leads_after] [register_spread]]
+utl::info FLW 949 "Macro clock changes: [dict size $gates] gates, $moved clocks moved ($refused choices refused for the spread), $dropped buffers removed, $weakened tap buffers weakened, $delays delay buffers, $outside pins outside their guarded windows."
