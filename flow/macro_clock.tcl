@@ -454,9 +454,12 @@ while {$removed} {
 # or slower, which moves them by a few ps. Only where that is not enough,
 # delay buffers go right behind the gate. A delay buffer at the macro pin
 # itself drove the pin's long wire, and its slew reached 100 ps.
+# A pin far above its aim is pulled back too, because a distant tap came out
+# up to 10 ps earlier once routed than the placement estimate gave.
 proc gate_late {iterms} {
   foreach iterm $iterms {
-    if {[pin_lead $iterm] > [lindex [pin_window $iterm] 1] - $::guard} {
+    set limit [expr {min([lindex [pin_window $iterm] 1] - $::guard, [pin_aim $iterm] + 2 * $::guard)}]
+    if {[pin_lead $iterm] > $limit} {
       return 1
     }
   }
