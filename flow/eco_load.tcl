@@ -1,0 +1,194 @@
+# ============================================================================
+# eco_load.tcl
+# Database, corners and constraints of an ECO step
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb eco_0_start.sdc
+
+# Port budgets follow the built tree, as in the clock tree stage
+set ::clock_tree_built 1
+read_sdc $::env(PBS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc clean_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# ----------------------------------------------------------------------------
+# Changed instances and nets
+# ----------------------------------------------------------------------------
+
+# Each step adds the nets whose pins it changed to one list, which the
+# routing step reads.
+proc note_nets {names} {
+  set stream [open $::env(RESULTS_DIR)/eco_nets.txt a]
+  foreach name $names {
+    puts $stream $name
+  }
+  close $stream
+}
+
+proc instance_net_names {inst} {
+  return [lmap net [instance_nets $inst] {$net getName}]
+}
+
+proc instance_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Name, master and place of every logic cell, to compare after a step
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isCore] && ![regexp {^(FILLER|TAP|DECAP)} [[$inst getMaster] getName]]} {
+      dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $snapshot
+}
+
+proc changed_instances {before} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      if {[[$inst getMaster] isCore] && ![regexp {^(FILLER|TAP|DECAP)} [[$inst getMaster] getName]]} {
+        lappend changed $inst
+      }
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [dict get $before $name]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Framer cells
+# ----------------------------------------------------------------------------
+
+# Repair may change only the cells that the patch script counts as the
+# framer's, listed one a line. Every other cell is held.
+proc hold_outside_framer {} {
+  set framer [dict create]
+  set stream [open $::env(ECO_FRAMER_CELLS)]
+  while {[gets $stream line] >= 0} {
+    dict set framer $line 1
+  }
+  close $stream
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $framer [clean_name [$inst getName]]] &&
+        ![string match u_framer.eco_* [clean_name [$inst getName]]]} {
+      lappend held $inst
+    }
+  }
+  set_dont_touch [sta::sta_to_db_insts $held]
+  return [llength $held]
+}
+
+# ----------------------------------------------------------------------------
+# Placement of a few cells
+# ----------------------------------------------------------------------------
+
+# Fillers within reach of the movable cells are taken out and every other
+# cell is locked, so that legalization moves only those. Fillers that
+# overlap nothing afterwards are put back under their own names, and the
+# gaps that are left get new fillers.
+proc bucket_key {x y} {
+  set size [expr {10 * [$::block getDbUnitsPerMicron]}]
+  return "[expr {$x / $size}],[expr {$y / $size}]"
+}
+
+proc place_cells {movable reach_um} {
+  set size [expr {10 * [$::block getDbUnitsPerMicron]}]
+  set reach [expr {int($reach_um * [$::block getDbUnitsPerMicron])}]
+  set buckets [dict create]
+  foreach inst $movable {
+    lassign [$inst getLocation] x y
+    for {set bx [expr {($x - $reach) / $size}]} {$bx <= ($x + $reach) / $size} {incr bx} {
+      for {set by [expr {($y - $reach) / $size}]} {$by <= ($y + $reach) / $size} {incr by} {
+        dict set buckets "$bx,$by" 1
+      }
+    }
+  }
+
+  set fillers {}
+  foreach inst [$::block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP)} $master_name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[dict exists $buckets [bucket_key $x $y]]} {
+      lappend fillers [list [$inst getName] $master_name $x $y [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+
+  set free [dict create]
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  detailed_placement
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Fillers back where they overlap no moved cell
+  set rows [dict create]
+  foreach inst $movable {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    set master [$::db findMaster $master_name]
+    set x1 [expr {$x + [$master getWidth]}]
+    set overlap 0
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span left right
+        if {$left < $x1 && $right > $x} {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if {!$overlap} {
+      set inst [odb::dbInst_create $::block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  global_connect
+  check_placement
+  utl::info ECO 1 "Placement: [llength $movable] cells legalized, [llength $fillers] fillers\
+    taken out and $restored of them put back."
+}
