@@ -20,13 +20,53 @@ proc clean_name {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# One extraction is read into each corner, because a single read left the
+# fast corner's hold off in the flow's own report.
+proc extracted_timing {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_corners {report} {
+  set dispatch [get_cells -quiet {u_framer.u_dispatch.*}]
+  report_checks -from $dispatch -to $dispatch -corner slow -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $report
+  foreach {corner kind} {slow max fast min} {
+    set part $report.$corner
+    report_checks -path_delay $kind -corner $corner -group_path_count 5 -format end > $part
+    set stream [open $part]
+    set text [read $stream]
+    close $stream
+    file delete $part
+    set worst ""
+    foreach line [split $text "\n"] {
+      if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    set stream [open $report a]
+    puts $stream "\n$kind at $corner: worst slack $worst ps\n$text"
+    close $stream
+    utl::info ECO 8 "$kind at $corner: worst slack $worst ps"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Changed instances and nets
 # ----------------------------------------------------------------------------
 
-# Each step adds the nets whose pins it changed to one list, which the
-# routing step reads.
+# Each step lists the nets whose pins it changed, for the routing step.
 proc note_nets {names} {
-  set stream [open $::env(RESULTS_DIR)/eco_nets.txt a]
+  set stream [open $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_nets.txt w]
   foreach name $names {
     puts $stream $name
   }

@@ -7,11 +7,13 @@ source [file join [file dirname [info script]] eco_load.tcl]
 source $::env(FASTROUTE_TCL)
 
 set names {}
-set stream [open $::env(RESULTS_DIR)/eco_nets.txt]
-while {[gets $stream line] >= 0} {
-  lappend names $line
+foreach step {eco_1_patch eco_2_place} {
+  set stream [open $::env(RESULTS_DIR)/${step}_nets.txt]
+  while {[gets $stream line] >= 0} {
+    lappend names $line
+  }
+  close $stream
 }
-close $stream
 set names [lsort -unique $names]
 
 proc destroy_wires {names} {
@@ -70,3 +72,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/eco_3_route.odb
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+extracted_timing $::env(RESULTS_DIR)/eco_3_route.spef
+report_corners $::env(REPORTS_DIR)/eco_3_route_timing.rpt
