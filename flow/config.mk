@@ -46,9 +46,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 309.960 x 194.400 um (5740 sites, 720 rows), 1.59:1, 1.08 um inside
-# the die. At N_LANES = 4 the netlist's 14,570 um2 of cells, about 3,000 um2
-# more for the scan flops and the 28 macros' 17,293 um2 fill 58% of it.
+# The core is 309.960 um by 194.400 um (5740 sites by 720 rows, aspect 1.59)
+# and lies 1.08 um inside the die. At N_LANES = 4 the netlist's cells
+# (14,570 um2), about 3,000 um2 more for the scan flops and the 28 macros
+# (17,293 um2) fill 58% of it.
 export DIE_AREA  = 0 0 312.120 196.560
 export CORE_AREA = 1.080 1.080 311.040 195.480
 
@@ -57,6 +58,7 @@ export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_channels.tcl
 
 export MACRO_PLACE_HALO  = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -83,7 +85,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 
 # Hold and setup repair on extracted parasitics after detailed routing
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -97,10 +99,11 @@ export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
-# Macro clock pins are reached about this far ahead of the mean register
-# clock (ps), by macro_clock.tcl, with their clock slew within the bound
-# (ps, SS, placement estimate; sign-off allows 60 ps at TT) and the spread
-# of the register clocks grown by at most the last figure (ps).
+# macro_clock.tcl brings the macro clock pins this many ps ahead of the mean
+# register clock. It holds their clock slew within the second figure, taken
+# at SS on the placement estimate, which is tighter than the 60 ps at TT that
+# sign-off allows. The spread of the register clocks may grow by at most the
+# last figure.
 export PBS_MACRO_CLOCK_LEAD   = 35
 export PBS_MACRO_CLOCK_SLEW   = 45
 export PBS_MACRO_CLOCK_SPREAD = 3

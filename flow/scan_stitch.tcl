@@ -5,7 +5,7 @@
 
 # Hooks are sourced inside a procedure, so what the procedures here share
 # is declared global.
-global block stripe_um enable_fanout middle_x
+global block stripe_um enable_fanout middle_x first_stage
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -51,7 +51,7 @@ proc is_buffer {master_name} {
 # Clock domain of each scan flop
 # ----------------------------------------------------------------------------
 
-# Walks back through clock gates, buffers and inverters to an input port.
+# Clock port behind a clock pin
 proc clock_root {net} {
   for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     set port [input_port_of $net]
@@ -94,7 +94,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A first stage takes its D from an asynchronous reset input or from a flop
-# of the other clock, through buffers at most. Its name is checked as well.
+# of the other clock, through buffers at most. Its name is checked as well,
+# because the synchronous reset of pbs_sync_bit puts a gate before that D.
 proc data_source {net} {
   for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
     set port [input_port_of $net]
@@ -229,7 +230,36 @@ foreach pool {core_items ring_items} {
   set $pool $kept
 }
 
-# The other core flops fill five columns of three regions each, by count.
+# Each chain starts on the free flop of its region nearest its scan_in pin,
+# because the path from scan_in to that flop is timed in functional mode.
+proc pin_center {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc head_first {chain items} {
+  lassign [pin_center "scan_in\[$chain\]"] pin_x pin_y
+  set best ""
+  set best_distance ""
+  foreach item $items {
+    lassign $item inst x y
+    if {[dict exists $::first_stage $inst]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 929 "Chain $chain has no flop that may start it."
+  }
+  set rest [lsearch -all -inline -not -exact $items $best]
+  return [concat [list [lindex $best 0]] [serpentine $rest]]
+}
+
+# Core chains in five columns of three regions
 set core_chains [expr {$chain_count - 1}]
 set columns 5
 set rows [expr {$core_chains / $columns}]
@@ -250,11 +280,12 @@ for {set column 0} {$column < $columns} {incr column} {
     if {$chain == $ring_chain} {
       incr chain
     }
-    dict set chains $chain [concat [serpentine $region] [list [dict get $tails $chain]]]
+    dict set chains $chain [concat [head_first $chain $region] [list [dict get $tails $chain]]]
     incr chain
   }
 }
-dict set chains $ring_chain [concat [serpentine $ring_items] [list [dict get $tails $ring_chain]]]
+dict set chains $ring_chain [concat [head_first $ring_chain $ring_items] \
+                                   [list [dict get $tails $ring_chain]]]
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -270,8 +301,8 @@ proc output_net {inst index} {
   return $net
 }
 
-# Drops what drives a scan output in the netlist: a tie, and the buffers
-# behind it that read nothing else.
+# The netlist ties each scan output. Remove the tie and the buffers behind
+# it that drive nothing else before the chain takes the port.
 proc free_port_net {net} {
   set port_net $net
   while {[set driver [driver_of $net]] ne ""} {
