@@ -23,8 +23,9 @@ ECO_REPORTS = $(ECO_WORK)/reports/asap7/pbs_shredder/$(ECO_VARIANT)
 ECO_LOGS    = $(ECO_WORK)/logs/asap7/pbs_shredder/$(ECO_VARIANT)
 ECO_NETLIST = $(ECO_SYNTH_DIR)/pbs_shredder.v
 
-ECO_RTL = $(shell cd $(ECO_PROJECT) && python3 -c 'import json; \
-  print(" ".join(f.replace("rtl/", "$(ECO_SRC)/rtl/", 1) for f in json.load(open("design.json"))["files"]))')
+# The patched copy's design description lists its own RTL.
+ECO_RTL = $(shell cd $(ECO_PROJECT) && python3 -c 'import json, os; \
+  print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
 ECO_MACROS = fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 ECO_SS_LIBS = $(sort $(wildcard $(ECO_KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
@@ -43,14 +44,15 @@ ECO_STEP = ECO_INPUT=$(2) ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
   $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=$(3) > /dev/null \
   || { tail -n 30 $(ECO_LOGS)/$(3).log; exit 1; }
 
-.PHONY: eco eco-synth eco-start eco-patch eco-place eco-route eco-repair eco-final
+.PHONY: eco-layout eco-synth eco-start eco-patch eco-place eco-route eco-repair eco-final eco-equiv
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
 $(ECO_NETLIST): $(ECO_PROJECT)/tools/synth.tcl $(ECO_PROJECT)/constraints/pbs_shredder_func.sdc \
-    $(ECO_SRC)/rtl/pbs_dispatch.sv
+    $(ECO_SRC)/design.json $(ECO_SRC)/rtl/pbs_dispatch.sv
+	@test -n "$(ECO_RTL)" || { echo "No RTL in $(ECO_SRC)/design.json"; exit 1; }
 	mkdir -p $(ECO_SYNTH_DIR)
 	rm -rf $(ECO_SYNTH_DIR)/stages
 	cd $(ECO_PROJECT) && gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl \
@@ -73,6 +75,7 @@ eco-start:
 	cp $(ECO_RELEASE)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
 	cp $(ECO_RELEASE)/6_final.sdc $(ECO_RESULTS)/eco_0_start.sdc
 	cp $(ECO_RELEASE)/6_final.def $(ECO_RESULTS)/eco_0_start.def
+	cp $(ECO_RELEASE_FLOW)/scan_chains.txt $(ECO_WORK)/scan_chains.txt
 	date +%s > $(ECO_RESULTS)/eco_start.time
 	ECO_NETLIST=$(ECO_RESULTS)/eco_0_start.v $(call ECO_STEP,eco_netlist.tcl,eco_0_start,eco_0_netlist)
 
@@ -100,10 +103,29 @@ eco-final:
 	  { tail -n 30 $(ECO_LOGS)/eco_5_final.log; exit 1; }
 	@echo "ECO stage: $$(( $$(date +%s) - $$(cat $(ECO_RESULTS)/eco_start.time) )) s from the start"
 
-eco: eco-synth
+# From the patched copy that make eco-src writes to the GDS
+eco-layout: eco-synth
 	$(MAKE) -f $(ECO_MK) eco-start
 	$(MAKE) -f $(ECO_MK) eco-patch
 	$(MAKE) -f $(ECO_MK) eco-place
 	$(MAKE) -f $(ECO_MK) eco-route
 	$(MAKE) -f $(ECO_MK) eco-repair
 	$(MAKE) -f $(ECO_MK) eco-final
+
+# ----------------------------------------------------------------------------
+# Equivalence with the patched RTL
+# ----------------------------------------------------------------------------
+
+# The released proof's job, run on the ECO netlist against a reference from
+# the patched sources, with the ECO synthesis stages as hints. eqcheck
+# refuses paths through the build link, so every path is the real one.
+ECO_REAL_BUILD = $(shell cd $(ECO_PROJECT)/build && pwd -P)
+ECO_REAL_RTL   = $(subst $(ECO_PROJECT)/build/,$(ECO_REAL_BUILD)/,$(ECO_RTL))
+
+eco-equiv:
+	@test -f $(ECO_RESULTS)/6_final.v || { echo "No ECO netlist in $(ECO_RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory -f $(ECO_PROJECT)/Makefile equiv \
+	  EQUIV_DIR=$(ECO_REAL_BUILD)/eco/equiv \
+	  EQUIV_SOURCE=$(subst $(ECO_PROJECT)/build/,$(ECO_REAL_BUILD)/,$(ECO_RESULTS))/6_final.v \
+	  EQUIV_STAGES=$(subst $(ECO_PROJECT)/build/,$(ECO_REAL_BUILD)/,$(ECO_SYNTH_DIR))/stages \
+	  EQUIV_RTL="$(ECO_REAL_RTL)"
