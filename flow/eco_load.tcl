@@ -38,7 +38,8 @@ proc report_corners {report} {
   set dispatch [get_cells -quiet {u_framer.u_dispatch.*}]
   report_checks -from $dispatch -to $dispatch -corner slow -group_path_count 3 \
     -fields {slew cap fanout} -digits 1 > $report
-  foreach {corner kind} {slow max fast min} {
+  report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
+  foreach {corner kind} {slow max slow min fast max fast min} {
     set part $report.$corner
     report_checks -path_delay $kind -corner $corner -group_path_count 5 -format end > $part
     set stream [open $part]
@@ -118,27 +119,56 @@ proc changed_instances {before} {
 }
 
 # ----------------------------------------------------------------------------
-# Framer cells
+# Incremental routing
 # ----------------------------------------------------------------------------
 
-# Repair may change only the cells that the patch script counts as the
-# framer's, listed one a line. Every other cell is held.
-proc hold_outside_framer {} {
-  set framer [dict create]
-  set stream [open $::env(ECO_FRAMER_CELLS)]
-  while {[gets $stream line] >= 0} {
-    dict set framer $line 1
-  }
-  close $stream
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $framer [clean_name [$inst getName]]] &&
-        ![string match u_framer.eco_* [clean_name [$inst getName]]]} {
-      lappend held $inst
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
     }
   }
-  set_dont_touch [sta::sta_to_db_insts $held]
-  return [llength $held]
+  return $count
+}
+
+# On a routed block the router can stop with DRT-1231, a pin without an
+# access point, on a net that the ECO did not touch. Those nets lose their
+# wires too and the route runs again.
+proc route_nets {names drc_report} {
+  global_route -start_incremental
+  set destroyed [destroy_wires $names]
+  global_route -end_incremental
+  utl::info ECO 3 "Route: [llength $names] changed nets, $destroyed wires taken out."
+
+  set route_args [list -output_drc $drc_report \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    set blocked [regexp -all -inline {DRT-1231[^\n]*} $message]
+    if {$attempt >= 3 || [llength $blocked] == 0} {
+      utl::error ECO 4 "Detailed route failed: $message"
+    }
+    set more {}
+    foreach line $blocked {
+      foreach {match name} [regexp -all -inline {net ([^ ,.]+)} $line] {
+        lappend more $name
+      }
+    }
+    utl::warn ECO 5 "Detailed route stopped on DRT-1231, [llength $more] more nets routed again."
+    global_route -start_incremental
+    destroy_wires $more
+    global_route -end_incremental
+  }
 }
 
 # ----------------------------------------------------------------------------

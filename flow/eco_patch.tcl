@@ -105,9 +105,13 @@ if {[llength $unplaced] > 0} {
   utl::error ECO 14 "[llength $unplaced] new cells connect to no placed cell."
 }
 
-# New cells that start in the dispatch region join its group.
+# New cells that start in the dispatch region join its group, so that
+# legalization keeps them there.
 set region [$block findRegion dispatch_region]
 set group [$block findGroup dispatch_group]
+if {$region eq "NULL" || $group eq "NULL"} {
+  utl::error ECO 15 "No dispatch region or group in the database."
+}
 set box [lindex [$region getBoundaries] 0]
 set grouped 0
 foreach inst $added {

@@ -1,18 +1,11 @@
 # ============================================================================
 # eco_repair.tcl
-# Setup and hold repair of the framer on extracted parasitics
+# Setup repair of the framer on extracted parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_load.tcl]
 source $::env(FASTROUTE_TCL)
 
-# ----------------------------------------------------------------------------
-# Cells and nets held
-# ----------------------------------------------------------------------------
-
-# Only the framer's cells may change. Every other cell is held, and so is
-# every net with a pin on a held cell, so that no repair buffer lands
-# outside the framer.
 set framer [dict create]
 set stream [open $::env(ECO_FRAMER_CELLS)]
 while {[gets $stream line] >= 0} {
@@ -20,56 +13,145 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-set held_cells 0
-foreach inst [$block getInsts] {
-  set name [clean_name [$inst getName]]
-  if {![dict exists $framer $name] && ![string match u_framer.eco_* $name]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_3_route.spef
 }
-set held_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# A framer gate on a failing path is swapped from LVT to its SLVT twin,
+# which has the same outline and pins, so that no cell moves and no wire
+# changes. Registers and clock gates keep their cells, to leave the clock
+# tree as it was.
+set setup_margin 2.0
+set swapped {}
+for {set round 1} {$round <= 30} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
   }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} {
-      $net setDoNotTouch 1
-      incr held_nets
-      break
+  set candidates [dict create]
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      set cell [get_property $inst ref_name]
+      if {[dict exists $framer [clean_name $name]] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell] &&
+          [regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
+        dict set candidates $name [list $inst ${base}_ASAP7_75t_SL]
+      }
     }
   }
-}
-utl::info ECO 6 "Repair: $held_cells cells and $held_nets nets held outside the framer."
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-set before [placement_snapshot]
-# Ends that already meet the hold margin get no padding, which would add
-# cells for a margin that the flow does not ask for.
-repair_routed_timing -rounds 3 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args {-hold_missed_only}
-
-# New cells take the framer's ECO prefix, so that every added cell is
-# named under the framer.
-set changed [changed_instances $before]
-set renamed 0
-foreach inst $changed {
-  if {![dict exists $before [$inst getName]]} {
-    $inst rename "u_framer.eco_repair[incr renamed]"
+  if {[dict size $candidates] == 0} {
+    break
   }
+  dict for {name swap} $candidates {
+    lassign $swap inst twin
+    if {[get_lib_cells -quiet */$twin] ne "" && [replace_cell $inst $twin]} {
+      lappend swapped $name
+    }
+  }
+  utl::info ECO 9 "Repair round $round: [llength $ends] paths under $setup_margin ps,\
+    [dict size $candidates] framer cells swapped."
 }
-note_nets [lsort -unique [concat {*}[lmap inst $changed {instance_net_names $inst}]]]
-utl::info ECO 7 "Repair: [llength $changed] cells added, resized or moved, $renamed of them added."
 
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+utl::info ECO 7 "Repair: [llength $swapped] framer cells swapped to SLVT."
+
+# ----------------------------------------------------------------------------
+# Sizes of the patch cells
+# ----------------------------------------------------------------------------
+
+# The patch cells are new, so they may take any size. Each one on a failing
+# path goes one drive strength up, in SLVT, round by round, and a round
+# that makes the worst slack worse is taken back.
+proc next_size {cell} {
+  if {![regexp {^(.*)x([0-9p]+)_ASAP7_75t_S?L$} $cell -> family drive]} {
+    return ""
+  }
+  set now [string map {p .} $drive]
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_SL] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x(\[0-9\]+)_ASAP7_75t_SL\$" $name -> size] || $size <= $now} {
+      continue
+    }
+    if {$best eq "" || $size < $best_size} {
+      set best $name
+      set best_size $size
+    }
+  }
+  return $best
 }
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
+
+set resized [dict create]
+set worst [worst_slack -max]
+for {set round 1} {$round <= 6 && $worst < $setup_margin} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_margin -sort_by_slack]
+  set changes {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$inst eq "" || ![string match u_framer.eco_* [get_full_name $inst]]} {
+        continue
+      }
+      set cell [get_property $inst ref_name]
+      set bigger [next_size $cell]
+      if {$bigger ne "" && [lsearch -exact -index 0 $changes $inst] < 0} {
+        lappend changes [list $inst $cell $bigger]
+      }
+    }
+  }
+  if {[llength $changes] == 0} {
+    break
+  }
+  foreach change $changes {
+    lassign $change inst cell bigger
+    replace_cell $inst $bigger
+  }
+  set now [worst_slack -max]
+  if {$now <= $worst} {
+    foreach change $changes {
+      lassign $change inst cell bigger
+      replace_cell $inst $cell
+    }
+    break
+  }
+  foreach change $changes {
+    dict set resized [get_full_name [lindex $change 0]] 1
+  }
+  utl::info ECO 10 "Sizing round $round: [llength $changes] patch cells up, worst setup slack\
+    [format %.1f $worst] to [format %.1f $now] ps."
+  set worst $now
+}
+set changed [lmap name [dict keys $resized] {$block findInst $name}]
+utl::info ECO 11 "Repair: [llength $changed] patch cells resized."
+
+# ----------------------------------------------------------------------------
+# Placement and routing of the repaired cells
+# ----------------------------------------------------------------------------
+
+set drc_report $::env(REPORTS_DIR)/eco_4_repair_drc.rpt
+if {[llength $changed] > 0} {
+  set moving [placement_snapshot]
+  place_cells $changed 15
+  set nets {}
+  foreach inst [changed_instances $moving] {
+    lappend nets {*}[instance_net_names $inst]
+  }
+  foreach inst $changed {
+    lappend nets {*}[instance_net_names $inst]
+  }
+  set nets [lsort -unique $nets]
+  note_nets $nets
+  route_nets $nets $drc_report
+} else {
+  note_nets {}
+  file copy -force $::env(REPORTS_DIR)/eco_3_route_drc.rpt $drc_report
 }
 
 orfs_write_db $::env(RESULTS_DIR)/eco_4_repair.odb

@@ -680,14 +680,16 @@ def main():
     parser.add_argument("--free-ports", nargs="*", default=["scan_out*"], help="outputs that scan drives")
     parser.add_argument("--scope", default="u_framer.", help="prefix of the registers the patch may change")
     parser.add_argument("--prefix", default="u_framer.eco_", help="name prefix of added cells and nets")
-    parser.add_argument("--patterns", type=int, default=2048)
-    parser.add_argument("--check-patterns", type=int, default=8192)
+    parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--check-patterns", type=int, default=32768)
     parser.add_argument("--candidates", type=int, default=6, help="replacements tried for each net")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-offset", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--framer-cells", help="list of the patched netlist's cells under --scope")
+    parser.add_argument("--remove-unloaded", action="store_true",
+                        help="remove the gates that the patch leaves without loads")
     args = parser.parse_args()
 
     mask = (1 << args.patterns) - 1
@@ -748,8 +750,9 @@ def main():
         for point, old_net, target in reconnect:
             instance, pin = point
             stream.write(f"eco_reconnect {{{instance}}} {pin} {{{target}}}\n")
-        for instance in removed:
-            stream.write(f"eco_remove {{{instance}}}\n")
+        if args.remove_unloaded:
+            for instance in removed:
+                stream.write(f"eco_remove {{{instance}}}\n")
 
     if args.framer_cells:
         members = sorted(scope_cells(old, cells, args.scope))
@@ -761,7 +764,7 @@ def main():
         stream.write(f"compare       {len(new_points)}\n")
         stream.write(f"changed       {len(changed)}\n")
         stream.write(f"cells added   {len(added)}\n")
-        stream.write(f"cells removed {len(removed)}\n\n")
+        stream.write(f"cells {'removed' if args.remove_unloaded else 'unloaded'} {len(removed)}\n\n")
         for line in patch.log:
             stream.write(line + "\n")
         for point, old_net, target in reconnect:
@@ -769,8 +772,10 @@ def main():
         for name, master, connections in added:
             stream.write(f"added {name} {master}\n")
         for instance in removed:
-            stream.write(f"removed {instance} {patch.removed_masters[instance]}\n")
-    print(f"{len(changed)} changed compare points, {len(added)} cells added, {len(removed)} removed")
+            kind = "removed" if args.remove_unloaded else "unloaded"
+            stream.write(f"{kind} {instance} {patch.removed_masters[instance]}\n")
+    print(f"{len(changed)} changed compare points, {len(added)} cells added, "
+          f"{len(removed)} {'removed' if args.remove_unloaded else 'left in place without loads'}")
 
 
 def preferred(netlist, cells, net):
