@@ -29,6 +29,8 @@ help:
 	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
 	@echo "model         protocol models (outside CI)"
 	@echo "signoff       full sign-off run"
+	@echo "eco           ECO stage on the routed layout of make route"
+	@echo "eco-own-scripts  own scripts, region check and equivalence on the ECO layout"
 
 # ----------------------------------------------------------------------------
 # Tool includes
@@ -45,6 +47,8 @@ include scripts/scan_shift.mk
 include scripts/lane_trace.mk
 include scripts/own_checks.mk
 include eco/eco.mk
+include tools/eco.mk
+include eco/eco_layout.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
