@@ -7,6 +7,10 @@ include = "signoff/pbs_shredder_eco.limits.toml"
 design  = "build/eco/src/design.json"
 patience = 3
 
+# Results of make eco
+[vars]
+eco = "build/eco/flow/results/asap7/pbs_shredder/eco"
+
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
@@ -77,18 +81,29 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "test strap, set before the clocks start and held for the whole test or mission"
 
-# Registers that the equivalence checker proves equal to the RTL on the
-# released revision (run R9, final netlist, scan_en and test_mode at 0).
-# The ECO netlist needs its own proof before these entries stand for it.
-[[retimed]]
-registers = ["gen_group[*].u_group.*", "u_framer.u_dispatch.head_seq*",
-             "gen_lane[*].u_lane.position_q*", "gen_lane[*].u_lane.value_wire_q*",
-             "gen_lane[*].u_lane.check_q*", "gen_lane[*].u_lane.depth_q*",
-             "gen_lane[*].u_lane.error_q*"]
-reason = "proved equal to the RTL by the equivalence checker on the final netlist of run R9 (make equiv, EQUIVALENT, exit 0); sign-off's comparison of these registers with the RTL found differences that the proof rules out"
-
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
-# [files] and [frozen] of the ECO layout go here.
+# The ECO layout, and the resynthesized netlist of the patched RTL that
+# equiv compares it with
+
+[files]
+synth = "build/eco/synth/pbs_shredder.v"
+def   = "$eco/6_final.def"
+gds   = "$eco/6_final.gds"
+
+# The start is the released routed DEF as make eco copied it. The gates
+# that the patch leaves without loads stay in place, and repair only swaps
+# threshold flavors, so no start cell is moved or removed.
+
+[frozen]
+start = "$eco/eco_0_start.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# At most 300 instances added, resized or moved
+
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_resized + cells_moved"
+max    = 300
