@@ -52,6 +52,7 @@ R19  2026-12-24  GDS                 +22.5   --      +6.7     3         0    -- 
 R20  2026-12-24  GDS                 +22.8   --      +6.4     9         0    --         --       R15 to R21: cause of the last overflow, section 1
 R21  2026-12-24  GDS                 +3.6    0       --       7         0    --         --       R15 to R21: cause of the last overflow, section 4
 Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 4
+E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1: dispatch ECO on the routed layout of R27, section 2
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ============================================================
 
 The main figures of the last whole sign-off run (R14) are kept in
