@@ -8,13 +8,16 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-SIGNOFF_CONFIG := signoff/pbs_shredder.toml
-SIGNOFF_JOBS   ?= 4
+SIGNOFF_CONFIG     := signoff/pbs_shredder.toml
+ECO_SIGNOFF_CONFIG := signoff/pbs_shredder_eco.toml
+SIGNOFF_JOBS       ?= 4
+SIGNOFF_FLAGS      ?=
 
 .PHONY: help ci cases cases-check bench coverage reset-ports reset-ports-selftest \
         synth place route \
         sequence-flops sequence-flops-selftest \
-        early check-floorplan model signoff own-scripts views check-views check-views-selftest picture clean
+        early check-floorplan model signoff release own-scripts views views-release views-eco \
+        check-views check-views-release check-views-eco check-views-selftest picture clean
 
 help:
 	@echo "ci            what continuous integration runs"
@@ -27,11 +30,12 @@ help:
 	@echo "synth         netlist in build/synth"
 	@echo "place         layout flow to detailed placement"
 	@echo "route         layout flow through detailed routing, fill and GDS"
-	@echo "views         hand-off views of the routed layout"
+	@echo "views         hand-off views of both revisions"
 	@echo "early         early sign-off on the placed layout"
 	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
 	@echo "model         protocol models (outside CI)"
-	@echo "signoff       full sign-off run"
+	@echo "signoff       both revisions built, signed off and checked by the own scripts"
+	@echo "release       the same under the release bars"
 	@echo "eco           ECO stage on the routed layout of make route"
 	@echo "eco-own-scripts  own scripts, region check and equivalence on the ECO layout"
 
@@ -133,14 +137,25 @@ place: synth
 route: synth
 	$(MAKE) flow-final
 
-# GDS, LEF, netlist, SPEF, SDC by mode and Liberty by corner in build/views
-views: route
+# GDS, LEF, netlist, SPEF, SDC by mode and Liberty by corner, in build/views
+# for the released revision and in build/views_eco for the ECO revision
+views: views-release views-eco
+
+views-release: route
 	$(MAKE) flow-views
+
+views-eco: eco
+	$(MAKE) flow-views VIEWS_DIR=$(CURDIR)/build/views_eco FLOW_RESULTS=$(CURDIR)/$(ECO_LAYOUT_RESULTS)
 
 VIEWS_CHECK = python3 scripts/check_views.py --config flow/config.mk --constraints constraints
 
-check-views:
+check-views: check-views-release check-views-eco
+
+check-views-release:
 	$(VIEWS_CHECK) --views build/views
+
+check-views-eco:
+	$(VIEWS_CHECK) --views build/views_eco
 
 # A fast model cut from the slow one, which is what the timer writes with
 # both corners loaded, and a LEF short of one pin must fail on exactly those
@@ -185,10 +200,20 @@ model:
 # Every result is built first. The project's own scripts run after the
 # command, and each of them fails on its own.
 signoff: route
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; \
-	  status=$$?; $(MAKE) -k own-scripts || status=1; exit $$status
+	$(MAKE) eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco_full || status=1; \
+	$(MAKE) -k own-scripts || status=1; \
+	$(MAKE) eco-own-scripts || status=1; \
+	$(MAKE) lane-trace-eco || status=1; \
+	exit $$status
 
-own-scripts: cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
+# Nothing may be open at a release.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+own-scripts: check-floorplan cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
   reset-xcheck-netlist sequence-flops lane-trace
 
 # The oldest-sequence registers of dispatch, which the ECO reads, must
@@ -210,7 +235,7 @@ sequence-flops-selftest:
 
 ci: cases-check bench coverage reset-ports reset-ports-selftest reset-xcheck early check-floorplan \
   check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest \
-  lane-trace lane-trace-selftest views check-views check-views-selftest
+  lane-trace lane-trace-selftest views-release check-views-release check-views-selftest
 
 clean:
 	rm -rf build/*

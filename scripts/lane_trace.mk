@@ -8,7 +8,7 @@ LANE_PROJECT := $(abspath $(dir $(LANE_MK))..)
 
 LANE_TRACE_DIR          ?= $(LANE_PROJECT)/build/lane_trace
 LANE_TRACE_NETLIST      ?= $(LANE_PROJECT)/build/flow/results/asap7/pbs_shredder/base/6_final.v
-LANE_TRACE_ECO_NETLIST  ?= $(LANE_PROJECT)/build/eco/flow/6_final.v
+LANE_TRACE_ECO_NETLIST  ?= $(LANE_PROJECT)/build/eco/flow/results/asap7/pbs_shredder/eco/6_final.v
 LANE_TRACE_LANES        ?= 4
 LANE_TRACE_DAMAGED_LANE ?= 2
 LANE_TRACE_CELLS        ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
