@@ -53,12 +53,16 @@ R18  2026-12-24  GDS                 +2.5    --      +7.2     5         0    -- 
 R19  2026-12-24  GDS                 +22.5   --      +6.7     3         0    --         --       R15 to R21: cause of the last overflow, section 3
 R20  2026-12-24  GDS                 +22.8   --      +6.4     9         0    --         --       R15 to R21: cause of the last overflow, section 1
 R21  2026-12-24  GDS                 +3.6    0       --       7         0    --         --       R15 to R21: cause of the last overflow, section 4
-R22  2026-12-24  GDS                 +13.9   0       +5.5     18        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 2
-R23  2026-12-24  GDS                 +19.6   0       +6.5     28        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 3
-R24  2026-12-24  GDS                 +14.5   0       +6.8     27        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 3
-R25  2026-12-24  GDS                 +15.4   0       +6.7     24        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 3
-R26  2026-12-24  GDS                 +14.2   0       +5.3     16        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 3
-R27  2026-12-24  GDS                 +8.6    0       +7.0     16        0    --         --       R22 to R27: R19's floorplan with both causes fixed, section 3
+R22  2026-12-24  GDS                 +13.9   0       +5.5     18        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 2
+R23  2026-12-24  GDS                 +19.6   0       +6.5     28        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 3
+R24  2026-12-24  GDS                 +14.5   0       +6.8     27        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 3
+R25  2026-12-24  GDS                 +15.4   0       +6.7     24        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 3
+R26  2026-12-24  GDS                 +14.2   0       +5.3     16        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 3
+R27  2026-12-24  GDS                 +8.6    0       +7.0     16        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 3
+C11  2026-12-24  GDS                 +4.6    --      +6.4     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
+C12  2026-12-24  GDS                 +11.1   --      +5.8     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
+C13  2026-12-24  GDS                 +4.5    --      +7.9     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
+R28  2026-12-24  GDS, sign-off       +16.4   0       +7.4     8         0    19,233     36,527   R22 to R28: R19's floorplan with both causes fixed, section 4
 Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 4
 E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1: dispatch ECO on the routed layout of R27, section 2
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================

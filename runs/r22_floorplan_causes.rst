@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. r22_floorplan_causes.rst
-.. R19's floorplan with both of its faults fixed
+.. R19's floorplan with both of its faults fixed, and the released layout
 .. ===========================================================================
 
 ==================================================
-R22 to R27: R19's floorplan with both causes fixed
+R22 to R28: R19's floorplan with both causes fixed
 ==================================================
 
 1. Runs
@@ -120,7 +120,58 @@ The overflow stays an open item with R27's figure of 16 tracks on 16 edges,
 all of which still have free tracks. The requirement of no overflow stands
 in signoff/pending.
 
-4. Not run
+4. R28, the released layout
+===========================
+
+R28 keeps R27's floorplan and netlist and changes the clock tree stage. The
+macro clock script clocks each macro's clock gate from a tap buffer of its
+own on a tree net chosen by its arrival at SS, so that every macro clock pin
+lands inside the lead window of its macro type (design plan, section 8),
+and the repair after the tree aims at 12 ps of setup margin. Three trials on
+a scratch build (C11 to C13) led to the last change, which pulls a pin that
+leads by more than twice the guard above its aim back toward it: in C12 the
+tap of lane 0's buffer half 1 lay 144 um away on a trunk net, and its lead
+came out at 88.5 ps once routed against 78 ps by the placement estimate, past
+the window's top of 88 ps. The trials are compared with R27 and R28 in the
+table below, with leads in ps ahead of the mean register clock at SS.
+
+====  ============  =============  ============  =====  ========  =======  ==========
+Run   Buffer        Schema         Bank          Skew   Setup ps  Hold ps  Clock tree
+      halves        tables         halves        ps                        check
+====  ============  =============  ============  =====  ========  =======  ==========
+R27   -12.9 to --   -10.6 to 44.2  11.8 to 46.2  --     +8.6      +7.0     fail
+C11   37.7 to 87.7  40.5 to 45.4   34.1 to 70.7  30.2   +4.6      +6.4     pass
+C12   38.3 to 88.5  40.8 to 45.8   34.4 to 69.9  31.4   +11.1     +5.8     fail
+C13   38.1 to 69.0  29.5 to 40.8   32.6 to 68.6  31.5   +4.5      +7.9     fail
+R28   38.4 to 67.4  40.4 to 45.8   33.9 to 52.6  30.1   +16.4     +7.4     pass
+====  ============  =============  ============  =====  ========  =======  ==========
+
+The windows are 30 to 88 ps for the buffer halves, 32 to 54 ps for the
+schema tables and 24 to 172 ps for the bank halves. R27's figures are those
+of the clock tree check on its routed layout, which listed the lane 0 and 1
+buffer halves and lane 0's schema table as late (the largest buffer-half
+lead was not read). C13 widened the guard at
+the window's top and pushed lane 1's schema table below its window, so it
+was taken back. Slack is the flow's final report.
+
+R28 was run from commit ``ccb0796`` on 8 threads. Its global route ends at
+8 tracks on 8 gcell edges (11,120 tracks in the first routes), the lowest of
+the runs on the current netlist, and detailed routing ends with no marker.
+The edges are single and horizontal, at the west mouths of the lane channels
+(x = 44 um) and along the pin edges of the lower bank row (x = 179 and
+239 um). The floorplan and scan check passes every rule on R28's placed
+layout. The clock tree check reads::
+
+    clk_core skew, registers                           30.1   <= 40              PASS
+    clk_core insertion, largest                       274.5   <= 350             PASS
+    clk_core lead fakeram7_64x256, smallest            38.4   30 to 88           PASS
+    clk_core lead fakeram7_64x256, largest             67.4   30 to 88           PASS
+    clk_core lead fakeregfile_128x64, smallest         33.9   24 to 172          PASS
+    CLOCK_TREE PASS
+
+R28 is the released layout. Its overflow stays open in signoff/pending.
+
+5. Not run
 ==========
 
 No sign-off check was run on R22 to R26, and R27's sign-off and floorplan
