@@ -38,18 +38,20 @@ West    Input stream        291    ``s_axis_tdata[255:0]``, ``s_axis_tkeep[31:0]
                                    ``s_axis_tready``
 East    Output link         642    ``tuple_data[639:0]``, ``tuple_valid``,
                                    ``tuple_ready``
-North   Register ring       36     ``clk_ring``, ``ring_rst_n``,
+North   Register ring       38     ``clk_ring``, ``ring_rst_n``,
                                    ``ring_in_data[15:0]``, ``ring_in_valid``,
-                                   ``ring_out_data[15:0]``, ``ring_out_valid``
-South   Clock, reset, test  36     ``clk_core``, ``core_rst_n``, ``test_mode``,
-                                   ``scan_en``, ``scan_in[15:0]``,
-                                   ``scan_out[15:0]``
+                                   ``ring_out_data[15:0]``, ``ring_out_valid``,
+                                   ``scan_in[15]``, ``scan_out[15]``
+South   Clock, reset, test  34     ``clk_core``, ``core_rst_n``, ``test_mode``,
+                                   ``scan_en``, ``scan_in[14:0]``,
+                                   ``scan_out[14:0]``
 ======  ==================  =====  ============================================
 
 The west and east pins lie along the center band of the block. The north
 and south pins lie in the 24 um of their edges just east of the lane tiles,
-from 184 to 208 um from the west edge of the die (placed from 184.1 to
-198.5 um on run R14). Every output is driven from a flop.
+from 184 to 208 um from the west edge of the die (on run R28 the north
+pins are placed from 184.1 to 207.8 um and the south pins from 190.3 to
+193.5 um). Every output is driven from a flop.
 
 3. Clocks
 =========
