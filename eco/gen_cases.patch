@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694dede7b071 100644
+index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b9f0bb847 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -4,4 +4,5 @@
@@ -8,7 +8,7 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +import copy
  import os
  import random
-@@ -953,4 +954,262 @@
+@@ -984,4 +985,281 @@
  
  
 +# ----------------------------------------------------------------------------
@@ -65,13 +65,18 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +        return [(len(held), self.oldest[index] % pm.SEQ_NUMBERS, sum(r[1] for r in held))
 +                for index, held in enumerate(self.held)]
 +
-+    def choice(self):
-+        return pm.dispatch_choice(self.lanes(), self.head % pm.SEQ_NUMBERS, self.next % pm.SEQ_NUMBERS)
++    def choice(self, far_head=None):
++        far_head = self.head if far_head is None else far_head
++        return pm.dispatch_choice(self.lanes(), self.head % pm.SEQ_NUMBERS, self.next % pm.SEQ_NUMBERS,
++                                  far_head=far_head % pm.SEQ_NUMBERS)
 +
 +    def state(self):
 +        return [(held, (oldest - self.head) % pm.SEQ_NUMBERS, size) for held, oldest, size in self.lanes()]
 +
 +    def grant(self, lane, size, stall):
++        # The rule is never broken early: the present head is the one to meet
++        held, oldest, _ = self.lanes()[lane]
++        assert not pm.dispatch_far(held, oldest, self.head % pm.SEQ_NUMBERS), (self.name, lane, self.lanes())
 +        self.held[lane].append((self.next, size, stall))
 +        if len(self.held[lane]) == 1:
 +            self.oldest[lane] = self.next
@@ -96,14 +101,23 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +                self.head += 1
 +                changed = True
 +
-+    def dispatch_waiting(self):
++    def dispatch_waiting(self, far_head):
++        """Waiting records after a move of the merge head, and the cycle of
++        the first dispatch counted from the move. In the cycle of the move
++        the registered far test still sees far_head."""
++        if not self.waiting:
++            return None, None
++        cycle = 0
++        if self.choice(far_head) is None:
++            far_head, cycle = None, 1
 +        decision = None
-+        while self.waiting and self.choice() is not None:
-+            lane = self.choice()
++        while self.waiting and self.choice(far_head) is not None:
++            lane = self.choice(far_head)
 +            if decision is None:
 +                decision = lane
 +            self.grant(lane, *self.waiting.pop(0))
-+        return decision
++            far_head = None
++        return decision, (None if decision is None else cycle)
 +
 +    def add(self, size, tuples):
 +        self.transfers.append(Transfer(dispatch_record(self.rng, size, tuples), pause=True))
@@ -126,24 +140,27 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +    def fill(self):
 +        self.offer(op=STEP_FILL)
 +
-+    def pulse(self, expect="any"):
++    def pulse(self, expect="any", cycle="any"):
 +        """One output beat leaves and the merge head moves by one record.
 +        Whether the lanes settle before or after the waiting record is
 +        dispatched must not change the decision."""
 +        before = copy.deepcopy(self.__dict__)
 +        self.limit += 1
 +        self.head = min(self.fetch, self.limit)
-+        early = self.dispatch_waiting()
++        early = self.dispatch_waiting(before["head"])
 +        self.settle()
 +        early_state = (self.lanes(), self.head, self.next)
 +        self.__dict__.update(copy.deepcopy(before))
 +        self.limit += 1
 +        self.settle()
-+        decision = self.dispatch_waiting()
++        decision, dispatch_cycle = self.dispatch_waiting(before["head"])
 +        self.settle()
-+        assert decision == early and early_state == (self.lanes(), self.head, self.next), self.name
++        assert (decision, dispatch_cycle) == early, (self.name, early, decision, dispatch_cycle)
++        assert early_state == (self.lanes(), self.head, self.next), self.name
 +        if expect != "any":
 +            assert decision == expect, (self.name, len(self.steps), decision)
++        if cycle != "any":
++            assert dispatch_cycle == cycle, (self.name, len(self.steps), dispatch_cycle)
 +        self.steps.append((STEP_PULSE, decision, (before["next"] - before["head"]) % pm.SEQ_NUMBERS,
 +                           [(len(h), (o - before["head"]) % pm.SEQ_NUMBERS, sum(r[1] for r in h))
 +                            for h, o in zip(before["held"], before["oldest"])], 0))
@@ -192,7 +209,7 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +    for _ in range(5):
 +        track.offer(expect=3)
 +    track.offer(expect=0)
-+    track.pulse(expect=None)
++    track.pulse(expect=None, cycle=None)
 +    track.offer(expect=3)
 +    track.offer(expect=1)
 +    track.write()
@@ -200,7 +217,8 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +
 +def dispatch_flight():
 +    """13 records in flight dispatch, 14 hold, and a second waiting record
-+    keeps the count from reaching 15; each pulse then lets one through."""
++    keeps the count from reaching 15; each pulse then lets one through in
++    the cycle the head moves."""
 +    track = DispatchTrack("dispatch_flight")
 +    for _ in range(3):
 +        track.fill()
@@ -213,8 +231,8 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +    track.offer(expect=2)
 +    track.offer(expect=None)
 +    track.offer(expect=None)
-+    track.pulse(expect=2)
-+    track.pulse(expect=2)
++    track.pulse(expect=2, cycle=0)
++    track.pulse(expect=2, cycle=0)
 +    track.write()
 +
 +
@@ -244,7 +262,8 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +def dispatch_blocked():
 +    """Lanes 0 to 3 each hold a record 8 to 11 ahead of the merge head, so
 +    dispatch holds with 12 in flight until the head moves and lane 0 drops
-+    to a lead of 7."""
++    to a lead of 7. The registered far test lets lane 0 in one cycle after
++    the move."""
 +    track = DispatchTrack("dispatch_blocked")
 +    for _ in range(3):
 +        track.fill()
@@ -257,7 +276,7 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +    track.offer(120, stall=True, expect=2)
 +    track.offer(130, stall=True, expect=3)
 +    track.offer(expect=None)
-+    track.pulse(expect=0)
++    track.pulse(expect=0, cycle=1)
 +    track.write()
 +
 +
@@ -271,7 +290,7 @@ index 9904677579a04dc683aadbbef8cf9098cc3a5d55..7ca362597af621288070df428bf1694d
 +
  def main():
      global CASES
-@@ -974,4 +1233,5 @@
+@@ -1005,4 +1283,5 @@
      case_status_long()
      case_handover()
 +    case_dispatch()
