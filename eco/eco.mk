@@ -70,7 +70,7 @@ eco-selftest: eco-src
 	  $(ECO_RELEASED_RTL) tb/models/*.sv $(ECO_SRC)/tb/pbs_shredder_tb.sv \
 	  > $(ECO_SELFTEST)/build.log 2>&1
 	$(call eco_expect_fail,dispatch_flight,step 17: dispatch does not hold)
-	$(call eco_expect_fail,dispatch_ahead,step 12: record 12 went to lane 3 where lane 0 is due)
+	$(call eco_expect_fail,dispatch_ahead,step 12: lane 3 took record 12 while its oldest record is 8 ahead of the merge head)
 	$(call eco_expect_fail,dispatch_blocked,step 15: dispatch does not hold)
 	@echo "self-test passed: the released RTL fails the window, lead and blocked cases"
 

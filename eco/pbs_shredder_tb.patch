@@ -1,15 +1,15 @@
 diff --git a/tb/pbs_shredder_tb.sv b/tb/pbs_shredder_tb.sv
-index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a1969bedf22 100644
+index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620bd6f70444 100644
 --- a/tb/pbs_shredder_tb.sv
 +++ b/tb/pbs_shredder_tb.sv
-@@ -230,5 +230,5 @@
+@@ -242,5 +242,5 @@
      int group;
      int record_index;
 -    base = {"tests/cases/", name};
 +    base = {"build/eco/src/tests/cases/", name};
      case_name = name;
      for (int i = 0; i <= MAX_BEATS; i++)
-@@ -587,4 +587,8 @@
+@@ -612,4 +612,8 @@
        1: tuple_ready <= random_range(0, 99) < ready_pct;
        3: tuple_ready <= 1'b0;
 +      4: begin
@@ -18,13 +18,13 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +      end
        default: begin
          // Raise ready only some cycles after valid is seen, drop it after a take
-@@ -1234,4 +1238,5 @@
+@@ -1298,4 +1302,5 @@
      run_case("sparse_null");
      run_case("sparse_skip");
 +    run_case("repeated");
      check_counts();
      check_idle_status();
-@@ -1849,4 +1854,316 @@
+@@ -2007,4 +2012,333 @@
  
    // ==========================================================================
 +  // Dispatch cases
@@ -88,21 +88,31 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +    return lane < 0 ? "a hold" : $sformatf("lane %0d", lane);
 +  endfunction
 +
++  function automatic bit far_from(int which, int lane, int head);
++    return state_held(which, lane) > 0 && ((int'(state_words[which][lane][4:0]) - head) & 31) >= ECO_LEAD;
++  endfunction
++
 +  // The ECO rule on one set of register words: the lane that takes the next
-+  // record, or -1 while dispatch holds
-+  function automatic int eco_choice(int which);
++  // record, or -1 while dispatch holds. The far test is registered, so it
++  // sees far_head, the merge head of the cycle before.
++  function automatic int eco_choice(int which, int far_head);
 +    int choice;
-+    int held;
 +    choice = -1;
 +    if (state_window(which) >= ECO_WINDOW)
 +      return -1;
-+    for (int lane = 0; lane < n_lanes; lane++) begin
-+      held = state_held(which, lane);
-+      if (held < 2 && !(held > 0 && state_lead(which, lane) >= ECO_LEAD) &&
++    for (int lane = 0; lane < n_lanes; lane++)
++      if (state_held(which, lane) < 2 && !far_from(which, lane, far_head) &&
 +          (choice < 0 || state_bytes(which, lane) < state_bytes(which, choice)))
 +        choice = lane;
-+    end
 +    return choice;
++  endfunction
++
++  // Never early: the lane that took a record was within 7 of the merge head
++  // in force when it took it
++  function automatic void check_lead(int step, int which, int lane);
++    if (far_from(which, lane, state_head(which)))
++      fail($sformatf("step %0d: lane %0d took record %0d while its oldest record is %0d ahead of the merge head (%s)",
++                     step, lane, state_next(which), state_lead(which, lane), state_text(which)));
 +  endfunction
 +
 +  // With tuple_ready low nothing retires, so once two passes over the
@@ -208,7 +218,7 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +    // Offer: the rule on the settled state must give the decision of the
 +    // case, and the block must make it when the record arrives.
 +    if (op == STEP_OFFER) begin
-+      choice = eco_choice(0);
++      choice = eco_choice(0, state_head(0));
 +      $display("step %0d: offer, %s due; %s", step, decision_text(choice), state_text(0));
 +      if (choice != expected)
 +        fail($sformatf("step %0d: the rule gives %s where the case expects %s (%s)", step,
@@ -226,6 +236,8 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +      lane = changed_lane(step);
 +      if (expected < 0 && lane >= 0)
 +        fail($sformatf("step %0d: lane %0d changed while dispatch holds (%s)", step, lane, state_text(1)));
++      if (lane >= 0)
++        check_lead(step, 0, lane);
 +      if (expected >= 0 && lane != expected)
 +        fail($sformatf("step %0d: record %0d went to %s where lane %0d is due (%s)", step, state_next(0),
 +                       decision_text(lane), expected, state_text(1)));
@@ -252,9 +264,14 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +          state_held(1, expected) <= state_held(0, expected))
 +        fail($sformatf("step %0d: record %0d is not in lane %0d after the merge head moves (%s)", step,
 +                       state_next(0), expected, state_text(1)));
++      // In the cycle the head moves the far test still sees the old head, and
++      // a lane that it left out is let in one cycle later.
 +      if (expected >= 0) begin
 +        undo_record(expected, record_length(int'(state_words[0][9][15:0])));
-+        choice = eco_choice(2);
++        check_lead(step, 2, expected);
++        choice = eco_choice(2, state_head(0));
++        if (choice < 0)
++          choice = eco_choice(2, state_head(2));
 +        if (choice != expected)
 +          fail($sformatf("step %0d: the rule gives %s after the merge head moves where the case expects lane %0d (%s)",
 +                         step, decision_text(choice), expected, state_text(2)));
@@ -341,7 +358,7 @@ index d7e13a0a8d434280ad1e52647b565284ce15cade..4cec0e5bc2bb7cbe55a17ebc88709a19
 +  // ==========================================================================
    // Sequence
    // ==========================================================================
-@@ -1869,4 +2186,5 @@
+@@ -2028,4 +2362,5 @@
        "hotspot":   run_hotspot();
        "status":    run_status();
 +      "dispatch":  run_dispatch();
