@@ -361,8 +361,40 @@ eligible when it has a free half and no schema access holds dispatch
 The ECO revision adds two conditions. Dispatch holds at 14 records in flight.
 A lane that holds a record is ineligible while its oldest record's sequence
 number is 8 or more ahead of the merge head, the sequence number of the
-oldest record not yet retired by every group. A lane that holds no record is
-not subject to the distance rule.
+oldest record not yet retired by every group. The distance is taken modulo
+32. A lane that holds no record is not subject to the distance rule, because
+its oldest-sequence register is stale.
+
+The distance test is registered, one flag for each lane. At each edge the
+flag is loaded with the test of the oldest record that the lane holds after
+the edge, against the merge head before the edge. That record is the
+granted record for a lane that is empty or releases its only record at the
+same edge, the younger record after a release, and the unchanged oldest
+record otherwise. The window test uses the present
+merge head. A lane is therefore let in again one cycle after the merge head
+comes within 7 of its oldest record. The merge head only moves forward, so
+a lane is never let in while its oldest record is 8 or more ahead of the
+present merge head.
+
+When a move of the merge head in cycle n also frees the window, the record
+that waited is dispatched in cycle n among the lanes that were eligible
+under the merge head of cycle n-1. If there is none, it is dispatched in
+cycle n+1 under the new merge head.
+
+The table below gives when a lane is ineligible and when it is let in again
+in each revision. In the table, the merge head comes within 7 of the lane's
+oldest record in cycle n.
+
+=============================================  ==================  ==================================
+Lane or dispatch state                         Released revision   ECO revision
+=============================================  ==================  ==================================
+Lane holds two records                         Ineligible          Ineligible
+Lane holds no record                           Eligible            Eligible
+Oldest record 0 to 7 ahead of the merge head   Eligible            Eligible
+Oldest record 8 or more ahead                  Eligible            Ineligible
+Same lane, merge head within 7 in cycle n      Eligible            Eligible from cycle n+1
+Records in flight at which dispatch holds      16                  14
+=============================================  ==================  ==================================
 
 8. Register ring
 ================

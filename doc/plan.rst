@@ -885,9 +885,46 @@ ambiguity.
 ``pbs_dispatch`` already holds the occupancy, the oldest sequence number of
 each lane and the merge head. ``LANE_STAT`` reads them, so synthesis must keep
 them, and a check before netlist freeze confirms that their flops are in the
-released netlist. The change adds about 100 gates and one flop inside
-``pbs_dispatch`` and no wire from elsewhere. Both revisions are
-delivered.
+released netlist. The change adds about 100 gates and one flop a lane (4
+flops) inside ``pbs_dispatch`` and no wire from elsewhere. Both revisions are
+built by make. Whether each is signed off is stated in the status section
+of the project overview "Alliston-PBS".
+
+The distance test is registered. In the first form of the change it was
+combinational, in front of the lane choice, and on the routed ECO layout
+(run record "E1: dispatch ECO on the routed layout of R27") the path from
+the merge head through the subtraction, the lane choice and the grant into
+the enables of the dispatch clock gates missed setup at SS. The selection
+loop between the dispatch registers met. The slacks of that form at SS are
+given in the table below.
+
+======================================  =======================  ==========  ======================
+Path                                    Endpoint                 Setup SS    Source (run E1)
+======================================  =======================  ==========  ======================
+Merge head to clock-gate enable         ``clockgate$_27/ENA``    -45.6 ps    Sign-off
+Selection loop                          ``lane_outstanding``     +16.3 ps    Layout timer, repaired
+======================================  =======================  ==========  ======================
+
+The worst path of E1 at sign-off is shown below, with times in ns.
+
+.. code-block:: text
+
+   0.2828 ^ u_framer.u_dispatch.merge_head[1]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
+   0.3621 ^ .../QN                    0.4224 v _100281_/Y (INVx1, fanout 12)
+   0.5580 v _117360_/Y (AO32x1)       0.5747 ^ u_framer.eco_cell42/Y (INVx2)
+   0.6408 ^ eco_cell45/SN (FAx1)      0.6811 v eco_cell57/Y (OA21x2)
+   0.7906 ^ eco_cell137/Y (INVx2)     0.8486 v _141074_/Y (OR2x2)
+   0.9463 v _145216_/Y (AO21x2)       0.9481 v clockgate$_27/ENA (ICGx1_ASAP7_75t_L)
+   required 0.9026 (CLK 0.9445, uncertainty -0.022, CRPR +0.0206, setup -0.0406)
+   slack -0.0456 (VIOLATED)
+
+Each lane's flag is loaded with the test of the oldest record that the lane
+holds after the edge against the merge head before it, so the subtraction
+ends at a flop and the enables start at the flag. A lane is let in again
+one cycle later than with the combinational test, and never early
+(interface specification, section 7.2). The 4 flops join existing clock
+leaf nets of the dispatch registers and are stitched into one existing scan
+chain at one link. No layout of the registered form is recorded yet.
 
 The ECO follows these rules:
 
@@ -897,8 +934,8 @@ The ECO follows these rules:
 * The ECO is a script on the routed database. It adds, resizes or moves at
   most 300 instances.
 * The SRAMs, the power grid, the clock tree and all cells outside the
-  framer stay fixed. The new flop joins an existing clock leaf and scan
-  chain.
+  framer stay fixed. The new flops join existing clock leaf nets and one
+  existing scan chain at one link.
 * The ECO netlist is proved equal to the patched RTL and signed off under a
   configuration of its own, with the same limits and a ``[frozen]`` table.
 
