@@ -18,7 +18,7 @@ ECO_EDITED := model/pbs_model.py model/gen_cases.py tb/pbs_shredder_tb.sv
 
 ECO_CASES = $(ECO_SRC)/tests/cases/dispatch_*
 
-.PHONY: eco-src eco-bench eco-selftest eco-edit eco-patches
+.PHONY: eco-src eco-bench eco-selftest eco-unit eco-edit eco-patches
 
 # ----------------------------------------------------------------------------
 # Source copy
@@ -73,6 +73,23 @@ eco-selftest: eco-src
 	$(call eco_expect_fail,dispatch_ahead,step 12: lane 3 took record 12 while its oldest record is 8 ahead of the merge head)
 	$(call eco_expect_fail,dispatch_blocked,step 15: dispatch does not hold)
 	@echo "self-test passed: the released RTL fails the window, lead and blocked cases"
+
+# The patched dispatch unit against the registered rule at every cycle,
+# which the bench's settled register reads cannot see
+ECO_UNIT := $(ECO_DIR)/unit
+
+eco-unit: eco-src
+	rm -rf $(ECO_UNIT)
+	mkdir -p $(ECO_UNIT)
+	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dispatch_unit_tb --Mdir $(ECO_UNIT) \
+	  $(ECO_SRC)/rtl/pbs_pkg.sv $(ECO_SRC)/rtl/pbs_dispatch.sv eco/dispatch_unit_tb.sv \
+	  > $(ECO_UNIT)/build.log 2>&1 || { tail -20 $(ECO_UNIT)/build.log; exit 1; }
+	set -e; for seed in 1 2 3; do \
+	  $(ECO_UNIT)/Vdispatch_unit_tb +seed=$$seed > $(ECO_UNIT)/seed$$seed.log 2>&1 || true; \
+	  grep -v '^- ' $(ECO_UNIT)/seed$$seed.log | tail -n 12; \
+	  grep -q '^UNIT PASS' $(ECO_UNIT)/seed$$seed.log || { echo "eco-unit failed on seed $$seed"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Patch upkeep
