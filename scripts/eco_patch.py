@@ -404,6 +404,7 @@ class Patch:
         self.removed_masters = {}
         self.counter = 0
         self.built = {}
+        self.registers = []
         self.expected = {point: new_sim.value(net) for point, (_, net) in new_points.items()}
         self.original_loads = {net: list(loads) for net, loads in old.loads.items()}
         for net in list(old.drivers):
@@ -536,8 +537,8 @@ class Patch:
         self.counter += 1
         return f"{self.prefix}{kind}{self.counter}"
 
-    def add_cell(self, master, connections):
-        name = self.name("cell")
+    def add_cell(self, master, connections, name=None):
+        name = name or self.name("cell")
         self.added.append((name, master, connections))
         pins = {pin: [net] for pin, net in connections.items()}
         self.old.instances[name] = (master, pins)
@@ -587,6 +588,30 @@ class Patch:
             self.add_cell(master, connections)
             stack.pop()
         return self.by_value[self.new_sim.value(net)]
+
+    # New registers
+
+    def add_registers(self, names):
+        outputs = {}
+        for name in names:
+            master, pins = self.new.instances[name]
+            if set(pins) != {"D", "CLK", "QN"}:
+                sys.exit(f"new register {name} ({master}) has pins {sorted(pins)}, not D, CLK and QN")
+            out = self.name("net")
+            self.nets_made.append(out)
+            value = self.new_sim.value(pins["QN"][0])
+            self.old_sim.values[out] = value
+            self.by_value.setdefault(value, out)
+            outputs[name] = out
+        for name in names:
+            master, pins = self.new.instances[name]
+            data = self.build(pins["D"][0])
+            twin = scan_twin(master)
+            self.add_cell(twin, {"D": data, "QN": outputs[name]}, name)
+            self.old_points[f"{name}/D"] = (name, data)
+            self.registers.append(name)
+            self.log.append(f"register {name} {twin}, D from {data}")
+        self.index_values()
 
     def move_load(self, instance, pin, old_net, new_net):
         master, pins = self.old.instances[instance]
@@ -708,13 +733,14 @@ def main():
         for point in [p for p in points if p.startswith("port/")]:
             if any(fnmatch.fnmatchcase(point[5:], pattern) for pattern in args.free_ports):
                 del points[point]
-    missing = sorted(set(new_points) - set(old_points))
+    registers = new_registers(new, old, cells, args.scope)
+    missing = sorted(p for p in set(new_points) - set(old_points) if p.rsplit("/", 1)[0] not in registers)
     if missing:
         sys.exit(f"compare points of the new netlist missing in the database: {missing[:10]}")
 
     # Changed compare points
     changed = []
-    for point in sorted(new_points):
+    for point in sorted(set(new_points) & set(old_points)):
         if new_sim.value(new_points[point][1]) != old_sim.value(old_points[point][1]):
             changed.append(point)
     outside = [p for p in changed if not re.match(rf"^(gate\[)?{re.escape(args.scope)}", p)]
@@ -723,6 +749,7 @@ def main():
 
     # Search for substitutions
     patch = Patch(old, new, cells, old_sim, new_sim, new_points, old_points, mask, args.prefix)
+    patch.add_registers(registers)
     patch.search(args.candidates)
     patch.finish()
     added, nets_made, reconnect, removed = patch.added, patch.nets_made, patch.reconnect, patch.sweep()
@@ -753,6 +780,8 @@ def main():
         if args.remove_unloaded:
             for instance in removed:
                 stream.write(f"eco_remove {{{instance}}}\n")
+        for name in patch.registers:
+            stream.write(f"eco_register {{{name}}}\n")
 
     if args.framer_cells:
         members = sorted(scope_cells(old, cells, args.scope))
@@ -763,6 +792,7 @@ def main():
         stream.write(f"patterns      {args.patterns}\n")
         stream.write(f"compare       {len(new_points)}\n")
         stream.write(f"changed       {len(changed)}\n")
+        stream.write(f"registers     {len(patch.registers)}\n")
         stream.write(f"cells added   {len(added)}\n")
         stream.write(f"cells {'removed' if args.remove_unloaded else 'unloaded'} {len(removed)}\n\n")
         for line in patch.log:
@@ -774,8 +804,28 @@ def main():
         for instance in removed:
             kind = "removed" if args.remove_unloaded else "unloaded"
             stream.write(f"{kind} {instance} {patch.removed_masters[instance]}\n")
-    print(f"{len(changed)} changed compare points, {len(added)} cells added, "
+    print(f"{len(changed)} changed compare points, {len(patch.registers)} new registers, {len(added)} cells added, "
           f"{len(removed)} {'removed' if args.remove_unloaded else 'left in place without loads'}")
+
+
+# The released netlist has every flop swapped for its scan twin, whose QN
+# equals that of the plain flop while SE is low.
+def scan_twin(master):
+    match = re.match(r"^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$", master)
+    if match is None:
+        sys.exit(f"no scan twin for register cell {master}")
+    return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+
+
+def new_registers(new, old, cells, scope):
+    names = []
+    for name, (master, pins) in new.instances.items():
+        cell = cells[master]
+        if cell.sequential and not cell.buses and "GCLK" not in pins and name not in old.instances:
+            if not name.startswith(scope):
+                sys.exit(f"new register {name} outside {scope}")
+            names.append(name)
+    return sorted(names)
 
 
 def preferred(netlist, cells, net):
