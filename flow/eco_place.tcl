@@ -11,6 +11,13 @@ foreach inst [$block getInsts] {
     lappend movable $inst
   }
 }
+
+# New registers keep their RTL names
+set stream [open $::env(RESULTS_DIR)/eco_1_patch_registers.txt]
+while {[gets $stream name] >= 0} {
+  lappend movable [$block findInst $name]
+}
+close $stream
 set before [placement_snapshot]
 place_cells $movable 15
 
