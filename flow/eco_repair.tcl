@@ -18,6 +18,77 @@ foreach corner {slow fast} {
 }
 
 # ----------------------------------------------------------------------------
+# Long patch branches
+# ----------------------------------------------------------------------------
+
+# The patch cells are placed at the mean of what they connect to, which for
+# the far test is often tens of microns from a dispatch driver that they
+# tap. On a path within 30 ps of failing such loads are moved behind a
+# buffer beside the driver, so that the long branch no longer loads the
+# path. The paths are taken before the swaps, because a path that the
+# swaps leave worst may not be the worst of its endpoint yet.
+set setup_margin 2.0
+set split_um 20.0
+set split_reach [expr {int($split_um * [$block getDbUnitsPerMicron])}]
+set split_master [$db findMaster BUFx2_ASAP7_75t_SL]
+set split {}
+set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 8 \
+  -slack_max [expr {$setup_margin + 30.0}] -sort_by_slack]
+set seen [dict create]
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set driver_inst [$block findInst [get_full_name $cell]]
+    if {$driver_inst eq "NULL"} {
+      continue
+    }
+    set iterm [$driver_inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lassign [$driver_inst getLocation] x y
+    set far_loads {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match u_framer.eco_* [clean_name [$load getName]]]} {
+        lassign [$load getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $split_reach} {
+          lappend far_loads $iterm
+        }
+      }
+    }
+    if {[llength $far_loads] == 0 || [llength $far_loads] == [llength [$net getITerms]] - 1} {
+      continue
+    }
+    set index [llength $split]
+    set buffer [odb::dbInst_create $block $split_master u_framer.eco_split$index]
+    set branch [odb::dbNet_create $block u_framer.eco_split_net$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $far_loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend split $buffer
+  }
+}
+global_connect
+utl::info ECO 21 "Repair: [llength $split] long patch branches split off failing paths."
+
+# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
 
@@ -25,7 +96,6 @@ foreach corner {slow fast} {
 # which has the same outline and pins, so that no cell moves and no wire
 # changes. Registers and clock gates keep their cells, to leave the clock
 # tree as it was.
-set setup_margin 2.0
 set swapped {}
 for {set round 1} {$round <= 30} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin -sort_by_slack]
@@ -130,6 +200,11 @@ for {set round 1} {$round <= 6 && $worst < $setup_margin} {incr round} {
 }
 set changed [lmap name [dict keys $resized] {$block findInst $name}]
 utl::info ECO 11 "Repair: [llength $changed] patch cells resized."
+foreach buffer $split {
+  if {[lsearch -exact $changed $buffer] < 0} {
+    lappend changed $buffer
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the repaired cells
