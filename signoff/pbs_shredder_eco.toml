@@ -95,11 +95,15 @@ gds   = "$eco/6_final.gds"
 
 # The start is the released routed DEF as make eco copied it. The gates
 # that the patch leaves without loads stay in place, and repair only swaps
-# threshold flavors, so no start cell is moved or removed.
+# threshold flavors, so no start cell is moved or removed. The far test
+# adds one flop a lane, which becomes a new sink of an existing leaf net of
+# clk_core. No clock buffer is added or moved.
 
 [frozen]
-start = "$eco/eco_0_start.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "$eco/eco_0_start.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_framer.u_dispatch.far*"]
+reason = "the registered far test of each lane (far[0] to far[3] of u_framer.u_dispatch) adds four scan flops, each clocked from the existing leaf net of the dispatch clock gates that it feeds and stitched into one chain, so they are new sinks of the clock tree"
 
 # At most 300 instances added, resized or moved
 
