@@ -59,11 +59,14 @@ from   = ["u_ring.request", "u_config.cfg_ack"]
 reason = "four-phase request and acknowledge of the ring node, each through a two-flop synchronizer"
 
 # Words held stable by the sending side for the whole handshake, taken by the
-# other side only under the synchronized request or acknowledge.
+# other side only under the synchronized request or acknowledge. Synthesis
+# names each of these registers after the output port that it drives
+# (frame_write, frame_addr, frame_data, response_data and response_error in
+# the RTL).
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.frame_write", "u_ring.frame_addr", "u_ring.frame_data",
-          "u_config.response_data", "u_config.response_error"]
+from   = ["u_ring.cfg_write", "u_ring.cfg_addr", "u_ring.cfg_wdata",
+          "u_config.cfg_rdata", "u_config.cfg_err"]
 reason = "access words held from before the request until the acknowledge falls, and read data held from before the acknowledge until the request falls"
 
 # Asynchronous resets, each into its own two-flop synchronizer. Test mode
