@@ -162,12 +162,60 @@ proc clock_leaf {net} {
   return 0
 }
 
-# The nearest ungated leaf of a dispatch register. A clock gate's leaf
-# comes about 40 ps ahead of the registers' and widened the register skew
-# to 52 ps (E2 on R28).
+# Clock gates whose enable the register reaches through logic
+proc gates_fed {inst} {
+  set gates {}
+  set seen [dict create]
+  set front [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $front] > 0 && [dict size $seen] < 20000} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [dict exists $seen [$load getName]]} {
+          continue
+        }
+        dict set seen [$load getName] 1
+        set master_name [[$load getMaster] getName]
+        if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "ENA"} {
+          lappend gates $load
+        } elseif {![is_register $master_name] && ![[$load getMaster] isBlock]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $gates
+}
+
+# The leaf that clocks most of the gates the register feeds, then the
+# nearest leaf of a dispatch register. Sharing the gates' leaf keeps the
+# early gate clock from shortening the path into their enables.
 proc leaf_net_for {inst} {
   lassign [$inst getLocation] x y
+  set counts [dict create]
+  foreach gate [gates_fed $inst] {
+    set net [[$gate findITerm CLK] getNet]
+    if {$net ne "NULL" && [clock_leaf $net]} {
+      dict incr counts [$net getName]
+    }
+  }
   set best ""
+  dict for {name count} $counts {
+    set net [$::block findNet $name]
+    set far [distance [[net_driver $net] getInst] $x $y]
+    if {$best eq "" || $count > $best_count || ($count == $best_count && $far < $best_far)} {
+      lassign [list $net $count $far] best best_count best_far
+    }
+  }
+  if {$best ne ""} {
+    return [list $best "gates"]
+  }
   foreach other [$::block getInsts] {
     if {![string match u_framer.u_dispatch.* [clean_name [$other getName]]] ||
         ![string match SDF* [[$other getMaster] getName]]} {
