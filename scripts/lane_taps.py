@@ -69,10 +69,23 @@ except OSError as error:
     print("LANE_TAPS FAIL")
     sys.exit(1)
 
+# Synthesis names a register that drives a lane output after the port
+# (tuple_q becomes tuple), so both names are taken.
+aliases = {}
+for lane in range(args.lanes):
+    unit = f"gen_lane[{lane}].u_lane"
+    for port, register in (("tuple_valid", "tuple_valid_q"), ("token_valid", "token_valid_q"),
+                           ("release_half", "release_q")):
+        aliases[f"{unit}.{port}"] = f"{unit}.{register}"
+    for port, register, width in (("tuple", "tuple_q", 81), ("token", "token_q", 70)):
+        for bit in range(width):
+            aliases[f"{unit}.{port}[{bit}]"] = f"{unit}.{register}[{bit}]"
+
 wanted = {register for _, register in taps}
 instance = re.compile(r"^\s*(\w+)\s+\\((\S+?)\$_\w+)\s+\((.*?)\);", re.M | re.S)
 found = {}
 for cell, name, register, pins in instance.findall(text):
+    register = aliases.get(register, register)
     if register not in wanted:
         continue
     if register in found:

@@ -43,9 +43,10 @@ for match in instance.finditer(text):
 # ----------------------------------------------------------------------------
 
 # Breadth first from the D pins of the lane's tuple_q flops, so the chosen
-# inverter sits as close to a tuple bit as the netlist allows.
-prefix = f"\\gen_lane[{args.lane}].u_lane.tuple_q["
-level = [name for name in sorted(cells) if name.startswith(prefix)]
+# inverter sits as close to a tuple bit as the netlist allows. Synthesis may
+# name them after the lane's tuple port.
+prefixes = (f"\\gen_lane[{args.lane}].u_lane.tuple_q[", f"\\gen_lane[{args.lane}].u_lane.tuple[")
+level = [name for name in sorted(cells) if name.startswith(prefixes)]
 if not level:
     print(f"no tuple_q flops of lane {args.lane} in {args.netlist}")
     sys.exit(1)
