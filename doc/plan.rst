@@ -892,7 +892,7 @@ of the project overview "Alliston-PBS".
 
 The distance test is registered. In the first form of the change it was
 combinational, in front of the lane choice, and on the routed ECO layout
-(run record "E1: dispatch ECO on the routed layout of R27") the path from
+(run record "E1 and E2: dispatch ECO on the routed layout", section 2) the path from
 the merge head through the subtraction, the lane choice and the grant into
 the enables of the dispatch clock gates missed setup at SS. The selection
 loop between the dispatch registers met. The slacks of that form at SS are

@@ -3,9 +3,9 @@
 .. Dispatch ECO on the released routed layout
 .. ===========================================================================
 
-==============================================
-E1: dispatch ECO on the routed layout of R27
-==============================================
+==================================================
+E1 and E2: dispatch ECO on the routed layout
+==================================================
 
 1. Run
 ======
@@ -137,3 +137,53 @@ Sign-off's failing path at SS is the path of section 2, from
 against a required time of 902.6 ps. The structure, rtl, clocks and
 electrical checks were not run on E1, and neither was a whole sign-off.
 The gates left without loads (section 1) may show in structure.
+
+5. E2, the registered far test on R28
+=====================================
+
+Because of E1's setup miss, the RTL patch registers the far test: one flop
+a lane, loaded at each edge with the test of the oldest record that the
+lane holds after the edge against the present merge head (design plan,
+section 10). E2 runs ``make eco`` with that patch on the released layout of
+R28. The patch script maps the four new registers to scan flops, clocks each
+from the leaf of the dispatch clock gates that it feeds, and stitches all
+four into chain 1 at one link, ahead of ``u_framer.slice_entry[0][3]``. The
+repair first puts loads far from their driver behind a buffer beside it,
+and then swaps framer gates on failing paths to SLVT. The stage took 229 s.
+A third run (E3) clocked the new registers from the nearest leaf of a
+dispatch register instead, and was taken back. The three runs are compared
+in the table below, with the sign-off figures where a whole run was made
+and the layout flow's extracted figures otherwise.
+
+====  ======  =========  =====  ========  =======  ==============  ===========
+Run   Start   Changes    Flops  Setup SS  Hold FF  Register skew   Kept
+====  ======  =========  =====  ========  =======  ==============  ===========
+E1    R27     178        0      -45.6     +5.4     --              no: setup
+E2    R28     198        4      +10.0     +1.0     52.3 ps         yes
+E3    R28     --         4      -16.3     -2.7     --              no: timing
+====  ======  =========  =====  ========  =======  ==============  ===========
+
+E1's figures are sign-off's slack check, E2's the whole sign-off run and
+E3's the flow timer after repair. E2's 198 changes are 149 added and 49
+resized cells, with none moved or removed. The leaf of the clock gates
+arrives about 40 ps ahead of the registers' clock, which gives the far-test
+paths into the gate enables the time that they need, and widens the
+register skew of the own clock tree check to 52.3 ps against its 40 ps.
+Sign-off's clock checks pass with a skew of 50.2 ps.
+
+E2's whole sign-off run ends in SIGNOFF PASS::
+
+    PASS  frozen       7 of 7 items passed, 704 s
+    PASS  slack        36 of 36 items passed, 827 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pbs_shredder_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own scripts on E2 pass for scan shift (16 chains, 27,201 flops, 0 of
+37,184 bits wrong), the reset simulation on the netlist, cell mix (16.09%
+SLVT), the routed-layout check (setup at SS +10.8 ps, hold at FF +1.8 ps),
+the equivalence proof against the patched RTL, the lane trace on the ECO
+netlist (0 mismatches) and the region check's self-test. The clock tree
+check fails on the register skew, and the region check fails on 17 gates
+resized to SLVT that lie inside the framer's region but that its ownership
+rule does not place under ``u_framer``. Both stand in signoff/pending.
+
