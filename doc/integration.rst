@@ -19,11 +19,11 @@ in the Alliston-PBS interface specification, and the floorplan and budgets
 in the Alliston-PBS design plan. These notes collect what the chip needs to
 connect, time, reset and load the block.
 
-The released revision is delivered as the views of section 11 (GDS, LEF,
-Liberty at SS, TT and FF, netlist, parasitics and constraints). ``make views``
-writes them from the routed layout, which on this revision's inputs is that
-of run R14, and no run record holds them yet. The ECO revision has no layout
-yet, so no view of it exists. It will keep the pins of the released revision.
+The block is delivered in two revisions, each as the views of section 11
+(GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints).
+The released revision's views come from the routed layout of run R28, and
+the ECO revision's from the layout of run E2, which the ECO stage makes from
+R28. Section 12 gives what differs between them.
 
 2. Pins
 =======
@@ -232,8 +232,9 @@ chains, and the block contains no memory test logic.
 11. Views
 =========
 
-``make views`` writes the views listed in the table below to build/views
-from the last routed layout. ``make check-views`` compares them with the
+``make views`` writes the views listed in the table below for both
+revisions, to build/views from the released layout and to build/views_eco
+from the ECO layout. ``make check-views`` compares them with the
 netlist and with each other (ports and directions, outline, clocks, and the
 order of the corners).
 
@@ -262,3 +263,37 @@ delays of paths through them are estimates at SS and FF.
 The written constraints give the port delays against a named register clock
 pin of the layout. They are the block's own sign-off constraints, not a
 budget for the chip.
+
+12. ECO revision
+================
+
+The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
+the dispatch rule inside the framer (interface specification, section 7.2).
+A lane whose oldest record is 8 or more sequence numbers ahead of the merge
+head takes no new record, and dispatch holds at 14 records in flight
+instead of 16. Its layout is the released one with 149 cells added and 49
+resized inside the framer, and four new flops on an existing clock leaf and
+one scan chain. The differences seen at the block's boundary are given in
+the table below.
+
+=====================  ==================================  ==================================
+Item                   Released (R28)                      ECO (E2)
+=====================  ==================================  ==================================
+Ports and pins         as in section 2                     identical names, places and layers
+Outline and LEF        312.12 x 196.56 um                  identical
+Port timing budgets    section 8                           identical constraints
+Worst setup at SS      +11.2 ps                            +10.0 ps
+Worst hold at FF       +7.3 ps                             +1.0 ps
+Records in flight      up to 16                            up to 14
+Scan chain 1           1,808 flops                         1,812 flops
+=====================  ==================================  ==================================
+
+Both revisions' timing figures are sign-off's on extracted parasitics and
+are estimates, because the macros have typical views only. The ECO
+revision's input stream can stall earlier under a long record, because it
+holds at 14 records in flight and keeps a lane out while that lane is far
+ahead of the merge head, but its sustained workload keeps 0.9406 fields per
+lane and cycle, as the released revision does. Test programs must use the
+ECO revision's chain lengths, which ``scan_chains.txt`` of the ECO build
+gives.
+
