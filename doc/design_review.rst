@@ -171,8 +171,10 @@ The findings are given in the table below.
        R14: global-route overflow and macro clock", section 3 (macro clock
        lead, FF hold slack), and sign-off check ``slack``. On run R14 the
        lead is 34.5 ps on average and the clock tree stage inserts 4,202
-       hold buffers instead of 6,277. Single pins lie from 21.6 to 51.9 ps
-       ahead, which stands in signoff/pending
+       hold buffers instead of 6,277. The plan, section 8, now derives a
+       lead window for each macro type, and on run R28 every macro clock
+       pin lies inside its window (clock tree check, record "R22 to R28:
+       R19's floorplan with both causes fixed", section 4)
    * - R13
      - With ``tuple_ready`` only into a flop, the output register still holds
        beat A in the cycle after its handshake. A is taken twice, or valid
@@ -200,7 +202,9 @@ The findings are given in the table below.
        ``pbs_dispatch`` beside it.
      - Minor
      - ``pbs_dispatch`` is instantiated inside ``pbs_framer``.
-     - Planned: sign-off check ``frozen`` of the ECO configuration
+     - Sign-off check ``frozen`` of the ECO configuration on run E2
+       (7 of 7 items) and the region check (record "E1 and E2: dispatch
+       ECO on the routed layout", section 5)
    * - C1
      - A column writer that waits for ``tuple_valid`` before it raises
        ``tuple_ready`` hangs the link, because with ``tuple_ready`` as the
@@ -262,8 +266,43 @@ The findings are given in the table below.
 2. Later findings
 =================
 
-Findings that arise after the plan review, in the layout, the ECO or a later
-reading, are added in this section in a table with the columns of section 1,
-each with its failing case, fix and cover, and with IDs of their own. None
-has been added yet. The open targets of the released layout are not findings
-of the plan and stand in signoff/pending.
+Findings that arose after the plan review, in the layout, the ECO or a
+later reading, are given in the table below with the columns of section 1.
+The open targets of the released layout are not findings of the plan and
+stand in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - ``s_axis_tready`` and ``tuple_valid`` took their units' reset, so a
+       beat offered at the first edge of that reset was taken and then
+       cleared with the unit.
+     - Serious
+     - Both port registers take the synchronized core reset one cycle
+       ahead of their units' reset (commit ``65e954d``).
+     - Bench runs ``reset`` and ``reset_min`` (exact cycle bounds), run
+       ``reset_ports`` and its failing RTL copy
+   * - L2
+     - The ECO's far test in front of the lane choice missed setup at SS
+       by 45.6 ps on the dispatch clock gate enables (run E1).
+     - Serious
+     - The far test is registered, one flop a lane, against the merge
+       head of the cycle before.
+     - Sign-off of the ECO configuration on run E2 (check ``slack``), the
+       dispatch unit check ``eco-unit``
+   * - L3
+     - Synthesis names a register that drives an output after the port,
+       so own scripts that looked for RTL register names found none on
+       the final netlist (oldest-sequence flops, lane taps, the ring
+       handshake's crossing entry).
+     - Minor
+     - Each script and the crossing entry take the port's name too.
+     - ``sequence-flops`` and its self-test, ``lane-trace`` and its
+       self-test, sign-off check ``crossings`` on R28
