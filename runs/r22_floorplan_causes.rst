@@ -169,6 +169,21 @@ layout. The clock tree check reads::
     clk_core lead fakeregfile_128x64, smallest         33.9   24 to 172          PASS
     CLOCK_TREE PASS
 
+The whole sign-off run on R28 (``--record``) and the run under the release
+bars both end in SIGNOFF PASS. Lines of the first::
+
+    PASS  slack        36 of 36 items passed, 728 s
+    PASS  ir           2 of 2 items passed, 3406 s
+    PASS  drc          3 of 3 items passed, 3684 s
+    SIGNOFF PASS pbs_shredder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are setup +11.2 ps at SS and hold +7.3 ps at FF in func mode,
+register skew 29.0 ps, IR drop 2.48%, 124.98 mW on the sustained workload,
+117,019 placed cells and 0 DRC violations. A whole run on R27 was stopped
+after 77 minutes, once its crossing check had failed on the ring
+handshake's entry, whose registers synthesis now names after the ports they
+drive. That entry was renamed, and the check then passed on R27.
+
 R28 is the released layout. Its overflow stays open in signoff/pending.
 
 5. Not run
