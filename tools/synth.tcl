@@ -65,6 +65,11 @@ set_dont_use {
 
 set_thread_count 4
 
+# Every unit is mapped as a module and optimised across its borders, and the
+# netlist is written flat with each made-up name under its unit's path
+# (u_framer.u_dispatch._0157_), so that cell ownership comes from synthesis.
+set_keep_hierarchy -all -across
+
 # Unpacked arrays are named by row and bit of the row word, as slang reads
 # them for the sign-off RTL check. Element names collide with slang's for
 # arrays of single bits (token_error[lane][entry]), and the check then pairs
@@ -101,8 +106,8 @@ synthesize -stages $out_dir/stages
 # Results
 # ----------------------------------------------------------------------------
 
-write_netlist $out_dir/pbs_shredder.v
-write_register_record $out_dir/registers.tsv
+write_netlist -flat -paths $out_dir/pbs_shredder.v
+write_register_record -flat $out_dir/registers.tsv
 
 report_results                                            > $out_dir/results.rpt
 report_estimate -path_count 4                             > $out_dir/estimate.rpt
