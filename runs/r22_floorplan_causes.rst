@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. r22_floorplan_causes.rst
-.. R19's floorplan with both of its faults fixed, and the released layout
+.. Fixed R19 floorplan and the released layout R28
 .. ===========================================================================
 
 ==================================================

@@ -1,9 +1,9 @@
 // ============================================================================
 // ICGx2_ASAP7_75t_SL.sv
-// Behavioral model of the integrated clock gate cell (SLVT), which the layout
-// may put on a macro clock branch
+// Behavioral model of the SLVT integrated clock gate
 // ============================================================================
 
+// The layout can place this cell on a macro clock branch.
 module ICGx2_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
