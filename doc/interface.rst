@@ -181,7 +181,7 @@ own, so that chain's ``scan_in`` and ``scan_out`` bits are timed to
 
 A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 Byte ``k`` of a beat is ``s_axis_tdata[8k+7:8k]``. Only the beat with
-``s_axis_tlast`` set may be partial; its valid bytes are the low ones, as
+``s_axis_tlast`` set may be partial. Its valid bytes are the low ones, as
 ``s_axis_tkeep`` gives them. ``s_axis_tkeep`` is ignored on other beats, which
 count as full. A transfer is the sequence of beats up to and including the
 ``tlast`` beat.
@@ -230,9 +230,9 @@ The entry kinds are given in the table below.
 Kind       Code    Meaning
 =========  ======  ============================================================
 absent     0       Unknown field, skipped
-scalar     1       One tuple; ``encoding`` selects varint, zigzag, fixed32 or fixed64
+scalar     1       One tuple, in the encoding that ``encoding`` selects
 bytes      2       A length tuple, then one tuple for each 8-byte chunk
-message    3       Nested message; ``column`` is the child base
+message    3       Nested message whose child base is ``column``
 =========  ======  ============================================================
 
 The wire type of a known field must match its entry: varint and zigzag take
@@ -370,11 +370,18 @@ flag is loaded with the test of the oldest record that the lane holds after
 the edge, against the merge head before the edge. That record is the
 granted record for a lane that is empty or releases its only record at the
 same edge, the younger record after a release, and the unchanged oldest
-record otherwise. The window test uses the present
-merge head. A lane is therefore let in again one cycle after the merge head
-comes within 7 of its oldest record. The merge head only moves forward, so
-a lane is never let in while its oldest record is 8 or more ahead of the
-present merge head.
+record otherwise. The flag of a lane that a release leaves empty is
+cleared. The window test uses the present merge head.
+
+If the merge head, as ``STATUS`` shows it, first lies within 7 of a lane's
+oldest record in cycle n, the flag clears at the edge that ends cycle n and
+the lane is eligible from cycle n+1. This is one cycle later than a test
+against the present merge head would allow. The merge head only moves
+forward, so a lane is never let in while its oldest record is 8 or more
+ahead of the present merge head. The merge head is itself registered twice
+behind the head registers of the groups. If the head of the group furthest
+behind first lies within 7 of the lane's oldest record in cycle m, the merge
+head follows in cycle m+2 and the lane is eligible from cycle m+3.
 
 When a move of the merge head in cycle n also frees the window, the record
 that waited is dispatched in cycle n among the lanes that were eligible
@@ -432,8 +439,8 @@ is addressed to this node.
 The node holds an addressed frame, carries out the access in the core, and
 then sends the frame on with ``done`` set, ``error`` set for a failed access,
 and words 2 and 3 holding the read data of a read or the write data of a
-write. Only one frame may be outstanding on the ring: the ring master sends
-the next frame only after the previous one has returned. A frame that
+write. Only one frame may be outstanding on the ring, so the ring master
+sends the next frame only after the previous one has returned. A frame that
 arrives while the node holds a frame is dropped.
 
 An addressed frame with an opcode other than 1 or 2 is returned with ``done``
@@ -459,22 +466,44 @@ The register map is given in the table below. Unused bits read as 0 and are
 ignored on writes. An access to an unmapped address, a write to a read-only
 register or a read of a write-only address returns with ``error`` set.
 
-================  =========  ======  ==================================================
-Address           Name       Access  Fields
-================  =========  ======  ==================================================
-``0x0000``        ID         RO      [31:16] 0x5042, [7:0] N_LANES (4)
-``0x0001``        CTRL       RW      [0] LOAD
-``0x0002``        STATUS     RO      [4:0] records in flight, [12:8] merge head,
-                                     [16] LOAD, [17] quiescent
-``0x0003``        COUNTS     RO      [15:0] records started, [31:16] records with a
-                                     framing error (section 4.2), both wrapping
-``0x0100``        LANE_STAT  RO      Plus lane 0 to 3 (bits 3:0): [4:0] oldest sequence
-                                     number, [9:8] records held, [28:16] outstanding
-                                     bytes
-``0x1000``        SCHEMA     RW      Plus lane 0 to 3 (bits 9:6) and entry (bits 5:0).
-                                     Lane 15 writes every lane and cannot be read
-``0x2000``        COLUMN     RW      Plus column (bits 5:0): [3] valid, [2:0] null def level
-================  =========  ======  ==================================================
+====================  =========  ======  ==============================================
+Address               Name       Access  Content
+====================  =========  ======  ==============================================
+``0x0000``            ID         RO      Block code and lane count
+``0x0001``            CTRL       RW      Load window (section 10)
+``0x0002``            STATUS     RO      Dispatch state of the block
+``0x0003``            COUNTS     RO      Record counters
+``0x0100`` + lane     LANE_STAT  RO      Dispatch state of one lane (0 to 3)
+``0x1000`` + offset   SCHEMA     RW      Schema entry (section 9.3) of one lane
+``0x2000`` + column   COLUMN     RW      Column table entry of one column (0 to 63)
+====================  =========  ======  ==============================================
+
+The offset of a ``SCHEMA`` address holds the lane in bits 9:6 and the entry
+in bits 5:0. Lane 15 (``0x13C0`` + entry) writes the entry of every lane and
+cannot be read.
+
+The fields of the other registers are given in the table below. Both
+counters of ``COUNTS`` wrap.
+
+===========  ======  ===============  ===================================================
+Register     Bits    Field            Meaning
+===========  ======  ===============  ===================================================
+ID           31:16   code             0x5042
+ID           7:0     lanes            ``N_LANES`` (4)
+CTRL         0       LOAD             Load window open
+STATUS       4:0     in flight        Records in flight
+STATUS       12:8    merge head       Merge head (section 7.2)
+STATUS       16      LOAD             Copy of ``CTRL.LOAD``
+STATUS       17      quiescent        Dispatch is held for a schema access, and no
+                                      record is in flight or being framed
+COUNTS       15:0    records          Records started
+COUNTS       31:16   framing errors   Records with a framing error (section 4.2)
+LANE_STAT    4:0     oldest           Sequence number of the lane's oldest record
+LANE_STAT    9:8     held             Records held, 0 to 2
+LANE_STAT    28:16   outstanding      Outstanding bytes of the held records
+COLUMN       3       valid            Column is valid and gets nulls (section 6.3)
+COLUMN       2:0     def              Definition level of an inserted null
+===========  ======  ===============  ===================================================
 
 9.2 Lane status
 ---------------
@@ -512,7 +541,7 @@ of the window has reached its table, so a record dispatched after the window
 is shredded under the new schema in full.
 
 An access to ``SCHEMA`` or ``COLUMN`` outside a load window opens an implicit
-window for itself alone: dispatch stops, the access waits until no record is
+window for itself alone. Dispatch stops, the access waits until no record is
 in flight, and dispatch resumes after it. Dispatch therefore never sees a
 half-written table, but a change of several entries should use ``CTRL.LOAD``.
 
@@ -525,21 +554,22 @@ the table below.
 =========================================  ===============================================
 Requests                                   Outcome
 =========================================  ===============================================
-Schema write and a lane's schema read      Cannot meet: writes wait until no record is in
-                                           flight, and lanes read only while decoding
-Two records in one beat                    The second starts in the next cycle; the beat
-                                           is held until its last record start
+Schema write and a lane's schema read      Cannot meet, because writes wait until no
+                                           record is in flight and lanes read only while
+                                           decoding
+Two records in one beat                    The second starts in the next cycle, and the
+                                           beat is held until its last record start
 Tuple and token of one record at a group   The token closes the record only after every
                                            tuple of the record from that lane has left
                                            the lane's holding entry and queue
-Tuples of several lanes for one group      One enters the group's bank each cycle; the
+Tuples of several lanes for one group      One enters the group's bank each cycle. The
                                            order between lanes is free, because the
                                            merger reorders by sequence number
 Ring write and a core reset                The access is carried out after the reset,
                                            possibly twice (section 3.2)
 Dispatch and the in-flight limit           A record that would be the 17th in flight (15th
-                                           in the ECO revision) waits; its beats are held
-                                           at the input
+                                           in the ECO revision) waits, and its beats are
+                                           held at the input
 Dispatch and a lane releasing a half       The released half is eligible in the next cycle
 =========================================  ===============================================
 
