@@ -204,9 +204,16 @@ Inside the block about 240 ps then remain to the output register.
 The block's power pins are its ``VDD`` and ``VSS`` straps on M9, and the
 chip grid connects to them there. The block uses M1 to M7 for signals and M8
 and M9 for its grid, so routing over the block must keep off M1 to M7 and the
-block's M8 and M9 straps. The static IR drop inside the block must stay
-within 3% per rail, measured from its M9 pins. The drop of the chip grid up to those
-pins adds to it and must be budgeted at the chip level.
+block's M8 and M9 straps.
+
+The static IR drop inside the block is measured from its M9 pins at the
+typical corner, whose supply is the nominal 0.70 V, and must stay within 3%
+of the supply on each rail (21 mV). On run R28 sign-off gives 2.48%
+(17.4 mV), with both rails passing. This is the block's share of the drop.
+The drop of the chip grid up to the M9 pins adds to it and must be budgeted
+at the chip level. If the chip holds the same 3% from its supply to every
+cell, the chip grid above the block's pins is left 0.52% of the supply
+(3.6 mV) on each rail.
 
 10. Test mode and scan
 ======================
@@ -238,19 +245,19 @@ from the ECO layout. ``make check-views`` compares them with the
 netlist and with each other (ports and directions, outline, clocks, and the
 order of the corners).
 
-=========================  ====================================================
-File                       Content
-=========================  ====================================================
-``pbs_shredder.gds``       Layout, macros merged
-``pbs_shredder.lef``       Abstract: outline, pins, and every used layer blocked
-``pbs_shredder.v``         Routed netlist, without fill and tap cells
-``pbs_shredder.spef``      Parasitics of the routed layout
-``pbs_shredder_func.sdc``  Func mode constraints as applied to the layout
-``pbs_shredder_shift.sdc`` Shift mode constraints as applied to the layout
-``pbs_shredder_SS.lib``    Func mode timing model at SS
-``pbs_shredder_TT.lib``    Func mode timing model at TT
-``pbs_shredder_FF.lib``    Func mode timing model at FF
-=========================  ====================================================
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+``pbs_shredder.gds``        Layout, macros merged
+``pbs_shredder.lef``        Abstract: outline, pins, and every used layer blocked
+``pbs_shredder.v``          Routed netlist, without fill and tap cells
+``pbs_shredder.spef``       Parasitics of the routed layout
+``pbs_shredder_func.sdc``   Func mode constraints as applied to the layout
+``pbs_shredder_shift.sdc``  Shift mode constraints as applied to the layout
+``pbs_shredder_SS.lib``     Func mode timing model at SS
+``pbs_shredder_TT.lib``     Func mode timing model at TT
+``pbs_shredder_FF.lib``     Func mode timing model at FF
+==========================  ====================================================
 
 Each timing model is written with its own corner alone loaded, because with
 several corners loaded the fast model takes the slow clock-to-output and
