@@ -28,9 +28,8 @@ The severities are used as follows:
 * Minor: a count or a placement in the plan is wrong, with no effect on
   function.
 
-Every bench run named in the cover column passes on the RTL of this
-revision. A cover marked planned has not run yet. This applies to findings
-R10 (the bench on the ECO revision) and R15, whose covers wait for the ECO.
+Every bench run named in the cover column passes on the RTL of its
+revision, and the covers of the ECO on the patched RTL.
 
 The findings are given in the table below.
 
@@ -143,9 +142,11 @@ The findings are given in the table below.
      - The distance rule applies only to a lane that holds an unretired
        record.
      - Model ``dispatch_pipeline`` with the ECO rule and stale registers,
-       and rule 2 (the distance test on empty lanes) failing as it must;
-       run ``latency`` (idle lanes with stale registers, then a burst).
-       The bench on the ECO revision is planned
+       and rule 2 (the distance test on empty lanes) failing as it must.
+       Run ``latency`` (idle lanes with stale registers, then a burst) in
+       the bench of the ECO configuration, which passes in the sign-off of
+       run E2 (record "E1 and E2: dispatch ECO on the routed layout",
+       section 5)
    * - R11
      - Two 64x256 halves bring 1,042 M4 pins into a 12 µm channel. At least
        528 nets cross its mouth on 770 vertical tracks, and a 14.63 µm schema
@@ -204,7 +205,10 @@ The findings are given in the table below.
      - ``pbs_dispatch`` is instantiated inside ``pbs_framer``.
      - Sign-off check ``frozen`` of the ECO configuration on run E2
        (7 of 7 items) and the region check (record "E1 and E2: dispatch
-       ECO on the routed layout", section 5)
+       ECO on the routed layout", section 5). On E2 the region check fails
+       on 17 gates resized to SLVT inside the framer's region, which its
+       ownership rule does not place under ``u_framer``, and the miss stands
+       in signoff/pending
    * - C1
      - A column writer that waits for ``tuple_valid`` before it raises
        ``tuple_ready`` hangs the link, because with ``tuple_ready`` as the
@@ -231,7 +235,7 @@ The findings are given in the table below.
      - Each tuple and token carries the 5-bit sequence number. The merger
        takes only entries that match its current record, and finds the lane
        by sequence number.
-     - Run ``records`` (sparse records); models ``dispatch_messages`` and
+     - Run ``records`` (sparse records), models ``dispatch_messages`` and
        ``dispatch_pipeline``
    * - C4
      - A schema load under traffic mixes old and new schemas, because the
@@ -252,7 +256,7 @@ The findings are given in the table below.
        function. A check before netlist freeze confirms that their flops
        are in the netlist.
      - Run ``status`` (reads ``LANE_STAT``, whose oldest-sequence field it
-       checks against the records in flight); netlist check
+       checks against the records in flight), and netlist check
        ``sequence-flops`` on the final netlist (20 of 20 flops)
    * - C6
      - An end-of-record token can overtake the record's last tuple while
@@ -261,7 +265,7 @@ The findings are given in the table below.
      - The merger closes record h on a lane only when the lane's token for h
        is at its FIFO head and neither its queue nor its holding entry holds
        a tuple of h.
-     - Run ``hotspot``; model ``dispatch_pipeline``
+     - Run ``hotspot``, model ``dispatch_pipeline``
 
 2. Later findings
 =================
@@ -290,13 +294,23 @@ stand in signoff/pending.
      - Bench runs ``reset`` and ``reset_min`` (exact cycle bounds), run
        ``reset_ports`` and its failing RTL copy
    * - L2
-     - The ECO's far test in front of the lane choice missed setup at SS
-       by 45.6 ps on the dispatch clock gate enables (run E1).
+     - The ECO's combinational far test in front of the lane choice
+       missed setup at SS by 45.6 ps at sign-off (run E1). The path runs
+       from ``merge_head[1]`` through the subtraction, the lane choice and
+       the grant to ``clockgate$_27/ENA``, the enable of a dispatch clock
+       gate.
      - Serious
-     - The far test is registered, one flop a lane, against the merge
-       head of the cycle before.
-     - Sign-off of the ECO configuration on run E2 (check ``slack``), the
-       dispatch unit check ``eco-unit``
+     - The far test is registered against the merge head of the cycle
+       before. A lane is then let in one cycle after the merge head comes
+       within 7 of its oldest record, one cycle later than the rule as
+       the requirements word it, and never early (interface
+       specification, section 7.2). The change holds four flops where
+       the requirements expect one, because each lane's test reads its
+       own oldest record. Each flop is clocked from an existing leaf net
+       of the dispatch clock gates, and all four join chain 1 at one link.
+     - Sign-off of the ECO configuration on run E2 (check ``slack``,
+       +10.0 ps at SS), the dispatch unit check ``eco-unit`` (every grant
+       against the registered rule, cycle by cycle)
    * - L3
      - Synthesis names a register that drives an output after the port,
        so own scripts that looked for RTL register names found none on
