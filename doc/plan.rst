@@ -489,8 +489,11 @@ that involve a macro pin rest on the typical macro view and are estimates.
    * - Least-loaded choice
      - The 13-bit outstanding-byte counters feed a one-level pairwise
        comparison matrix (6 comparators at 4 lanes), and the choice updates
-       the counters in the same cycle. The ECO adds about 100 gates and one
-       flop on this loop, so the released loop must leave room for them.
+       the counters in the same cycle. The ECO adds one flop a lane (4
+       flops) to this loop. Each is loaded with its lane's distance test
+       and read by the lane's eligibility, so the test itself stays off the
+       loop. The released loop must leave room for one more eligibility
+       input and for the flops' loads on the grant.
      - 600 ps
    * - Register to macro
      - The macro clock pins are reached about 35 ps early (section 8), which
@@ -723,7 +726,8 @@ M9        Block power pins (``VDD``, ``VSS``)
 Signals use M1 to M7 only. The static IR drop must stay within 3% per rail.
 The power of the sustained workload is simulated on the final netlist with
 its parasitics, and the macro powers of section 3 (60 mW in all) are added.
-The 3% is the block's share and is measured from its M9 pins.
+The 3% is the block's share and is measured from its M9 pins at the
+typical corner, whose supply is the nominal 0.70 V, so it allows 21 mV.
 
 8. Clock tree
 =============
@@ -1076,7 +1080,7 @@ Target                        Netlist
 On the final netlist of run R14 the comparison passes with the counts given in
 the table below. The simulation took 6 s. The self-test on the same netlist
 ends with 66 mismatches on lane 2, the first at cycle 8,495, and none on the
-other lanes. The ECO revision's netlist has not been compared yet.
+other lanes.
 
 ======  ===============  ======  ======  ========  ==========
 Lane    Cycles compared  Tuples  Tokens  Releases  Mismatches
@@ -1087,13 +1091,18 @@ Lane    Cycles compared  Tuples  Tokens  Releases  Mismatches
 3       14,133           4,096   64      64        0
 ======  ===============  ======  ======  ========  ==========
 
+On the ECO netlist of run E2 the comparison (``lane-trace-eco``) ends with
+no mismatch (run record "E1 and E2: dispatch ECO on the routed layout",
+section 5).
+
 The formal part is the equivalence proof of the final netlist against the RTL
 (``make equiv``). It compares the block at its ports and at the pins of its 28
 macros, with ``scan_en`` and ``test_mode`` at 0, and leaves the registers free
 rather than pairing them one to one. On the final netlist of run R14 it ends
-equivalent (exit 0), and the whole run took 73 s. The proof holds the routed
-lanes to ``pbs_lane``, and so to ``pbs_lane_ref``, wherever a lane difference
-can reach a port or a macro pin. The lane's tuple and token registers are not
+equivalent (exit 0), and the whole run took 73 s. The ECO netlist of run E2
+is proved equivalent to the patched RTL (``eco-equiv``, same record, section
+5). The proof holds the routed lanes to ``pbs_lane``, and so to
+``pbs_lane_ref``, wherever a lane difference can reach a port or a macro pin. The lane's tuple and token registers are not
 compared by the proof itself, which is why the trace comparison runs as well.
 A restructured lane is proved the same way only where the equivalence checker
 reaches a verdict on it.
