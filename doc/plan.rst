@@ -647,9 +647,9 @@ The regions of the core are given in the table below, from north to south.
        channels open north onto the center band.
    * - Edges
      - The ring pins sit on the north edge and the clock, reset and scan pins
-       on the south edge, each in the 24 µm just east of the lane tiles: the
-       strip nearest the middle of the edge with no macro beside it. At the
-       middle itself the pins face a lane tile, and their nets and the clock
+       on the south edge, each in the 24 µm just east of the lane tiles.
+       That is the strip nearest the middle of the edge with no macro
+       beside it. At the middle itself the pins face a lane tile, and their nets and the clock
        root climbed through that tile's channel, already the fullest part of
        the core (run R10). The ring node sits in the band below its pins.
 
