@@ -494,8 +494,9 @@ CTRL         0       LOAD             Load window open
 STATUS       4:0     in flight        Records in flight
 STATUS       12:8    merge head       Merge head (section 7.2)
 STATUS       16      LOAD             Copy of ``CTRL.LOAD``
-STATUS       17      quiescent        Dispatch is held for a schema access, and no
-                                      record is in flight or being framed
+STATUS       17      quiescent        Dispatch is held for a load window or a table
+                                      access, and no record is in flight or being
+                                      framed
 COUNTS       15:0    records          Records started
 COUNTS       31:16   framing errors   Records with a framing error (section 4.2)
 LANE_STAT    4:0     oldest           Sequence number of the lane's oldest record
