@@ -29,7 +29,7 @@ The severities are used as follows:
   function.
 
 Every bench run named in the cover column passes on the RTL of its
-revision, and the covers of the ECO on the patched RTL.
+revision, which for the covers of the ECO is the patched RTL.
 
 The findings are given in the table below.
 
