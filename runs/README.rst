@@ -62,7 +62,7 @@ R27  2026-12-24  GDS                 +8.6    0       +7.0     16        0    -- 
 C11  2026-12-24  GDS                 +4.6    --      +6.4     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
 C12  2026-12-24  GDS                 +11.1   --      +5.8     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
 C13  2026-12-24  GDS                 +4.5    --      +7.9     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
-R28  2026-12-24  GDS, sign-off       +16.4   0       +7.4     8         0    19,233     36,527   R22 to R28: R19's floorplan with both causes fixed, section 4
+R28  2026-12-24  GDS, sign-off       +11.2   0       +7.3     8         0    19,233     36,527   R22 to R28: R19's floorplan with both causes fixed, section 4
 Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 4
 E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 2
 E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5

@@ -124,12 +124,14 @@ now writes it with slang's names.
 5. Open items
 =============
 
-The new netlist has not been taken through layout. Q1c ran on an unplaced
-DEF without scan, so the rtl check and ``make equiv`` must be run again on
-the routed layout of this netlist, which is the one that this configuration
-now fits. The released R14 layout carries the old flop names and will fail
-the rtl check without the removed ``[[retimed]]`` entry. The self-test of the
-equivalence check (``equiv-selftest``) stopped before its proof on Q1c,
-because that netlist has no output buffer on ``tuple_valid`` to turn into an
-inverter, so it is still to be run on the routed layout. No row was added to ``signoff/pending``, because the check found
-no register on which its comparison is wrong.
+The new netlist had not been taken through layout when Q1 ran. Q1c ran on an
+unplaced DEF without scan. The later runs R22 to R28 placed and routed it,
+and the rtl check passed in the whole sign-off run on R28 (run record "R22 to
+R28: R19's floorplan with both causes fixed", section 4). The released R14
+layout carries the old flop names and will fail the rtl check without the
+removed ``[[retimed]]`` entry. The self-test of the equivalence check
+(``equiv-selftest``) stopped before its proof on Q1c, because that netlist
+has no output buffer on ``tuple_valid`` to turn into an inverter, so it is
+still to be run on the routed layout. No row was added to
+``signoff/pending``, because the check found no register on which its
+comparison is wrong.

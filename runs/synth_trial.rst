@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. synth_trial.rst
-.. First synthesis of the full RTL, N_LANES 4 to 8
+.. Synthesis trial at 4 to 8 lanes
 .. ===========================================================================
 
 ==================================

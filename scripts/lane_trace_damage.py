@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # lane_trace_damage.py
-# Netlist copy with one lane tuple inverter made a buffer
+# Lane netlist copy with one damaged inverter
 # ============================================================================
 
 import argparse

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # make_bad_floorplan.py
-# Copy of a placed DEF that breaks three floorplan rules
+# Placed DEF copy breaking three floorplan rules
 # ============================================================================
 import re
 import sys

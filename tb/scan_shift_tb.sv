@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_shift_tb.sv
-// Shift test of every scan chain in a layout netlist
+// Shift test of every scan chain
 // ============================================================================
 
 `timescale 1ns/1ps
