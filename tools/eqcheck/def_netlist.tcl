@@ -1,6 +1,6 @@
 # ============================================================================
 # def_netlist.tcl
-# Logic netlist of a layout DEF, physical cells left out
+# Logic netlist of a layout DEF
 # ============================================================================
 
 foreach lef $::env(EQUIV_LEFS) {
