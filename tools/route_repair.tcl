@@ -6,10 +6,12 @@
 # The flow's last repair works on global-route parasitics, and sign-off of
 # run R5 found one input port at -0.39 ps of hold at FF once extracted. The
 # routed design is extracted, repaired for hold with a margin and routed
-# again incrementally, round by round, until no round gains.
+# again incrementally, round by round, until no round gains. The hold margin
+# of 9 ps keeps sign-off's FF hold above 6 ps, the loss that flat timing of a
+# block inside its chip can add, where a margin of 5 ps left 5.9 ps (R29).
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 3 -hold_margin 5 \
+repair_routed_timing -rounds 3 -hold_margin 9 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 report_worst_slack -max
 report_worst_slack -min
