@@ -338,7 +338,16 @@ dict for {chain order} $chains {
     utl::error FLW 923 "Chain $chain has no scan_in or scan_out net."
   }
 
-  set previous $in_net
+  # The port gets a buffer of its own, as every other input does, so that
+  # the chain's first flop never hangs on the port net alone.
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set head_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $head_net
+  $in_buffer setLocation {*}[[lindex $order 0] getLocation]
+  $in_buffer setPlacementStatus PLACED
+
+  set previous $head_net
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst $stitched]
