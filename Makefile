@@ -197,17 +197,26 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result is built first. The project's own scripts run after the
-# command, and each of them fails on its own.
+# Every result is built first. One whole sign-off run peaks at about 24 GB
+# at 4 jobs (run R29), so the two configurations run one after the other,
+# and the project's own scripts, which need far less, run beside them. Each
+# of the own scripts fails on its own.
+OWN_SCRIPTS_LOG := build/signoff/own_scripts.log
+
 signoff: route
 	$(MAKE) eco
+	mkdir -p build/signoff
 	status=0; \
+	( own=0; \
+	  $(MAKE) -k own-scripts || own=1; \
+	  $(MAKE) eco-own-scripts || own=1; \
+	  $(MAKE) lane-trace-eco || own=1; \
+	  $(MAKE) eco-unit eco-selftest || own=1; \
+	  exit $$own ) > $(OWN_SCRIPTS_LOG) 2>&1 & own_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco_full || status=1; \
-	$(MAKE) -k own-scripts || status=1; \
-	$(MAKE) eco-own-scripts || status=1; \
-	$(MAKE) lane-trace-eco || status=1; \
-	$(MAKE) eco-unit eco-selftest || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(OWN_SCRIPTS_LOG); \
 	exit $$status
 
 # Nothing may be open at a release.
