@@ -134,3 +134,16 @@ flow-picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).def
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# ----------------------------------------------------------------------------
+# Global-route log
+# ----------------------------------------------------------------------------
+
+# Lines of the global-route log that give the overflow in tracks after a
+# routing pass (first group of each Tcl pattern). The last one in the log is
+# the overflow that routing ended with.
+FLOW_GRT_OVERFLOW_LINES = {^\[INFO GRT-9038\] Overflow: (\d+) tracks} \
+  {^\[INFO GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks}
+
+# A final overflow line of 5 tracks, for the self-test of the routed-layout check
+FLOW_GRT_OVERFLOW_SAMPLE = [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
