@@ -75,27 +75,24 @@ set_input_delay  {*}$core -min   0 $link_in
 set_output_delay {*}$core -max 480 $link_out
 set_output_delay {*}$core -min   0 $link_out
 
-# Register ring, north edge
-set ring_in  [get_ports {ring_in_data[*] ring_in_valid}]
-set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
+# Register ring and ring scan chain, north edge. Chain 15 holds the clk_ring
+# flops alone, so its ports go with the ring's and cross no clock.
+set ring_in  [get_ports {ring_in_data[*] ring_in_valid scan_in[15]}]
+set ring_out [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]
 set_input_delay  {*}$ring -max 5000 $ring_in
 set_input_delay  {*}$ring -min    0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min    0 $ring_out
 
-# Test and scan, south edge
-set test_in [get_ports {test_mode scan_en scan_in[*]}]
+# Test and the core scan chains, south edge
+set core_chains   {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in  [lmap chain $core_chains {format {scan_in[%d]} $chain}]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set test_in       [get_ports [concat test_mode scan_en $core_scan_in]]
 set_input_delay  {*}$core -max 370 $test_in
 set_input_delay  {*}$core -min   0 $test_in
-
-# A scan output carries the chain of either clock once the chains are
-# stitched, so it is timed against both. The path from the other clock is the
-# bounded crossing below.
-set scan_out [get_ports {scan_out[*]}]
-set_output_delay {*}$core -max 370 $scan_out
-set_output_delay {*}$core -min   0 $scan_out
-set_output_delay {*}$ring -max 370 $scan_out -add_delay
-set_output_delay {*}$ring -min   0 $scan_out -add_delay
+set_output_delay {*}$core -max 370 $core_scan_out
+set_output_delay {*}$core -min   0 $core_scan_out
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
@@ -123,19 +120,33 @@ if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
 # Ring node crossing
 # ----------------------------------------------------------------------------
 
-# The clocks meet only in the ring node, as a request and acknowledge
-# handshake through two-flop synchronizers with held address and data words.
-# Each direction is bounded to one core period so that the held words settle
-# before the synchronized request or acknowledge can sample them.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Handshake registers of the ring node: request and the words that the ring
+# side holds for the core, and acknowledge and the read words that the core
+# side holds for the ring. Synthesis names each held word after the port that
+# it drives (frame_addr becomes cfg_addr).
+set ring_words {request cfg_write cfg_addr cfg_wdata}
+set core_words {cfg_ack cfg_rdata cfg_err}
+
+# The netlist joins a unit's path and its register names with a dot.
+# Synthesis reads these constraints with the units still kept as modules,
+# where a slash stands in its place.
+set divider [expr {[llength [get_pins -quiet u_ring.request*/CLK]] ? "." : "/"}]
+set ring_handshake [get_pins [lmap word $ring_words {format u_ring%s%s*/CLK $divider $word}]]
+set core_handshake [get_pins [lmap word $core_words {format u_config%s%s*/CLK $divider $word}]]
+
+# The clocks meet only in these registers, and each direction is bounded to
+# one core period so that the held words settle before the synchronized
+# request or acknowledge samples them. Any other path between the clocks is
+# timed as synchronous and fails.
+set_max_delay 740.7 -ignore_clock_latency -from $ring_handshake -to [get_clocks clk_core]
+set_max_delay 740.7 -ignore_clock_latency -from $core_handshake -to [get_clocks clk_ring]
 
 # The handshake samples each crossing word only after it has been held for
-# several cycles, so no hold relation exists between the clocks.
+# several cycles, so no hold relation exists on these paths.
 # The layout flow keeps these hold checks, because in shift mode the two
 # clocks come from one tester clock. The tree builder then balances the
 # clk_ring tree against clk_core, which it left 180 ps early otherwise.
 if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
-  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+  set_false_path -hold -from $ring_handshake -to [get_clocks clk_core]
+  set_false_path -hold -from $core_handshake -to [get_clocks clk_ring]
 }

@@ -53,19 +53,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
+# Scan chain 15 holds the clk_ring flops and the other chains the clk_core
+# flops, so each chain's ports go with the clock of its flops.
+set core_chains   {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in  [lmap chain $core_chains {format {scan_in[%d]} $chain}]
+set core_scan_out [lmap chain $core_chains {format {scan_out[%d]} $chain}]
+
 # Core clock ports. With the synchronizers bypassed, the reset ports act as
 # synchronous inputs driven by the tester.
-set core_in  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid
-                         tuple_ready core_rst_n test_mode scan_en scan_in[*]}]
-set core_out [get_ports {s_axis_tready tuple_data[*] tuple_valid scan_out[*]}]
+set core_in  [get_ports [concat {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid
+                                 tuple_ready core_rst_n test_mode scan_en} $core_scan_in]]
+set core_out [get_ports [concat {s_axis_tready tuple_data[*] tuple_valid} $core_scan_out]]
 set_input_delay  {*}$core -max 3000 $core_in
 set_input_delay  {*}$core -min    0 $core_in
 set_output_delay {*}$core -max 3000 $core_out
 set_output_delay {*}$core -min    0 $core_out
 
-# Register ring, north edge
-set ring_in  [get_ports {ring_in_data[*] ring_in_valid ring_rst_n}]
-set ring_out [get_ports {ring_out_data[*] ring_out_valid}]
+# Register ring and ring scan chain, north edge
+set ring_in  [get_ports {ring_in_data[*] ring_in_valid ring_rst_n scan_in[15]}]
+set ring_out [get_ports {ring_out_data[*] ring_out_valid scan_out[15]}]
 set_input_delay  {*}$ring -max 5000 $ring_in
 set_input_delay  {*}$ring -min    0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
