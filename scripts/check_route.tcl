@@ -57,7 +57,7 @@ proc env_or {name default} {
 set layout [env_or ROUTE_LAYOUT 0]
 set needed {ROUTE_LEFS ROUTE_SS_LIBS ROUTE_FF_LIBS ROUTE_DEF ROUTE_SDC ROUTE_MODE ROUTE_PENDING}
 if {$layout} {
-  lappend needed ROUTE_DRC ROUTE_FLOW_LOGS
+  lappend needed ROUTE_DRC ROUTE_FLOW_LOGS ROUTE_GRT_LOG ROUTE_GRT_OVERFLOW
 }
 foreach variable $needed {
   if {[env_or $variable ""] eq ""} {
@@ -281,6 +281,29 @@ if {$layout} {
     }
     report flow_sdc_log [expr {[llength $found] == 0}] \
       "[llength $::env(ROUTE_FLOW_LOGS)] flow logs, [llength $found] objects not found" $found
+  }
+
+  # Overflow left by global routing. Each pattern of ROUTE_GRT_OVERFLOW
+  # matches a log line that gives the overflow after a routing pass, and
+  # incremental passes follow the first, so the last match holds.
+  item global_route_overflow {
+    set stream [open $::env(ROUTE_GRT_LOG)]
+    set tracks ""
+    set last ""
+    while {[gets $stream line] >= 0} {
+      foreach pattern $::env(ROUTE_GRT_OVERFLOW) {
+        if {[regexp $pattern $line -> count]} {
+          set tracks $count
+          set last [string trim $line]
+        }
+      }
+    }
+    close $stream
+    if {![string is integer -strict $tracks]} {
+      error "no overflow line in [file tail $::env(ROUTE_GRT_LOG)]"
+    }
+    report global_route_overflow [expr {$tracks == 0}] \
+      "$tracks tracks over after the last pass in [file tail $::env(ROUTE_GRT_LOG)]" [list $last]
   }
 }
 

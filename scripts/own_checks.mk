@@ -169,7 +169,10 @@ OWN_ROUTE_EXTRACTED = $(OWN_DIR)/route.spef
 OWN_ROUTE = env -u PBS_TEST_INPUTS_FREE ROUTE_LEFS="$(OWN_LEFS)" \
   ROUTE_SS_LIBS="$(OWN_SS_LIBS)" ROUTE_FF_LIBS="$(OWN_FF_LIBS)" ROUTE_PENDING=$(OWN_PENDING) \
   ROUTE_RCX_RULES=$(OWN_KIT)/rcx_patterns.rules
-OWN_ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(OWN_PROJECT)/scripts/check_route.tcl
+OWN_ROUTE_THREADS ?= 4
+OWN_ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(OWN_ROUTE_THREADS) \
+  -exit $(OWN_PROJECT)/scripts/check_route.tcl
+OWN_ROUTE_GRT = ROUTE_GRT_OVERFLOW='$(FLOW_GRT_OVERFLOW_LINES)'
 OWN_ROUTE_SPEF_USED = $(if $(OWN_ROUTE_SPEF),$(call own_input,$(OWN_ROUTE_SPEF)),$(OWN_ROUTE_EXTRACTED))
 
 check-route:
@@ -181,6 +184,7 @@ check-route:
 	  ROUTE_SPEF=$(call own_input,$(OWN_ROUTE_SPEF)) ROUTE_SPEF_OUT=$(OWN_ROUTE_EXTRACTED) \
 	  ROUTE_DRC=$(call own_input,$(OWN_ROUTE_DRC)) \
 	  ROUTE_FLOW_LOGS="$$(ls $(OWN_DIR)/inputs/logs/*.log 2>/dev/null | tr '\n' ' ')" \
+	  $(OWN_ROUTE_GRT) ROUTE_GRT_LOG=$(OWN_DIR)/inputs/logs/5_1_grt.log \
 	  $(OWN_ROUTE_RUN) > $(OWN_DIR)/check_route_func.log 2>&1; \
 	$(call own_report,$(OWN_DIR)/check_route_func.log,^Routed layout check,CHECK_ROUTE); func=$$?; \
 	$(OWN_ROUTE) ROUTE_DEF=$(call own_input,$(OWN_ROUTE_DEF)) ROUTE_MODE=shift ROUTE_LAYOUT=0 \
@@ -189,10 +193,11 @@ check-route:
 	$(call own_report,$(OWN_DIR)/check_route_shift.log,^Routed layout check,CHECK_ROUTE); shift=$$?; \
 	[ $$func -eq 0 ] && [ $$shift -eq 0 ]
 
-# A copy with a record buffer turned to R90 and a func SDC with two port
-# names misspelt must fail on the macros, the SDC objects and the
-# unconstrained output, whatever else the layout fails.
-OWN_ROUTE_MUST_FAIL = macros sdc_objects unconstrained
+# A copy with a record buffer turned to R90, a func SDC with two port names
+# misspelt and a global-route log that ends over capacity must fail on the
+# macros, the SDC objects, the unconstrained output and the overflow, whatever
+# else the layout fails. The overflow must fail on a count that was read.
+OWN_ROUTE_MUST_FAIL = macros sdc_objects unconstrained global_route_overflow
 
 check-route-selftest:
 	@$(call own_copy,$(OWN_ROUTE_DEF) $(OWN_ROUTE_SPEF) $(OWN_ROUTE_DRC))
@@ -201,14 +206,18 @@ check-route-selftest:
 	sed -e 's/get_ports tuple_ready\]/get_ports tuple_readyy]/' \
 	  -e 's/get_ports {tuple_data\[\*\] tuple_valid}/get_ports {tuple_data[*] tuple_validd}/' \
 	  $(OWN_PROJECT)/constraints/pbs_shredder_func.sdc > $(OWN_DIR)/bad_route.sdc
+	cp $(OWN_LOGS)/5_1_grt.log $(OWN_DIR)/bad_grt.log
+	echo '$(FLOW_GRT_OVERFLOW_SAMPLE)' >> $(OWN_DIR)/bad_grt.log
 	$(OWN_ROUTE) ROUTE_DEF=$(OWN_DIR)/bad_route.def ROUTE_MODE=func ROUTE_LAYOUT=1 \
 	  ROUTE_SDC=$(OWN_DIR)/bad_route.sdc ROUTE_SPEF=$(wildcard $(OWN_ROUTE_SPEF_USED)) \
 	  ROUTE_DRC=$(call own_input,$(OWN_ROUTE_DRC)) \
 	  ROUTE_FLOW_LOGS="$$(ls $(OWN_DIR)/inputs/logs/*.log 2>/dev/null | tr '\n' ' ')" \
+	  $(OWN_ROUTE_GRT) ROUTE_GRT_LOG=$(OWN_DIR)/bad_grt.log \
 	  $(OWN_ROUTE_RUN) > $(OWN_DIR)/bad_route.log 2>&1; status=$$?; \
 	grep -a -E '^(PASS|FAIL|OPEN) |^CHECK_ROUTE' $(OWN_DIR)/bad_route.log; ok=1; \
 	[ $$status -ne 0 ] || ok=0; \
 	for item in $(OWN_ROUTE_MUST_FAIL); do grep -a -q "^FAIL  $$item " $(OWN_DIR)/bad_route.log || ok=0; done; \
+	grep -a -q '^FAIL  global_route_overflow  [1-9][0-9]* tracks over' $(OWN_DIR)/bad_route.log || ok=0; \
 	if [ $$ok -eq 1 ]; then \
 	  echo "self-test passed: the damaged copy fails on $(OWN_ROUTE_MUST_FAIL)"; \
 	else \
