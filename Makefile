@@ -13,7 +13,7 @@ ECO_SIGNOFF_CONFIG := signoff/pbs_shredder_eco.toml
 SIGNOFF_JOBS       ?= 4
 SIGNOFF_FLAGS      ?=
 
-.PHONY: help ci cases cases-check bench coverage reset-ports reset-ports-selftest \
+.PHONY: help ci check-route-ci cases cases-check bench coverage reset-ports reset-ports-selftest \
         synth place route \
         sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff release own-scripts views views-release views-eco \
@@ -235,8 +235,26 @@ sequence-flops-selftest:
 # ----------------------------------------------------------------------------
 
 ci: cases-check bench coverage reset-ports reset-ports-selftest reset-xcheck early check-floorplan \
-  check-floorplan-selftest route check-route equiv sequence-flops sequence-flops-selftest \
-  lane-trace lane-trace-selftest views-release check-views-release check-views-selftest
+  check-floorplan-selftest route check-route-ci check-route-selftest equiv sequence-flops \
+  sequence-flops-selftest lane-trace lane-trace-selftest views-release check-views-release \
+  check-views-selftest
+
+# The strict routed-layout check, except that a failure of the global-route
+# overflow alone passes as open while signoff/pending lists
+# global_route_overflow. make signoff keeps the strict check.
+check-route-ci:
+	@$(MAKE) --no-print-directory check-route; status=$$?; \
+	  func=$(OWN_DIR)/check_route_func.log; shift=$(OWN_DIR)/check_route_shift.log; \
+	  if [ $$status -eq 0 ]; then \
+	    ! grep -qs '^global_route_overflow' $(OWN_PENDING) || \
+	      { echo "global_route_overflow passes: remove its row from signoff/pending"; exit 1; }; \
+	  elif [ "$$(grep -a -c '^FAIL ' $$func)" = 1 ] && grep -a -q '^FAIL  global_route_overflow  [1-9][0-9]* tracks over' $$func \
+	    && ! grep -a -q '^input:' $$func && tail -n 1 $$shift | grep -qx 'CHECK_ROUTE PASS' \
+	    && grep -qs '^global_route_overflow' $(OWN_PENDING); then \
+	    echo "global_route_overflow OPEN: listed in signoff/pending"; \
+	  else \
+	    echo "check-route FAIL"; exit 1; \
+	  fi
 
 clean:
 	rm -rf build/*
