@@ -92,7 +92,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 # Every clock gate is the u_icg cell of a pbs_clock_gate. They all stay, the
 # always-enabled ones too, for the clock tree and the scan test enable.
-set_dont_touch [get_cells *.u_icg]
+set_dont_touch [get_cells -hierarchical u_icg]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
