@@ -129,12 +129,10 @@ set core_words {cfg_ack cfg_rdata cfg_err}
 
 # The netlist joins a unit's path and its register names with a dot.
 # Synthesis reads these constraints with the units still kept as modules,
-# where a slash stands in its place. The registers are named as cells, since
-# the layout swaps them for scan flops, and an exception on the old clock
-# pins was dropped there until the constraints were read again.
-set divider [expr {[llength [get_cells -quiet u_ring.request*]] ? "." : "/"}]
-set ring_handshake [get_cells [lmap word $ring_words {format u_ring%s%s* $divider $word}]]
-set core_handshake [get_cells [lmap word $core_words {format u_config%s%s* $divider $word}]]
+# where a slash stands in its place.
+set divider [expr {[llength [get_pins -quiet u_ring.request*/CLK]] ? "." : "/"}]
+set ring_handshake [get_pins [lmap word $ring_words {format u_ring%s%s*/CLK $divider $word}]]
+set core_handshake [get_pins [lmap word $core_words {format u_config%s%s*/CLK $divider $word}]]
 
 # The clocks meet only in these registers, and each direction is bounded to
 # one core period so that the held words settle before the synchronized
