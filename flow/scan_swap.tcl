@@ -118,3 +118,11 @@ foreach inst [$block getInsts] {
   incr rewired
 }
 utl::info FLW 915 "Clock gates: $gates, test enable moved to test_mode on $rewired."
+
+# ----------------------------------------------------------------------------
+# Constraints again
+# ----------------------------------------------------------------------------
+
+# The swap destroys and creates every flop, which drops the crossing bounds
+# that name the ring handshake registers, so the constraints are read again.
+read_sdc $::env(PBS_FLOW_SDC)
