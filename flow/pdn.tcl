@@ -19,6 +19,85 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # ----------------------------------------------------------------------------
+# M8 strap offset
+# ----------------------------------------------------------------------------
+
+# The strap pairs go where the fewest macro pins with a live net lie under
+# them, at the middle of the widest run of such offsets, so that their via
+# stacks keep off the macros' data pin rows. At the fixed offset of 4.0 um
+# (run R28) pairs lay over the data pins of both lane rows and both bank
+# rows, and overflow edges of the global route lay under them.
+proc m8_offset {width spacing pitch} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core_y0 [[$block getCoreArea] yMin]
+  set m8_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M8]]
+  set step [expr {[lindex [$m8_grid getGridY] 1] - [lindex [$m8_grid getGridY] 0]}]
+  set pair [expr {round((2 * $width + $spacing) * $dbu)}]
+  set half_width [expr {round($width * $dbu / 2)}]
+  set period [expr {round($pitch * $dbu)}]
+
+  # Pin rows, without pins on constant nets
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set constant 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set constant 1
+        }
+      }
+      if {!$constant} {
+        set box [$iterm getBBox]
+        lappend rows [expr {([$box yMin] + [$box yMax]) / 2 - $core_y0}]
+      }
+    }
+  }
+
+  set counts {}
+  for {set offset 0} {$offset < $period} {incr offset $step} {
+    set count 0
+    foreach y $rows {
+      if {($y - $offset + $half_width) % $period < $pair} {
+        incr count
+      }
+    }
+    lappend counts $count
+  }
+
+  # Widest run of the fewest pins, taken round the period
+  set fewest [tcl::mathfunc::min {*}$counts]
+  set size [llength $counts]
+  set best_start 0
+  set best_length 0
+  for {set start 0} {$start < $size} {incr start} {
+    if {[lindex $counts $start] != $fewest || [lindex $counts [expr {($start - 1) % $size}]] == $fewest} {
+      continue
+    }
+    set length 0
+    while {$length < $size && [lindex $counts [expr {($start + $length) % $size}]] == $fewest} {
+      incr length
+    }
+    if {$length > $best_length} {
+      set best_start $start
+      set best_length $length
+    }
+  }
+  set offset [expr {(($best_start + $best_length / 2) % $size) * $step}]
+  utl::info FLW 950 "M8 straps: offset [format %.3f [expr {$offset / double($dbu)}]] um,\
+    [format %d $fewest] macro pins under the pairs, fewest over\
+    [format %.2f [expr {$best_length * $step / double($dbu)}]] um of offsets."
+  return [expr {$offset / double($dbu)}]
+}
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
@@ -36,7 +115,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offs
 # M8 width is also the height of the M6 pads in those stacks, which the deck
 # limits to 640 nm and to odd multiples of 64 nm. A width of 0.8 um gave 200
 # markers of rule M6.W.2 in run R5.
-add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 0.8 -pitch 21.6 -offset 4.0
+set m8_width   0.576
+set m8_spacing 0.8
+set m8_pitch   21.6
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [m8_offset $m8_width $m8_spacing $m8_pitch]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
