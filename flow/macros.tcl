@@ -192,8 +192,7 @@ set band_y1 [expr {$core_y1 - $buffer_h}]
 # the group's channel, which both banks face. Placed on the far side of a
 # bank, their nets crossed it on M6 (runs R15 to R28). The tie cells on the
 # constant write data and mask pins go with them, because the fence would
-# otherwise push them out of the channel, and so do the clock gates that
-# drive these flops alone.
+# otherwise push them out of the channel.
 set inst_by_name [dict create]
 foreach inst [$block getInsts] {
   dict set inst_by_name [string map {\\ ""} [$inst getName]] $inst
@@ -228,38 +227,7 @@ proc pin_side_cells {group} {
       }
     }
   }
-  set cells [lsort -unique $cells]
-
-  # Clock gates that drive these flops alone
-  set gates {}
-  foreach inst $cells {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-      continue
-    }
-    set loads {}
-    set gate ""
-    foreach iterm [[$clock getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set gate [$iterm getInst]
-      } else {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      continue
-    }
-    set inside 1
-    foreach load $loads {
-      if {[lsearch -exact $cells $load] < 0} {
-        set inside 0
-      }
-    }
-    if {$inside} {
-      lappend gates $gate
-    }
-  }
-  return [lsort -unique [concat $cells $gates]]
+  return [lsort -unique $cells]
 }
 
 proc cell_area {insts} {
