@@ -5,7 +5,7 @@
 
 # Hooks are sourced inside a procedure, so what the procedures here share
 # is declared global.
-global block dbu core_x0 site_width m4_origin m4_pitch m5_origin m5_pitch macro_by_name inst_by_name halo
+global block dbu core_x0 site_width m4_origin m4_pitch m5_origin m5_pitch macro_by_name halo
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -25,6 +25,7 @@ proc um {value} {
 # ----------------------------------------------------------------------------
 
 set lane_channel   18.0
+set group_channel  12.0
 set group_pitch    36.0
 set group_margin    8.0
 set tile_gap       12.0
@@ -184,89 +185,6 @@ set band_y0 [expr {$core_y0 + $buffer_h}]
 set band_y1 [expr {$core_y1 - $buffer_h}]
 
 # ----------------------------------------------------------------------------
-# Pin-side cells of the banks
-# ----------------------------------------------------------------------------
-
-# Each group's write data flops, the gates between them and the bank pins,
-# and its read capture flops are found from the bank pins and fenced into
-# the group's channel, which both banks face. Placed on the far side of a
-# bank, their nets crossed it on M6 (runs R15 to R28). The tie cells on the
-# constant write data and mask pins go with them, because the fence would
-# otherwise push them out of the channel.
-set inst_by_name [dict create]
-foreach inst [$block getInsts] {
-  dict set inst_by_name [string map {\\ ""} [$inst getName]] $inst
-}
-
-proc pin_side_cells {group} {
-  set cells {}
-  foreach half {lo hi} {
-    set bank [dict get $::macro_by_name "gen_group\[$group\].u_group.u_bank.u_ram_$half"]
-    set name [$bank getName]
-    set found [concat [get_fanin -to [get_pins $name/wdata_in*] -only_cells] \
-                      [get_fanout -from [get_pins $name/rdata_out*] -only_cells]]
-    foreach iterm [$bank getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-          lappend cells [$driver getInst]
-        }
-      }
-    }
-    foreach cell $found {
-      set cell_name [get_full_name $cell]
-      if {$cell_name eq "" || ![dict exists $::inst_by_name $cell_name]} {
-        continue
-      }
-      set inst [dict get $::inst_by_name $cell_name]
-      if {[[$inst getMaster] getType] ne "BLOCK"} {
-        lappend cells $inst
-      }
-    }
-  }
-  return [lsort -unique $cells]
-}
-
-proc cell_area {insts} {
-  set area 0.0
-  foreach inst $insts {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  return $area
-}
-
-set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
-set bank_w [$bank_master getWidth]
-set bank_h [$bank_master getHeight]
-set density $::env(PLACE_DENSITY)
-
-set pin_side {}
-set pin_side_area 0.0
-for {set group 0} {$group < 8} {incr group} {
-  set cells [pin_side_cells $group]
-  if {[llength $cells] == 0} {
-    utl::error FLW 905 "Group $group has no cells on the bank pins."
-  }
-  lappend pin_side $cells
-  set pin_side_area [expr {max($pin_side_area, [cell_area $cells])}]
-}
-
-# The channel holds the largest group's pin-side cells at the placement
-# density between the halos, and the rest of the pitch goes to the gap
-# between groups, where the other group logic is placed.
-set group_channel [expr {$pin_side_area / ($density * $bank_h) + 2 * [um $halo]}]
-set group_channel [expr {int(ceil($group_channel / $site_width)) * $site_width}]
-if {$group_channel + 2 * $bank_w + 2 * [um $halo] > [um $group_pitch]} {
-  utl::error FLW 906 "A group channel of [expr {$group_channel / double($dbu)}] um does not fit the pitch."
-}
-utl::info FLW 907 "Group channel: [format %.3f [expr {$group_channel / double($dbu)}]] um for\
-  [format %.1f [expr {$pin_side_area / $dbu / $dbu}]] um2 of pin-side cells at density $density."
-
-# ----------------------------------------------------------------------------
 # Reorder banks
 # ----------------------------------------------------------------------------
 
@@ -275,16 +193,18 @@ utl::info FLW 907 "Group channel: [format %.3f [expr {$group_channel / double($d
 # The rows keep a strip for lane logic at the band edges and leave the
 # middle of the band to the crossbar, whose tuple and token buses reach
 # every group.
-set group_w [expr {2 * $bank_w + $group_channel}]
+set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
+set bank_w [$bank_master getWidth]
+set bank_h [$bank_master getHeight]
+set group_w [expr {2 * $bank_w + [um $group_channel]}]
 set groups_x0 [expr {$core_x1 - [um $output_strip] - 3 * [um $group_pitch] - $group_w}]
-set group_channels {}
 
 for {set group 0} {$group < 8} {incr group} {
   set column [expr {$group % 4}]
   set lo_orient [expr {$group < 4 ? "MY" : "R180"}]
   set hi_orient [expr {$group < 4 ? "R0" : "MX"}]
   set x_lo [snap_pin_edge [expr {$groups_x0 + $column * [um $group_pitch]}] $bank_master $lo_orient]
-  set x_hi [snap_pin_edge [expr {$x_lo + $bank_w + $group_channel}] $bank_master $hi_orient]
+  set x_hi [snap_pin_edge [expr {$x_lo + $bank_w + [um $group_channel]}] $bank_master $hi_orient]
   set bank_lo [find_macro "gen_group\[$group\].u_group.u_bank.u_ram_lo" fakeregfile_128x64]
   set bank_hi [find_macro "gen_group\[$group\].u_group.u_bank.u_ram_hi" fakeregfile_128x64]
   if {$group < 4} {
@@ -296,8 +216,6 @@ for {set group 0} {$group < 8} {incr group} {
     place $bank_lo $x_lo $y R180
     place $bank_hi $x_hi $y MX
   }
-  lappend group_channels [list [expr {$x_lo + $bank_w + [um $halo]}] $y \
-                               [expr {$x_hi - [um $halo]}] [expr {$y + $bank_h}]]
 }
 
 if {[dict size $macro_by_name] > 0} {
@@ -317,87 +235,32 @@ foreach mouth $mouths {
 }
 
 # ----------------------------------------------------------------------------
-# Group channel fences
-# ----------------------------------------------------------------------------
-
-for {set group 0} {$group < 8} {incr group} {
-  set region [odb::dbRegion_create $block "group${group}_pins_region"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lindex $group_channels $group]
-  set fence [odb::dbGroup_create $region "group${group}_pins_group"]
-  foreach inst [lindex $pin_side $group] {
-    $fence addInst $inst
-  }
-}
-utl::info FLW 908 "Group channel fences: [join [lmap cells $pin_side {llength $cells}] {, }] cells."
-
-# ----------------------------------------------------------------------------
 # Dispatch region
 # ----------------------------------------------------------------------------
 
 # Dispatch stays at the west end of the band, beside the input pins. Its
-# region holds every dispatch cell at the placement density, with a tenth
-# of its sites left over for the ECO, and the rest of the band stays open
-# to the input and lane logic.
-set eco_share 0.10
+# region is sized to hold its cells at half density, so that the ECO has
+# room, and the rest of the band stays open to the input and lane logic.
 set dispatch_insts {}
+set dispatch_area 0
 foreach inst [$block getInsts] {
   if {[regexp {^u_framer[./]u_dispatch[./]} [string map {\\ ""} [$inst getName]]]} {
     lappend dispatch_insts $inst
+    set master [$inst getMaster]
+    set dispatch_area [expr {$dispatch_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-if {[llength $dispatch_insts] == 0} {
-  utl::error FLW 909 "No dispatch cell in the netlist."
-}
-set dispatch_area   [cell_area $dispatch_insts]
 set dispatch_width  [um 12.0]
-set dispatch_height [expr {round($dispatch_area / $density / (1.0 - $eco_share) / $dispatch_width)}]
+set dispatch_height [expr {round(2.0 * $dispatch_area / $dispatch_width)}]
 set dispatch_y0 [expr {($band_y0 + $band_y1 - $dispatch_height) / 2}]
-set dispatch_x1 [expr {$core_x0 + $dispatch_width}]
-set dispatch_y1 [expr {$dispatch_y0 + $dispatch_height}]
+set dispatch_box [list $core_x0 $dispatch_y0 \
+                      [expr {$core_x0 + $dispatch_width}] [expr {$dispatch_y0 + $dispatch_height}]]
 set region [odb::dbRegion_create $block dispatch_region]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $core_x0 $dispatch_y0 $dispatch_x1 $dispatch_y1
+odb::dbBox_create $region {*}$dispatch_box
 set dispatch_group [odb::dbGroup_create $region dispatch_group]
 foreach inst $dispatch_insts {
   $dispatch_group addInst $inst
 }
 utl::info FLW 904 "Dispatch region: [llength $dispatch_insts] cells,\
-  [format %.1f [expr {$dispatch_area / $dbu / $dbu}]] um2, [format %.1f [expr {$dispatch_height / double($dbu)}]] um tall."
-
-# ----------------------------------------------------------------------------
-# West band
-# ----------------------------------------------------------------------------
-
-# The band west of the middle of the west lane channels is held to the mean
-# cell density of the free core. Without a limit the input, framer and lane
-# logic crowded it (55 to 65%) next to the mouths of lanes 0 and 2, while
-# the band east of those mouths stayed nearly empty (run R28). The placer
-# fills the share of the area that a blockage leaves to its own target
-# density, so the limit is the mean density over that target.
-set macro_area 0.0
-set cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + double([$box dx] + 2 * [um $halo]) * ([$box dy] + 2 * [um $halo])}]
-  } else {
-    lappend cells $inst
-  }
-}
-set free_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
-set mean_density [expr {100.0 * [cell_area $cells] / $free_area}]
-set band_limit   [expr {min(100.0, $mean_density / $density)}]
-
-lassign [lindex $mouths 0] mouth_x0 - mouth_x1
-set west_x1 [expr {($mouth_x0 + $mouth_x1) / 2}]
-set west_boxes [list \
-  [list $core_x0 $band_y0 $west_x1 $dispatch_y0] \
-  [list $core_x0 $dispatch_y1 $west_x1 $band_y1] \
-  [list $dispatch_x1 $dispatch_y0 $west_x1 $dispatch_y1]]
-foreach box $west_boxes {
-  set blockage [odb::dbBlockage_create $block {*}$box]
-  $blockage setMaxDensity $band_limit
-}
-utl::info FLW 916 "West band: [format %.1f $mean_density]% density west of\
-  x = [format %.2f [expr {$west_x1 / double($dbu)}]] um, blockage limit [format %.1f $band_limit]%."
+  [format %.1f [expr {$dispatch_height / double($dbu)}]] um tall."

@@ -131,7 +131,7 @@ rule utilization {
        $percent [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 }
 
-# The dispatch region is the box round the dispatch unit's cells. It
+# The dispatch region is the box round the dispatch unit's registers. It
 # must lie at the west end of the die.
 rule dispatch_room {
   set x0 ""
