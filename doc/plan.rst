@@ -640,8 +640,7 @@ The regions of the core are given in the table below, from north to south.
        for the ECO (section 6.6). Lane logic runs along both edges of the
        band below the tiles, and the crossbar bus along its middle. The eight
        groups sit in the east part as two rows of four, each group's two bank
-       macros mirrored to face a channel that holds the cells on their data
-       pins (section 6.6). The output stage fills a strip along the east
+       macros mirrored to face a logic channel. The output stage fills a strip along the east
        edge.
    * - South row
      - The other lane tiles (2 and 3 at 4 lanes), flipped so that their
@@ -656,7 +655,7 @@ The regions of the core are given in the table below, from north to south.
 
 Macros are placed by script on the manufacturing grid, in R0, MY, MX or R180
 only, with halos, and with soft placement blockages over the channel mouths.
-The same script sets the fences and the density limit of section 6.6. The
+The same script sets the dispatch region of section 6.6. The
 nets of the north and south pins cross the macro rows on M5 to M7, and the
 ring budget of 5 ns leaves ample time for that length.
 
@@ -711,54 +710,21 @@ layer's tracks for what it does not model: 25% on M2 to M4, which carry the
 cell and macro pins and the detours around them, and 15% on M5 to M7, which
 carry no cell pin. Global routing is to end with no edge over that capacity.
 
-6.6 Placement regions
----------------------
-
-The macro placement script derives three kinds of placement region from
-the netlist, so they follow any later netlist. Their sizes in run R31 are
-given in the table below.
-
-==================  =====  =========  ========================================
-Region              Cells  Cell area  Size
-==================  =====  =========  ========================================
-Dispatch            1,249  203.8 µm²  12.0 x 31.4 µm at the west edge
-Group channel       418    69.2 µm²   5.454 µm wide (5.518 µm as placed),
-                                      33.6 µm tall, for each of 8 groups
-West band           --     --         west of x = 43.33 µm, limit 71.5%
-==================  =====  =========  ========================================
+6.6 Dispatch region
+-------------------
 
 The dispatch region is a fence at the west edge of the band, 12 µm wide and
 centred on the band's height. It holds every cell named under
-``u_framer.u_dispatch``. The cells fill it to the placement density of 0.60,
-and a tenth of its sites is kept free for the ECO (section 10), so its area
-is the dispatch cell area divided by 0.60 x 0.90.
+``u_framer.u_dispatch`` at half density, so about half of its sites stay
+free for the ECO (section 10). On the netlist that names every cell under
+its unit's path it holds 1,249 cells and is 34.0 µm tall (run R29). Before
+that netlist only the 255 dispatch flops carried the unit's name, so the
+region was sized from them alone (12 x 15.5 µm, run R28), and the dispatch
+logic and the room for the ECO were never inside it.
 
-Each bank group has a fence over the channel between its two banks, which
-is the pin side of both. It holds the cells found from the bank pins: the
-write data flops and the gates between them and ``wdata_in``, the flops that
-capture ``rdata_out``, the clock gates that drive these flops alone, and
-the tie cells on the constant write data and mask pins. The channel width
-is the largest group's cell area divided by 0.60 and by the bank height of
-33.6 µm, plus the two 1 µm halos, rounded up to the 0.054 µm site. The high
-bank then moves east to the next site that
-puts its pin edge between M5 tracks, where the router's vias stay clear of
-the bank's supply stripes. The group pitch stays 36 µm, so the gap between
-neighbouring groups takes the rest of the pitch (13.6 µm on R31) and holds
-the group's other logic.
-
-The group fences apply to global placement only and are removed before
-legalization. Cells made after the floorplan join no group, so with the
-fences in place the clock tree buffers of the fenced flops and the tie
-cells rebuilt by repair were kept out of the channels (run R30). Tie cells
-on macro pins are then set beside their pins, on the macro's pin side.
-
-The band west of the middle of the west lane channels, outside the dispatch
-region, is limited to the mean cell density of the free core, so that the
-input, framer and lane logic does not crowd the mouths of lanes 0 and 2.
-The placer fills the share of a blockage's area that the limit leaves to
-its own target density, so the limit is the mean density over 0.60 (42.9%
-over 0.60 on R31). It applies to global placement only and is removed
-before legalization, which fails on fixed tap cells under a limit.
+Fences over the bank groups' channels and a density limit on the band
+west of the lane channels were tried in runs R30 and R31 and not kept
+(run record "R30 and R31: bank pin side, M8 offset and the west band").
 
 7. Power grid
 =============
@@ -780,7 +746,7 @@ pair fill the M6 tracks there, and M6 is the only horizontal layer over the
 macros. The grid script therefore counts the macro signal pins that are not
 tied constant under the pairs for every offset on the M8 track steps, and
 takes the middle of the widest run of offsets with the fewest. The counts
-on the macro placement of run R31 are compared in the table below for the
+on the macro placement of run R28 are compared in the table below for the
 former offset and the chosen one.
 
 ===========  ========================  =================  =====
