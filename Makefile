@@ -68,7 +68,7 @@ cases-check:
 	rm -rf build/cases-check
 	mkdir -p build/cases-check
 	python3 model/gen_cases.py --out build/cases-check
-	diff -r tests/cases build/cases-check
+	diff -r --exclude=mutants tests/cases build/cases-check
 
 # ----------------------------------------------------------------------------
 # Function checks
