@@ -23,6 +23,8 @@ help:
 	@echo "ci            what continuous integration runs"
 	@echo "cases         regenerate tests/cases from the reference model"
 	@echo "bench         lock, design and bench checks with mutants"
+	@echo "mutant-equiv  proofs that the two surviving mutants change no output"
+	@echo "mutant-equiv-selftest  the same proofs on two mutants that change outputs"
 	@echo "lane-trace    routed lanes against the reference lane, cycle by cycle"
 	@echo "lane-trace-eco  the same on the ECO netlist (LANE_TRACE_ECO_NETLIST)"
 	@echo "reset-ports   transfers at the edge where each port's logic enters reset"
@@ -47,6 +49,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/reset_sim.mk
 include tools/equiv.mk
+include tools/mutant_equiv.mk
 include tools/views.mk
 include tools/lane_trace.mk
 include scripts/check_floorplan.mk
