@@ -14,6 +14,7 @@ MUTANT_KIT     ?= /opt/orfs/flow/platforms/asap7
 MUTANT_BUDGET  ?= 1800
 MUTANT_THREADS ?= 2
 YOSYS          ?= yosys
+YOSYS_ABC      ?= yosys-abc
 
 MUTANT_RTL := $(shell cd $(MUTANT_PROJECT) && python3 -c 'import json; \
   print(" ".join(json.load(open("design.json"))["files"]))')
@@ -37,17 +38,22 @@ MUTANT_BANK_FILES  := rtl/pbs_pkg.sv rtl/pbs_clock_gate.sv tb/models/fakeregfile
 MUTANT_BANK_EDITED := rtl/pbs_reorder_bank.sv
 MUTANT_BANK_BOXES  := fakeram7_64x256 fakeram7_64x28
 
+# Signal correspondence ran past 5 minutes on the bank's 21,718 latches
+# without ending, so the bank miter goes to PDR unreduced.
+MUTANT_BANK_REDUCE :=
+
 # Lane mutant in lane 0, every macro a box
 MUTANT_LANE_TOP    := pbs_lane
 MUTANT_LANE_PARAMS := -G LANE_INDEX=0
 MUTANT_LANE_FILES  := $(MUTANT_RTL)
 MUTANT_LANE_EDITED := rtl/pbs_lane.sv
 MUTANT_LANE_BOXES  := fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
+MUTANT_LANE_REDUCE := scorr;
 
 mutant_libs = $(MUTANT_CELLS) $(foreach macro,$(MUTANT_$(1)_BOXES),$(MUTANT_KIT)/lib/NLDM/$(macro).lib)
 mutant_liberty = $(subst $(MUTANT_SPACE),$(MUTANT_COMMA) ,$(strip $(foreach lib,$(call mutant_libs,$(1)),'$(lib)')))
 
-.PHONY: mutant-equiv mutant-equiv-selftest
+.PHONY: mutant-equiv mutant-equiv-selftest mutant-pdr mutant-pdr-selftest
 
 # ----------------------------------------------------------------------------
 # Run folder
@@ -122,5 +128,65 @@ mutant-equiv-selftest:
 	  else \
 	    echo "$$unit: exit $$status, or no trace, on a mutant that changes an output"; failed=1; \
 	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "self-test passed"; else echo "self-test failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Model check
+# ----------------------------------------------------------------------------
+
+# Stands in where eqcheck gives no answer. Both word-level references, with
+# the clock gates in front of flops turned into enables and the other gates
+# and the macros cut out to ports, go into one miter that compares every
+# output and macro pin in every cycle from the all-zero start, with every
+# input free. PDR proves it or finds a counterexample.
+MUTANT_PDR_BUDGET ?= 1800
+
+define mutant_miter
+	python3 $(MUTANT_PROJECT)/scripts/ungate_reference.py $(1)/run/in/golden.v $(1)/pdr/gold.v
+	python3 $(MUTANT_PROJECT)/scripts/ungate_reference.py $(1)/mutant_ref.v $(1)/pdr/gate.v
+	cd $(1)/pdr && TMPDIR=/tmp $(YOSYS) -q -l miter.log -p " \
+	  $(foreach lib,$(call mutant_libs,$(2)),read_liberty -lib $(lib);) \
+	  read_verilog -sv -icells gold.v; rename $(MUTANT_$(2)_TOP) gold; \
+	  read_verilog -sv -icells gate.v; rename $(MUTANT_$(2)_TOP) gate; \
+	  expose -evert gold/t:ICGx1_ASAP7_75t_L gate/t:ICGx1_ASAP7_75t_L \
+	    $(foreach box,$(MUTANT_$(2)_BOXES),gold/t:$(box) gate/t:$(box)); \
+	  setundef -zero gold gate; miter -equiv -flatten -make_assert gold gate miter; \
+	  hierarchy -top miter; memory_map; techmap; opt -fast; \
+	  setundef -undriven -zero; setundef -init -zero; dffunmap; delete t:\$$scopeinfo; \
+	  aigmap; opt_clean; write_aiger -zinit miter.aig"
+	cd $(1)/pdr && { /usr/bin/time -f %e -o ../pdr_seconds timeout $(MUTANT_PDR_BUDGET) \
+	  $(YOSYS_ABC) -c "read_aiger miter.aig; strash; $(MUTANT_$(2)_REDUCE) print_stats; \
+	  pdr -T $(MUTANT_PDR_BUDGET); print_status" > pdr.log 2>&1; true; }
+	@if grep -q '^Property proved' $(1)/pdr/pdr.log; then echo proved > $(1)/pdr_result; \
+	elif grep -q 'was asserted in frame' $(1)/pdr/pdr.log; then echo counterexample > $(1)/pdr_result; \
+	else echo undecided > $(1)/pdr_result; fi
+	@grep -E '^(Property|Output|Reached)' $(1)/pdr/pdr.log || true
+	@echo "$(notdir $(1)): $$(cat $(1)/pdr_result) after $$(tail -n 1 $(1)/pdr_seconds) s"
+endef
+
+mutant-pdr:
+	$(call mutant_prepare,$(MUTANT_DIR)/pdr_lane,LANE,$(MUTANT_CASES)/lane_skip_length.sed)
+	mkdir -p $(MUTANT_DIR)/pdr_lane/pdr
+	$(call mutant_miter,$(MUTANT_DIR)/pdr_lane,LANE)
+	$(call mutant_prepare,$(MUTANT_DIR)/pdr_bank,BANK,$(MUTANT_CASES)/bank_write_enable_high.sed)
+	mkdir -p $(MUTANT_DIR)/pdr_bank/pdr
+	$(call mutant_miter,$(MUTANT_DIR)/pdr_bank,BANK)
+	@failed=0; for unit in pdr_lane pdr_bank; do \
+	  result=$$(cat $(MUTANT_DIR)/$$unit/pdr_result); echo "$$unit: $$result"; \
+	  [ "$$result" = proved ] || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "MUTANT PDR PASS"; else echo "MUTANT PDR FAIL"; exit 1; fi
+
+mutant-pdr-selftest:
+	$(call mutant_prepare,$(MUTANT_DIR)/pdr_lane_selftest,LANE,$(MUTANT_CASES)/lane_skip_length_kept.sed)
+	mkdir -p $(MUTANT_DIR)/pdr_lane_selftest/pdr
+	$(call mutant_miter,$(MUTANT_DIR)/pdr_lane_selftest,LANE)
+	$(call mutant_prepare,$(MUTANT_DIR)/pdr_bank_selftest,BANK,$(MUTANT_CASES)/bank_write_enable_low.sed)
+	mkdir -p $(MUTANT_DIR)/pdr_bank_selftest/pdr
+	$(call mutant_miter,$(MUTANT_DIR)/pdr_bank_selftest,BANK)
+	@failed=0; for unit in pdr_lane_selftest pdr_bank_selftest; do \
+	  result=$$(cat $(MUTANT_DIR)/$$unit/pdr_result); echo "$$unit: $$result"; \
+	  [ "$$result" = counterexample ] || failed=1; \
 	done; \
 	if [ $$failed = 0 ]; then echo "self-test passed"; else echo "self-test failed"; exit 1; fi
