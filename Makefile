@@ -25,6 +25,8 @@ help:
 	@echo "bench         lock, design and bench checks with mutants"
 	@echo "mutant-equiv  proofs that the two surviving mutants change no output"
 	@echo "mutant-equiv-selftest  the same proofs on two mutants that change outputs"
+	@echo "mutant-pdr    model check of the same two survivors"
+	@echo "mutant-pdr-selftest  the model check on the two mutants that change outputs"
 	@echo "lane-trace    routed lanes against the reference lane, cycle by cycle"
 	@echo "lane-trace-eco  the same on the ECO netlist (LANE_TRACE_ECO_NETLIST)"
 	@echo "reset-ports   transfers at the edge where each port's logic enters reset"
