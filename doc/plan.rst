@@ -1115,40 +1115,95 @@ and its documentation says what it leaves out.
 11.4 Mutation survivors
 -----------------------
 
-Two mutants of the sign-off mutation check survive every run. In the first,
-the write enable of the low register file in the reorder bank of group 1 is
-held at 1. In the second, the skip step of lane 0 is left out of the logic
-of ``length_next``. Neither changes an output for any input sequence from
-reset or from the all-zero start, as shown below. The check's own proof did
-not finish in its time, so it reports both as survivors within its bars.
+Two mutants of the sign-off mutation check survive every run. In survivor 10
+the write enable of the low register file in the reorder bank of group 1
+(pin ``wen_in`` of ``gen_group[1].u_group.u_bank.u_ram_lo``) is held at 1.
+In survivor 23 ``length_skip`` of lane 0 is held at 0 as the condition of the
+skip branch in the logic of ``length_next`` alone, so that a skip step takes
+the value of the branch below it. Neither changes an output for any input
+sequence from reset or from the all-zero start, as argued below. The check's
+own proof does not finish in its time, so it reports both as survivors
+within its bars, and it will go on doing so, because it reads neither this
+argument nor the proofs at the end of this section.
 
 The bank's clock gate opens for a read, a write or a reset, so the first
 mutant adds a write in every cycle in which the bank is read but not
 written, and in every reset cycle. The write address is ``write_lane`` with
 ``alloc_ptr[write_lane] - 1`` and the data is ``write_payload``.
-``write_lane`` and ``write_payload`` change only with ``write_any``, and the
-``alloc_ptr`` of a lane changes only with its ``write_select``, which also
-sets ``write_any``. Every ``write_any`` is followed in the next cycle by a
-real write of the new lane, pointer and payload. In a cycle without
-``write_valid`` the address and data are therefore those of the last real
-write, and the extra write stores the word that the entry already holds. In
-the second and later cycles of a reset, and from the all-zero start, the
-address is the last entry of lane 0 and the payload is stale. Reset clears
-the pointers and record counts, and a lane's entries are read in order and
-only once they are counted, so that entry is written again before it is
-read.
+``write_payload`` changes only with ``write_any``, ``write_lane`` only with
+``write_any`` or a reset, and the ``alloc_ptr`` of a lane only with a reset or
+its ``write_select``, which also sets ``write_any``. Every ``write_any`` is
+followed in the next cycle by a real write of the new lane, pointer and
+payload. In a cycle without ``write_valid`` the address and data are
+therefore those of the last real write, and the extra write stores the word
+that the entry already holds. In the second and later cycles of a reset,
+and from the all-zero start, the address is the last entry of lane 0 and
+the payload is stale. After the reset no read is made before the first
+write, because a read needs a counted tuple. Reset clears the pointers and
+record counts, and a lane's entries are read in order and only once they
+are counted, so that entry is written again before it is read.
 
 In the second mutant a skip of an unknown length-delimited field that does
-not reach the record end may load ``length_q`` with the length decoded at
-the current position instead of holding it. That step sets ``mode_q`` to
-``MODE_TAG`` and ``check_q`` to ``CHECK_NONE`` in both designs. ``length_q``
-is read only through ``length_zero``, ``chunk_left`` and
-``position_plus_length``, and these reach a register or an output only in
-``MODE_LENGTH`` (the length step, the skip position and the stack limits) or
-with ``check_q`` at ``CHECK_LENGTH`` (the late length check). The only step
-that enters either state loads ``length_q`` in the same cycle, and
-``advance`` enables the three registers together. The changed value is
-therefore overwritten before it is read.
+not reach the record end may load ``length_q`` with ``length_value``, the
+length decoded at the current position, where the design holds it. That
+step sets ``mode_q`` to ``MODE_TAG`` and ``check_q`` to ``CHECK_NONE`` in
+both designs. ``length_q`` is read only through ``length_zero``,
+``position_plus_length`` and ``chunk_left``. ``length_zero`` and
+``position_plus_length`` reach a register or an output only in
+``MODE_LENGTH`` (the length step, the skip position and the stack limits)
+or with ``check_q`` at ``CHECK_LENGTH`` (the late length check), and so does
+``chunk_left`` through the chunk step. The only step that enters either
+state loads ``length_q`` in the same cycle, and ``advance`` enables the three
+registers together.
+
+``chunk_left`` also reaches ``p1_count`` outside these states. It equals
+``length_q`` in every mode but ``MODE_CHUNK``, and ``p1_count`` is loaded
+with ``chunk_count`` at every advance whose ``item_kind`` is ``ITEM_FIELD`` or
+``ITEM_CHUNK``. The first field step after such a skip therefore loads
+another ``p1_count`` in the mutant. ``p1_count`` is read only by
+``chunk_value``, which reaches ``staged_value`` only while ``p1_item`` is
+``ITEM_CHUNK``. ``p1_item`` takes ``ITEM_CHUNK`` only at an advance whose
+``item_kind`` is ``ITEM_CHUNK``, and that advance loads ``p1_count`` again.
+A chunk item is made only in ``MODE_LENGTH``, where ``chunk_left`` is the
+``length_q`` of the step that entered it, or in ``MODE_CHUNK``, where it is
+``left_q``, which only chunk steps load. The ``p1_count`` that is read is
+therefore the same in both designs, and every changed value is overwritten
+before it is read.
+
+Each mutant is written as an edit in ``tests/cases/mutants`` and applied to a
+copy of the RTL, and ``make mutant-equiv`` compares the edited unit with the
+unchanged one from reset. The units are the smallest that contain each
+mutant, as given in the table below. Their inputs, the unit's own reset
+among them, are free after the reset, which is a superset of what the block
+drives into them, so a proof of a unit also holds inside the block. Both
+designs start from the same power-up state.
+
+=======================  ===============================================  ==========================
+Survivor                 Unit                                             Macros
+=======================  ===============================================  ==========================
+10 (bank write enable)   ``pbs_group`` with ``N_LANES = 4``,              Register files built from
+                         ``GROUP_INDEX = 1``                              their behavioral model
+23 (skip length)         ``pbs_lane`` with ``LANE_INDEX = 0``             Compared at their pins
+=======================  ===============================================  ==========================
+
+The mutant on a register file pin cannot be judged with the register file as
+a box, so that unit holds the model of the register file that sign-off
+simulates, and the proof does not cover the macro's own view.
+``make mutant-equiv-selftest`` runs the same proofs on two edits that do
+change an output, the write enable held at 0 and a skip step that loads the
+length and stays in ``MODE_LENGTH``, and passes only when both end not
+equivalent with a counterexample.
+
+Both checks were run on the RTL of release 1.0 (record "M3 to M7: the two
+mutation survivors"). ``make mutant-equiv`` reaches no answer on either
+survivor. Both proofs end with exit 2, undecided, because the checker finds
+no relation for registers that equal their partners only under a condition
+on the control state, so the target fails. ``make mutant-pdr`` runs a model
+check in their place, a miter of the two units from the all-zero start with
+every input free, solved by PDR. It proves survivor 23 equivalent. On
+survivor 10 it also ends undecided, at its limit of 1,800 s, so that
+survivor rests on the argument above alone. Both self-tests pass, and each
+check ends with a counterexample on each changed-output edit.
 
 11.5 Sign-off
 -------------

@@ -67,6 +67,11 @@ Q1   2026-12-24  synthesis           +0.9    --      --       --        --   -- 
 E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 2
 E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
 E3   2026-12-24  ECO, GDS            -16.3   --      -2.7     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
+M3   2026-12-25  mutants             --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 2
+M4   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
+M5   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
+M6   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
+M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R28 for the released

@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. m3_mutant_survivors.rst
+.. Proofs of the two mutation survivors
+.. ===========================================================================
+
+====================================
+M3 to M7: the two mutation survivors
+====================================
+
+1. Runs
+=======
+
+All runs are on the RTL of release 1.0 (commit ``a06ffd7``), which no later
+commit changes, and are listed in the table below. The proofs and their self-tests are described in the plan, section
+11.4.
+
+=====  ===================================  ===========================================
+Run    Command                              Threads
+=====  ===================================  ===========================================
+M3     ``signoff run ... --only mutants``   3 (``-j 3``)
+M4     ``make mutant-equiv``                2 (``MUTANT_THREADS``), 1,800 s budget each
+M5     ``make mutant-equiv-selftest``       2, 1,800 s budget each
+M6     ``make mutant-pdr``                  1, 1,800 s budget each
+M7     ``make mutant-pdr-selftest``         1, 1,800 s budget each
+=====  ===================================  ===========================================
+
+2. Survivors
+============
+
+M3 passed in 461 s and named the two survivors of earlier runs exactly::
+
+    note: survivor 10 (all): rtl/pbs_reorder_bank.sv:32: gen_group[1].u_group.write_valid
+      stuck at 1 at pin wen_in of gen_group[1].u_group.u_bank.u_ram_lo
+    note: survivor 23 (all): rtl/pbs_lane.sv:788: gen_lane[0].u_lane.length_skip stuck at 0
+      as the condition of 'end else if (length_skip) begin', in the logic of
+      gen_lane[0].u_lane.length_next
+
+Each is written as a sed edit in ``tests/cases/mutants``. The lane edit adds,
+inside the skip branch, the load that the ``ready`` branch below it makes,
+under that branch's conditions.
+
+3. Equivalence proofs
+=====================
+
+Neither proof of M4 reached an answer. The bank proof reads::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (8192):
+      _4118_[0]:data, _4118_[1]:data, _4118_[2]:data, _4118_[3]:data and 8188 more
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up
+      its share at 1652 s; no-proof no relation between the registers was found
+
+The 8,192 points are the words of the low register file, which the mutant
+rewrites in reset cycles. The lane proof names the 12 bits of ``length_q``
+in the same way. In M5 both changed-output edits ended not equivalent, with
+a trace, the bank on output bit ``slot[14]`` and the lane on the schema
+table's ``ce_in`` pin.
+
+M4 took 47 minutes in all. Earlier trials of both proofs with budgets of
+600 and 1,500 s, with the golden also lowered and with other power-up
+settings, ended the same way, with exit 2.
+
+4. Model check
+==============
+
+M6 builds one miter of each unit's two references and runs PDR on it. The
+lane miter has 4,266 latches, 1,947 after signal correspondence, and PDR
+proved it in 13.1 s in all::
+
+    miter : i/o =  880/    2  lat = 1947  and =  21625  lev = 52
+    Invariant F[3] : 25 clauses with 0 flops (out of 1947) (cex = 0, ave = 59.34)
+    Property proved.  Time =     0.25 sec
+
+The bank miter has 21,718 latches, most of them the register file words of
+both designs. Signal correspondence did not end within 5
+minutes of a trial, so the bank goes to PDR unreduced. PDR reached frame 9,
+with 4,288 clauses, when the time limit stopped it at 1,800 s, and the result
+is undecided.
+
+In M7 both changed-output edits gave a counterexample at frame 8, the lane
+after 206.6 s and the bank after 30.5 s.
+
+5. Results
+==========
+
+The results are given in the table below.
+
+=========  ========================  ========================  ===============================
+Survivor   Proof (M4)                Model check (M6)          Self-tests (M5, M7)
+=========  ========================  ========================  ===============================
+10, bank   exit 2 after 1,653.5 s    undecided after 1,800 s   Not equivalent in both, as due
+23, lane   exit 2 after 1,173.3 s    proved after 13.1 s       Not equivalent in both, as due
+=========  ========================  ========================  ===============================
+
+6. Not run
+==========
+
+Neither check covers the register file macro's own view, only the model
+that sign-off simulates. Every x value of the references is set to 0 in
+the model check, as it is in the lowered mutant of the proofs. The
+sign-off mutation check still lists both mutants as survivors, because it
+reads none of these results. No whole sign-off run was made.
