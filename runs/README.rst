@@ -69,6 +69,11 @@ E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    -- 
 E3   2026-12-24  ECO, GDS            -16.3   --      -2.7     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
 R30  2026-12-25  global route        -8.9    -8.9    +7.8     6         --   --         --       R30 and R31: bank pin side, M8 offset and the west band, section 5
 R31  2026-12-25  global route        -2.2    -2.2    +6.5     1         --   --         --       R30 and R31: bank pin side, M8 offset and the west band, section 5
+M3   2026-12-25  mutants             --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 2
+M4   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
+M5   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
+M6   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
+M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R28 for the released
