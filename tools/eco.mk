@@ -15,6 +15,10 @@ ECO_SYNTH_DIR    ?= $(ECO_PROJECT)/build/eco/synth
 ECO_WORK         ?= $(ECO_PROJECT)/build/eco/flow
 ECO_VARIANT      ?= eco
 ECO_THREADS      ?= 4
+ECO_CLOCK_LEAF   ?= register
+ECO_HOLD_MARGIN  ?= 9
+ECO_RESIZE_LIMIT ?= 80
+ECO_PATCH_ARGS   ?=
 ECO_KIT          ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 LAYPNR           ?= /usr/local/bin/laypnr
 
@@ -39,8 +43,8 @@ ECO_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(ECO_RELEASE)/6_final.v SDC_FILE=$(ECO_PROJECT)/constraints/pbs_shredder_func.sdc
 
 # $(1) step script, $(2) input database, $(3) log name
-ECO_STEP = ECO_INPUT=$(2) ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl \
-  ECO_FRAMER_CELLS=$(ECO_RESULTS)/eco_framer_cells.txt ECO_PROJECT=$(ECO_PROJECT) \
+ECO_STEP = ECO_INPUT=$(2) ECO_EDITS=$(ECO_RESULTS)/eco_edits.tcl ECO_PROJECT=$(ECO_PROJECT) \
+  ECO_CLOCK_LEAF=$(ECO_CLOCK_LEAF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RESIZE_LIMIT=$(ECO_RESIZE_LIMIT) \
   $(ECO_FLOW_MAKE) run RUN_SCRIPT=$(ECO_PROJECT)/flow/$(1) RUN_LOG_NAME_STEM=$(3) > /dev/null \
   || { tail -n 30 $(ECO_LOGS)/$(3).log; exit 1; }
 
@@ -81,8 +85,7 @@ eco-start:
 
 eco-patch: $(ECO_NETLIST)
 	python3 $(ECO_PROJECT)/scripts/eco_patch.py --new $(ECO_NETLIST) --old $(ECO_RESULTS)/eco_0_start.v \
-	  --lib $(ECO_SS_LIBS) --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_REPORTS)/eco_patch.rpt \
-	  --framer-cells $(ECO_RESULTS)/eco_framer_cells.txt
+	  --lib $(ECO_SS_LIBS) --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_REPORTS)/eco_patch.rpt $(ECO_PATCH_ARGS)
 	$(call ECO_STEP,eco_patch.tcl,eco_0_start,eco_1_patch)
 
 eco-place:
@@ -91,8 +94,10 @@ eco-place:
 eco-route:
 	$(call ECO_STEP,eco_route.tcl,eco_2_place,eco_3_route)
 
+# The repaired database's own netlist, without fill, for the region check
 eco-repair:
 	$(call ECO_STEP,eco_repair.tcl,eco_3_route,eco_4_repair)
+	ECO_NETLIST=$(ECO_RESULTS)/eco_4_repair.v $(call ECO_STEP,eco_netlist.tcl,eco_4_repair,eco_4_netlist)
 
 # The repaired database is the flow's last stage, whose report writes the
 # DEF, netlist and parasitics, and whose merge writes the GDS.
