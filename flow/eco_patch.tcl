@@ -193,13 +193,15 @@ proc gates_fed {inst} {
   return $gates
 }
 
-# The leaf that clocks most of the gates the register feeds, then the
-# nearest leaf of a dispatch register. Sharing the gates' leaf keeps the
-# early gate clock from shortening the path into their enables.
+# With ECO_CLOCK_LEAF gates, the leaf that clocks most of the gates the
+# register feeds, which gives the paths into their enables the gates' early
+# clock. Otherwise, and where no gate leaf is found, the nearest leaf of a
+# dispatch register, which keeps the register skew of the tree.
 proc leaf_net_for {inst} {
   lassign [$inst getLocation] x y
   set counts [dict create]
-  foreach gate [gates_fed $inst] {
+  set gates [expr {$::env(ECO_CLOCK_LEAF) eq "gates" ? [gates_fed $inst] : {}}]
+  foreach gate $gates {
     set net [[$gate findITerm CLK] getNet]
     if {$net ne "NULL" && [clock_leaf $net]} {
       dict incr counts [$net getName]
@@ -248,9 +250,10 @@ foreach inst $registers {
 # Scan chain of the new registers
 # ----------------------------------------------------------------------------
 
-# The new registers go into the clk_core chain whose flop lies nearest to
-# them, just ahead of that flop, in order of distance from the link's
-# driver. Every SDFH stage inverts, and the chain list gives each stage, so
+# The new registers go into the clk_core chain whose framer flop lies
+# nearest to them, just ahead of that flop, in order of distance from the
+# link's driver. The link's driver must be a framer flop too, so that no
+# scan connection outside the framer changes. Every SDFH stage inverts, and the chain list gives each stage, so
 # the shift bench follows the longer chain without other changes.
 set chain_file [file join $::env(WORK_HOME) scan_chains.txt]
 set stream [open $chain_file]
@@ -282,11 +285,13 @@ if {[llength $registers] > 0} {
   set link ""
   foreach inst [$block getInsts] {
     set name [clean_name [$inst getName]]
-    if {![dict exists $chain_of $name] || [lsearch -exact $registers $inst] >= 0} {
+    if {![dict exists $chain_of $name] || [lsearch -exact $registers $inst] >= 0 ||
+        ![string match {u_framer.*} $name]} {
       continue
     }
     set link_net [[$inst findITerm SI] getNet]
-    if {$link_net eq "NULL" || [net_driver $link_net] eq ""} {
+    if {$link_net eq "NULL" || [net_driver $link_net] eq "" ||
+        ![string match {u_framer.*} [clean_name [[[net_driver $link_net] getInst] getName]]]} {
       continue
     }
     set far [distance $inst $mid_x $mid_y]

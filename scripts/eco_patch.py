@@ -294,72 +294,6 @@ def endpoints(netlist, cells):
 
 
 # ----------------------------------------------------------------------------
-# Patch
-# ----------------------------------------------------------------------------
-
-
-# ----------------------------------------------------------------------------
-# Framer cells
-# ----------------------------------------------------------------------------
-
-def scope_cells(netlist, cells, scope):
-    """Cells of one module in a flat netlist: its registers, cells named
-    under it, and logic whose every load is such a cell. Clock gates belong
-    to it when every register they clock does, and nothing on a clock pin
-    does."""
-    gates = {}
-    for name, (master, pins) in netlist.instances.items():
-        if "GCLK" in pins:
-            sinks, queue = [], list(pins["GCLK"])
-            while queue:
-                net = queue.pop()
-                for load, pin in netlist.loads.get(net, []):
-                    load_master, load_pins = netlist.instances[load]
-                    if re.match(r"^(BUF|INV|CKINV|HB)", load_master):
-                        queue.extend(n for p, ns in load_pins.items()
-                                     if p not in cells[load_master].inputs for n in ns)
-                    else:
-                        sinks.append(load)
-            gates[name] = bool(sinks) and all(sink.startswith(scope) for sink in sinks)
-    owned = {}
-
-    def decide(name):
-        stack = [name]
-        while stack:
-            current = stack[-1]
-            if current in owned:
-                stack.pop()
-                continue
-            master, pins = netlist.instances[current]
-            cell = cells[master]
-            if current.startswith(scope):
-                owned[current] = True
-            elif current in gates:
-                owned[current] = gates[current]
-            elif cell.sequential or cell.buses:
-                owned[current] = False
-            if current in owned:
-                stack.pop()
-                continue
-            loads = [load for p in cell.outputs for n in pins.get(p, [])
-                     for load in netlist.loads.get(n, [])]
-            outputs_to_ports = any(netlist.ports.get(n) for p in cell.outputs for n in pins.get(p, []))
-            if not loads or outputs_to_ports or any(pin in CLOCK_PINS for _, pin in loads):
-                owned[current] = False
-                stack.pop()
-                continue
-            todo = [load for load, _ in loads if load not in owned]
-            if todo:
-                stack.extend(todo)
-                continue
-            owned[current] = all(owned[load] for load, _ in loads)
-            stack.pop()
-        return owned[name]
-
-    return {name for name in netlist.instances if decide(name)}
-
-
-# ----------------------------------------------------------------------------
 # Patch search
 # ----------------------------------------------------------------------------
 
@@ -393,18 +327,23 @@ class Patch:
     """Rewires the database netlist, a net at a time, until every compare
     point has the new netlist's function. Each step moves the loads of one
     net to a copy of a new-netlist net, built from existing functions where
-    they exist."""
+    they exist. The copies tap nets that a cell under the scope drives, and
+    the scope's inputs only for values that come from outside it. Only loads
+    under the scope are moved, so every other cell keeps its connections."""
 
-    def __init__(self, old, new, cells, old_sim, new_sim, new_points, old_points, mask, prefix):
+    def __init__(self, old, new, cells, old_sim, new_sim, new_points, old_points, mask, prefix, scope, inputs):
         self.old, self.new, self.cells = old, new, cells
         self.old_sim, self.new_sim = old_sim, new_sim
         self.new_points, self.old_points = new_points, old_points
-        self.mask, self.prefix = mask, prefix
+        self.mask, self.prefix, self.scope = mask, prefix, scope
+        self.enter_inputs = inputs
+        self.outside_memo = {}
+        self.refused = set()
         self.added, self.nets_made, self.reconnect, self.log = [], [], [], []
         self.removed_masters = {}
         self.counter = 0
-        self.built = {}
         self.registers = []
+        self.resubstitutes = {}
         self.expected = {point: new_sim.value(net) for point, (_, net) in new_points.items()}
         self.original_loads = {net: list(loads) for net, loads in old.loads.items()}
         for net in list(old.drivers):
@@ -425,10 +364,34 @@ class Patch:
             return nets[0]
         return nets[len(nets) - 1 - int(key.split("[")[1].rstrip("]"))]
 
+    def owned_net(self, net):
+        driver = self.old.drivers.get(net)
+        if driver is not None and driver[0].startswith(self.scope):
+            return True
+        return (self.enter_inputs and net in self.original_loads
+                and any(instance.startswith(self.scope) for instance, _ in self.original_loads[net])
+                and self.from_outside(net))
+
+    # An input is tapped only for a value that comes from a register or port
+    # outside the scope. Logic outside that reads only registers of the
+    # scope is built again inside it.
+    def from_outside(self, net):
+        if net not in self.outside_memo:
+            leaves = []
+            for cone_net in fanin_cone(self.old, self.cells, [net]):
+                driver = self.old.drivers.get(cone_net)
+                if driver is None:
+                    leaves.append(cone_net)
+                elif not is_logic(self.old, self.cells, cone_net):
+                    leaves.append(driver[0])
+            self.outside_memo[net] = any(not leaf.startswith(self.scope) and not leaf.startswith("1'")
+                                         for leaf in leaves)
+        return self.outside_memo[net]
+
     def index_values(self):
         self.by_value = {}
         for net, value in self.old_sim.values.items():
-            if net.startswith("1'"):
+            if net.startswith("1'") or not self.owned_net(net):
                 continue
             if value not in self.by_value or preferred(self.old, self.cells, net) < preferred(self.old, self.cells, self.by_value[value]):
                 self.by_value[value] = net
@@ -437,7 +400,8 @@ class Patch:
             self.points_of[self.point_net(point)].append(point)
 
     def wrong_points(self):
-        return [p for p in self.new_points if self.old_sim.value(self.point_net(p)) != self.expected[p]]
+        return [p for p in self.new_points
+                if p in self.old_points and self.old_sim.value(self.point_net(p)) != self.expected[p]]
 
     def fanout_closure(self, net):
         order, seen, stack = [], {net}, [net]
@@ -456,11 +420,49 @@ class Patch:
                             stack.append(out)
         return order
 
+    # Loads outside the scope stay on the target, so only the loads under
+    # it are tried on the new value.
+    def scope_loads(self, net):
+        original = self.original_loads.get(net, [])
+        return [load for load in self.old.loads.get(net, [])
+                if load in original and load[0].startswith(self.scope)]
+
+    def load_closure(self, loads):
+        order, seen = [], set()
+        for instance, _ in loads:
+            for out in self.outputs_of(instance):
+                for net in self.fanout_closure(out):
+                    if net not in seen:
+                        seen.add(net)
+                        order.append(net)
+        return order
+
+    def load_points(self, net, loads):
+        moved = set(loads)
+        return [p for p in self.points_of.get(net, []) if (self.old_points[p][0], p.rsplit("/", 1)[1]) in moved]
+
+    def set_pin(self, instance, pin, net):
+        nets = self.old.instances[instance][1][pin.split("[")[0]]
+        index = 0 if len(nets) == 1 else len(nets) - 1 - int(pin.split("[")[1].rstrip("]"))
+        previous, nets[index] = nets[index], net
+        return previous
+
+    def trial_loads(self, target, value, closure, loads):
+        wrong = sum(1 for p in self.load_points(target, loads) if value != self.expected[p])
+        self.old_sim.values["\\trial"] = value
+        previous = [self.set_pin(instance, pin, "\\trial") for instance, pin in loads]
+        wrong += self.trial(None, None, closure)
+        for (instance, pin), net in zip(loads, previous):
+            self.set_pin(instance, pin, net)
+        del self.old_sim.values["\\trial"]
+        return wrong
+
     def trial(self, net, value, closure):
         saved = {n: self.old_sim.values.get(n) for n in closure}
         for n in closure:
             self.old_sim.values.pop(n, None)
-        self.old_sim.values[net] = value
+        if net is not None:
+            self.old_sim.values[net] = value
         wrong = 0
         for n in closure:
             for point in self.points_of.get(n, []):
@@ -483,8 +485,10 @@ class Patch:
             memo[net] = 1
         else:
             memo[net] = 1000
-            master, pins = self.new.instances[self.new.drivers[net][0]]
-            memo[net] = 1 + sum(self.cost(n, memo) for p in self.cells[master].inputs for n in pins.get(p, []))
+            driver = self.new.drivers.get(net)
+            if driver is not None and not self.cells[self.new.instances[driver[0]][0]].sequential:
+                master, pins = self.new.instances[driver[0]]
+                memo[net] = 1 + sum(self.cost(n, memo) for p in self.cells[master].inputs for n in pins.get(p, []))
         return memo[net]
 
     # Search
@@ -498,23 +502,34 @@ class Patch:
             step += 1
             old_cone = fanin_cone(self.old, self.cells, [self.point_net(p) for p in wrong])
             new_cone = fanin_cone(self.new, self.cells, [self.new_points[p][1] for p in wrong])
-            replacements = [(n, self.new_sim.value(n)) for n in new_cone if is_logic(self.new, self.cells, n)]
-            memo = {}
+            memo, reach = {}, {}
+            self.resubstitutes = {}
+            replacements = [(n, self.new_sim.value(n)) for n in new_cone
+                            if is_logic(self.new, self.cells, n) and self.can_make(n, reach)]
             best = None
             for target in sorted(old_cone):
-                if not is_logic(self.old, self.cells, target):
+                if not is_logic(self.old, self.cells, target) or self.old.ports.get(target):
                     continue
-                closure = self.fanout_closure(target)
+                loads = self.scope_loads(target)
+                if not loads:
+                    continue
+                partial = len(loads) < len(self.old.loads.get(target, []))
+                closure = self.load_closure(loads) if partial else self.fanout_closure(target)
+                current = self.old_sim.values[target]
                 before = sum(1 for n in closure for p in self.points_of.get(n, [])
                              if self.old_sim.value(n) != self.expected[p])
+                if partial:
+                    before += sum(1 for p in self.load_points(target, loads) if current != self.expected[p])
                 if before == 0:
                     continue
-                current = self.old_sim.values[target]
                 ranked = sorted(replacements, key=lambda item: (item[1] ^ current).bit_count())
                 for net, value in ranked[:candidates]:
-                    if value == current:
+                    if value == current or (target, net) in self.refused:
                         continue
-                    after = self.trial(target, value, closure)
+                    if partial:
+                        after = self.trial_loads(target, value, closure, loads)
+                    else:
+                        after = self.trial(target, value, closure)
                     gain = before - after
                     if gain <= 0:
                         continue
@@ -527,9 +542,11 @@ class Patch:
                     self.substitute_point(point)
                 continue
             (gain, cost, _), target, net = best
+            if not self.substitute(target, net):
+                self.refused.add((target, net))
+                continue
             self.log.append(f"step {step}: {len(wrong)} points wrong, net {target} takes new net {net} "
                             f"({gain} points right, {-cost} cells)")
-            self.substitute(target, net)
 
     # Edits
 
@@ -550,49 +567,170 @@ class Patch:
         return name
 
     def build(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            value = self.new_sim.value(current)
-            if value in self.by_value:
-                self.built[current] = self.by_value[value]
-                stack.pop()
-                continue
-            inverse = self.mask ^ value
-            if inverse in self.by_value:
+        made = self.make(net)
+        if made is None:
+            sys.exit(f"net {net} of the new netlist cannot be built from nets driven under {self.scope}")
+        return made
+
+    def made_net(self, value):
+        out = self.name("net")
+        self.nets_made.append(out)
+        self.old_sim.values[out] = value
+        self.by_value.setdefault(value, out)
+        return out
+
+    def literal(self, value):
+        if value in self.by_value:
+            return self.by_value[value]
+        out = self.made_net(value)
+        self.add_cell("INVx1_ASAP7_75t_L", {"A": self.by_value[self.mask ^ value], "Y": out})
+        return out
+
+    def buildable(self, net, memo):
+        if net not in memo:
+            memo[net] = False
+            value = self.new_sim.value(net)
+            if value in self.by_value or (self.mask ^ value) in self.by_value or value in (0, self.mask):
+                memo[net] = True
+            else:
+                driver = self.new.drivers.get(net)
+                if driver is not None:
+                    master, pins = self.new.instances[driver[0]]
+                    if not self.cells[master].sequential and not self.cells[master].buses:
+                        inputs = [self.buildable(n, memo) for p in self.cells[master].inputs
+                                  for n in pins.get(p, [])]
+                        memo[net] = all(inputs) or self.cofactor_plan(net, memo) is not None
+        return memo[net]
+
+    def make(self, net, memo=None):
+        memo = {} if memo is None else memo
+        value = self.new_sim.value(net)
+        if value in self.by_value or (self.mask ^ value) in self.by_value:
+            return self.literal(value)
+
+        # Tie cells of the layout have no unit path, so the patch makes its own.
+        if value == 0 or value == self.mask:
+            out = self.made_net(value)
+            if value:
+                self.add_cell("TIEHIx1_ASAP7_75t_L", {"H": out})
+            else:
+                self.add_cell("TIELOx1_ASAP7_75t_L", {"L": out})
+            return out
+
+        # A cone that reaches a register or port outside the scope is made
+        # from two nets of the scope instead, where such a pair exists.
+        if not self.buildable(net, memo):
+            return self.resubstitute(value)
+        plan = self.cofactor_plan(net, memo)
+        if plan is not None:
+            return self.cofactor(net, memo, plan)
+
+        master, pins = self.new.instances[self.new.drivers[net][0]]
+        connections = {}
+        for pin in self.cells[master].inputs:
+            if pins.get(pin):
+                connections[pin] = self.make(pins[pin][0], memo)
+                if connections[pin] is None:
+                    return None
+        for output in self.cells[master].outputs:
+            if pins.get(output):
+                output_value = self.new_sim.value(pins[output][0])
                 out = self.name("net")
                 self.nets_made.append(out)
-                self.add_cell("INVx1_ASAP7_75t_L", {"A": self.by_value[inverse], "Y": out})
-                self.old_sim.values[out] = value
-                self.by_value[value] = out
-                stack.pop()
-                continue
-            if value == 0 or value == self.mask:
-                sys.exit(f"constant {current} has no tie net in the database")
-            master, pins = self.new.instances[self.new.drivers[current][0]]
-            pending = [n for p in self.cells[master].inputs for n in pins.get(p, [])
-                       if self.new_sim.value(n) not in self.by_value]
-            if pending:
-                stack.extend(pending)
-                continue
-            connections = {p: self.by_value[self.new_sim.value(pins[p][0])]
-                           for p in self.cells[master].inputs if pins.get(p)}
-            for output in self.cells[master].outputs:
-                if pins.get(output):
-                    out = self.name("net")
-                    self.nets_made.append(out)
-                    connections[output] = out
-                    output_value = self.new_sim.value(pins[output][0])
-                    self.old_sim.values[out] = output_value
-                    self.by_value.setdefault(output_value, out)
-            self.add_cell(master, connections)
-            stack.pop()
-        return self.by_value[self.new_sim.value(net)]
+                connections[output] = out
+                self.old_sim.values[out] = output_value
+                self.by_value.setdefault(output_value, out)
+        self.add_cell(master, connections)
+        return self.by_value[value]
+
+    def can_make(self, net, memo):
+        if self.buildable(net, memo):
+            return True
+        value = self.new_sim.value(net)
+        if value not in self.resubstitutes:
+            self.resubstitutes[value] = self.resubstitute(value, dry=True)
+        return self.resubstitutes[value]
+
+    # A gate whose inputs from outside the scope reach it only together:
+    # the gate with those inputs tied, and then AND or OR with a net of the
+    # scope that carries their joint value
+    def cofactor_plan(self, net, memo):
+        driver = self.new.drivers.get(net)
+        if driver is None:
+            return None
+        master, pins = self.new.instances[driver[0]]
+        cell = self.cells[master]
+        outputs = [p for p in cell.outputs if pins.get(p)]
+        if cell.sequential or cell.buses or len(outputs) != 1:
+            return None
+        inputs = [p for p in cell.inputs if pins.get(p)]
+        outside = [p for p in inputs if not self.buildable(pins[p][0], memo)]
+        if not outside or len(outside) == len(inputs):
+            return None
+        if "literals" not in memo:
+            memo["literals"] = set(self.by_value) | {self.mask ^ v for v in self.by_value}
+        value = self.new_sim.value(net)
+        for tie, gate in ((self.mask, "AND2x2_ASAP7_75t_L"), (0, "OR2x2_ASAP7_75t_L")):
+            values = {p: tie if p in outside else self.new_sim.value(pins[p][0]) for p in inputs}
+            values.update({p: 0 for p in cell.inputs if p not in values})
+            rest = self.new_sim.function(master, outputs[0])(values, self.mask)
+            joint = tie
+            for p in outside:
+                joint = joint & self.new_sim.value(pins[p][0]) if tie else joint | self.new_sim.value(pins[p][0])
+            if joint in memo["literals"] and (rest & joint if tie else rest | joint) == value:
+                return master, pins, inputs, outside, outputs[0], tie, gate, rest, joint
+        return None
+
+    def cofactor(self, net, memo, plan):
+        master, pins, inputs, outside, output, tie, gate, rest, joint = plan
+        connections = {p: (self.make(self.tie_net(tie)) if p in outside else self.make(pins[p][0], memo))
+                       for p in inputs}
+        if any(net is None for net in connections.values()):
+            return None
+        connections[output] = self.made_net(rest)
+        self.add_cell(master, connections)
+        out = self.made_net(self.new_sim.value(net))
+        self.add_cell(gate, {"A": connections[output], "B": self.literal(joint), "Y": out})
+        self.log.append(f"{net}: {master} with {len(outside)} inputs from outside the scope tied, "
+                        f"then {gate[:3]} with a net of the scope")
+        return out
+
+    def tie_net(self, value):
+        return "1'b1" if value else "1'b0"
+
+    def resubstitute(self, value, tries=64, dry=False):
+        # value = a & b, or its complement as a | b, over nets of either
+        # polarity that the scope already drives. A value that is rarely 0
+        # or 1 can match a wrong pair on every pattern, so it is left out.
+        ones = value.bit_count()
+        if min(ones, self.mask.bit_length() - ones) < self.mask.bit_length() // 64:
+            return False if dry else None
+        literals = set(self.by_value) | {self.mask ^ v for v in self.by_value}
+        for target, gate in ((value, "AND2x2_ASAP7_75t_L"), (self.mask ^ value, "OR2x2_ASAP7_75t_L")):
+            covers = sorted((v for v in literals if v & target == target and v != self.mask),
+                            key=lambda v: v.bit_count())[:tries]
+            for index, first in enumerate(covers):
+                for second in covers[index + 1:]:
+                    if first & second != target:
+                        continue
+                    if dry:
+                        return True
+                    if gate.startswith("AND"):
+                        inputs = (first, second)
+                    else:
+                        inputs = (self.mask ^ first, self.mask ^ second)
+                    out = self.made_net(value)
+                    self.add_cell(gate, {"A": self.literal(inputs[0]), "B": self.literal(inputs[1]), "Y": out})
+                    self.log.append(f"net of {value.bit_count()} ones made as {gate[:3]} of two nets in scope")
+                    return out
+        return False if dry else None
 
     # New registers
 
+    # The new registers are placed first with their outputs only, and their
+    # inputs are built after the search, so that they take nets of the
+    # patched logic in place of fresh copies of the new netlist's cones.
     def add_registers(self, names):
-        outputs = {}
         for name in names:
             master, pins = self.new.instances[name]
             if set(pins) != {"D", "CLK", "QN"}:
@@ -601,19 +739,25 @@ class Patch:
             self.nets_made.append(out)
             value = self.new_sim.value(pins["QN"][0])
             self.old_sim.values[out] = value
-            self.by_value.setdefault(value, out)
-            outputs[name] = out
-        for name in names:
+            self.add_cell(scan_twin(master), {"QN": out}, name)
+            self.registers.append(name)
+        self.index_values()
+
+    def connect_registers(self):
+        for name in self.registers:
             master, pins = self.new.instances[name]
             data = self.build(pins["D"][0])
-            twin = scan_twin(master)
-            self.add_cell(twin, {"D": data, "QN": outputs[name]}, name)
+            connections = next(item[2] for item in self.added if item[0] == name)
+            connections["D"] = data
+            self.old.instances[name][1]["D"] = [data]
+            self.old.loads[data].append((name, "D"))
             self.old_points[f"{name}/D"] = (name, data)
-            self.registers.append(name)
-            self.log.append(f"register {name} {twin}, D from {data}")
+            self.log.append(f"register {name} {self.old.instances[name][0]}, D from {data}")
         self.index_values()
 
     def move_load(self, instance, pin, old_net, new_net):
+        if not instance.startswith(self.scope):
+            sys.exit(f"refused: moving {instance}/{pin}, which lies outside {self.scope}")
         master, pins = self.old.instances[instance]
         base = pin.split("[")[0]
         nets = pins[base]
@@ -635,18 +779,28 @@ class Patch:
             self.old_sim.value(net)
         self.index_values()
 
+    # The copy is built only from nets outside the target's fan-out, so that
+    # moving the target's loads onto it closes no loop.
     def substitute(self, target, net):
+        closure = set(self.fanout_closure(target))
+        saved = self.by_value
+        self.by_value = {value: name for value, name in saved.items() if name not in closure}
+        if not self.buildable(net, {}):
+            self.by_value = saved
+            return False
         replacement = self.build(net)
-        loads = [load for load in self.old.loads.get(target, []) if load in self.original_loads.get(target, [])]
+        loads = self.scope_loads(target)
         for instance, pin in loads:
             self.move_load(instance, pin, target, replacement)
-        self.refresh([replacement] + [o for i, p in loads
-                                      for o in self.outputs_of(i)])
+        self.refresh([o for i, p in loads for o in self.outputs_of(i)])
+        return True
 
     def substitute_point(self, point):
         instance, _ = self.old_points[point]
         if instance == "port":
             sys.exit(f"changed output port {point} is not handled")
+        if not instance.startswith(self.scope):
+            sys.exit(f"compare point {point} lies outside {self.scope}")
         replacement = self.build(self.new_points[point][1])
         pin = point.rsplit("/", 1)[1]
         self.move_load(instance, pin, self.point_net(point), replacement)
@@ -703,16 +857,17 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["test_mode=0", "scan_en=0"])
     parser.add_argument("--free-ports", nargs="*", default=["scan_out*"], help="outputs that scan drives")
-    parser.add_argument("--scope", default="u_framer.", help="prefix of the registers the patch may change")
+    parser.add_argument("--scope", default="u_framer.", help="name prefix of the cells the patch may tap or rewire")
+    parser.add_argument("--taps", choices=["scope", "inputs"], default="inputs",
+                        help="nets the patch may read: driven under the scope, or also entering it")
     parser.add_argument("--prefix", default="u_framer.eco_", help="name prefix of added cells and nets")
-    parser.add_argument("--patterns", type=int, default=8192)
-    parser.add_argument("--check-patterns", type=int, default=32768)
+    parser.add_argument("--patterns", type=int, default=32768)
+    parser.add_argument("--check-patterns", type=int, default=65536)
     parser.add_argument("--candidates", type=int, default=6, help="replacements tried for each net")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--check-offset", type=int, default=1)
     parser.add_argument("--tcl", required=True, help="database edits to write")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--framer-cells", help="list of the patched netlist's cells under --scope")
     parser.add_argument("--remove-unloaded", action="store_true",
                         help="remove the gates that the patch leaves without loads")
     args = parser.parse_args()
@@ -748,9 +903,13 @@ def main():
         sys.exit(f"changed compare points outside {args.scope}: {outside[:10]}")
 
     # Search for substitutions
-    patch = Patch(old, new, cells, old_sim, new_sim, new_points, old_points, mask, args.prefix)
+    if not args.prefix.startswith(args.scope):
+        sys.exit(f"prefix {args.prefix} of new cells is not under {args.scope}")
+    patch = Patch(old, new, cells, old_sim, new_sim, new_points, old_points, mask, args.prefix, args.scope,
+                  args.taps == "inputs")
     patch.add_registers(registers)
     patch.search(args.candidates)
+    patch.connect_registers()
     patch.finish()
     added, nets_made, reconnect, removed = patch.added, patch.nets_made, patch.reconnect, patch.sweep()
 
@@ -763,6 +922,18 @@ def main():
              if check_new.value(new_points[point][1]) != check_old.value(patch.point_net(point))]
     if wrong:
         sys.exit(f"the patched netlist differs at {len(wrong)} compare points: {wrong[:10]}")
+
+    # Scope of the edits
+    made = set(nets_made)
+    taps = sorted({net for _, master, connections in added for pin, net in connections.items()
+                   if pin not in cells[master].outputs and net not in made})
+    foreign = [net for net in taps if not patch.owned_net(net)]
+    entering = [net for net in taps if not (old.drivers.get(net) or ("",))[0].startswith(args.scope)]
+    foreign += [f"{instance}/{pin}" for (instance, pin), _, _ in reconnect if not instance.startswith(args.scope)]
+    foreign += [name for name, _, _ in added if not name.startswith(args.scope)]
+    foreign += [net for net in nets_made if not net.startswith(args.scope)]
+    if foreign:
+        sys.exit(f"edits outside {args.scope}: {foreign[:10]}")
 
     # Database edits
     with open(args.tcl, "w") as stream:
@@ -783,20 +954,20 @@ def main():
         for name in patch.registers:
             stream.write(f"eco_register {{{name}}}\n")
 
-    if args.framer_cells:
-        members = sorted(scope_cells(old, cells, args.scope))
-        with open(args.framer_cells, "w") as stream:
-            stream.write("".join(f"{name}\n" for name in members))
-
     with open(args.report, "w") as stream:
         stream.write(f"patterns      {args.patterns}\n")
         stream.write(f"compare       {len(new_points)}\n")
         stream.write(f"changed       {len(changed)}\n")
         stream.write(f"registers     {len(patch.registers)}\n")
         stream.write(f"cells added   {len(added)}\n")
+        stream.write(f"nets tapped   {len(taps)}, {len(entering)} of them inputs of {args.scope} driven outside it\n")
+        stream.write(f"pins moved    {len(reconnect)}, every one under {args.scope}\n")
         stream.write(f"cells {'removed' if args.remove_unloaded else 'unloaded'} {len(removed)}\n\n")
         for line in patch.log:
             stream.write(line + "\n")
+        for net in entering:
+            driver = old.drivers.get(net) or ("port", net)
+            stream.write(f"input tapped {net} from {driver[0]}\n")
         for point, old_net, target in reconnect:
             stream.write(f"moved {point[0]}/{point[1]} {old_net} -> {target}\n")
         for name, master, connections in added:
