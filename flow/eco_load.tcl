@@ -177,8 +177,8 @@ proc route_nets {names drc_report} {
 
 # Fillers within reach of the movable cells are taken out and every other
 # cell is locked, so that legalization moves only those. Fillers that
-# overlap nothing afterwards are put back under their own names, and the
-# gaps that are left get new fillers.
+# overlap nothing afterwards are put back under their own names. The gaps
+# that are left stay empty, because no later ECO step places fill.
 proc bucket_key {x y} {
   set size [expr {10 * [$::block getDbUnitsPerMicron]}]
   return "[expr {$x / $size}],[expr {$y / $size}]"

@@ -1,17 +1,16 @@
 # ============================================================================
 # eco_repair.tcl
-# Setup repair of the framer on extracted parasitics
+# Setup and hold repair of the framer on extracted parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_load.tcl]
 source $::env(FASTROUTE_TCL)
 
-set framer [dict create]
-set stream [open $::env(ECO_FRAMER_CELLS)]
-while {[gets $stream line] >= 0} {
-  dict set framer $line 1
+# Synthesis names every framer cell under u_framer, and the ECO names its own
+# cells and nets so too. Cells that layout added carry no unit path.
+proc framer_cell {name} {
+  return [string match {u_framer.*} [clean_name $name]]
 }
-close $stream
 
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_3_route.spef
@@ -45,7 +44,7 @@ foreach end $ends {
       continue
     }
     set driver_inst [$block findInst [get_full_name $cell]]
-    if {$driver_inst eq "NULL"} {
+    if {$driver_inst eq "NULL" || ![framer_cell [$driver_inst getName]]} {
       continue
     }
     set iterm [$driver_inst findITerm [lindex [split [get_full_name $pin] /] end]]
@@ -89,56 +88,25 @@ global_connect
 utl::info ECO 21 "Repair: [llength $split] long patch branches split off failing paths."
 
 # ----------------------------------------------------------------------------
-# Swaps
+# Setup: threshold and size of framer gates
 # ----------------------------------------------------------------------------
 
-# A framer gate on a failing path is swapped from LVT to its SLVT twin,
-# which has the same outline and pins, so that no cell moves and no wire
-# changes. Registers and clock gates keep their cells, to leave the clock
-# tree as it was.
-set swapped {}
-for {set round 1} {$round <= 30} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -slack_max $setup_margin -sort_by_slack]
-  if {[llength $ends] == 0} {
-    break
-  }
-  set candidates [dict create]
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq ""} {
-        continue
-      }
-      set name [get_full_name $inst]
-      set cell [get_property $inst ref_name]
-      if {[dict exists $framer [clean_name $name]] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell] &&
-          [regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
-        dict set candidates $name [list $inst ${base}_ASAP7_75t_SL]
-      }
-    }
-  }
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  dict for {name swap} $candidates {
-    lassign $swap inst twin
-    if {[get_lib_cells -quiet */$twin] ne "" && [replace_cell $inst $twin]} {
-      lappend swapped $name
-    }
-  }
-  utl::info ECO 9 "Repair round $round: [llength $ends] paths under $setup_margin ps,\
-    [dict size $candidates] framer cells swapped."
+# Each framer gate on a path under the margin is tried as its SLVT twin and
+# then one drive strength up in SLVT. A change stays only if it raises the
+# path's end and worsens neither the worst nor the total slack. Registers,
+# clock gates and ties keep their cells, so the clock tree stays as built.
+proc sizable {inst} {
+  return [expr {[framer_cell [get_full_name $inst]] &&
+    ![regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [get_property $inst ref_name]]}]
 }
 
-utl::info ECO 7 "Repair: [llength $swapped] framer cells swapped to SLVT."
+proc vt_twin {cell} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} $cell -> base] && [get_lib_cells -quiet */${base}_ASAP7_75t_SL] ne ""} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
 
-# ----------------------------------------------------------------------------
-# Sizes of the patch cells
-# ----------------------------------------------------------------------------
-
-# The patch cells are new, so they may take any size. Each one on a failing
-# path goes one drive strength up, in SLVT, round by round, and a round
-# that makes the worst slack worse is taken back.
 proc next_size {cell} {
   if {![regexp {^(.*)x([0-9p]+)_ASAP7_75t_S?L$} $cell -> family drive]} {
     return ""
@@ -158,53 +126,224 @@ proc next_size {cell} {
   return $best
 }
 
+proc end_slack {end} {
+  return [get_property [get_property $end endpoint] slack_max]
+}
+
+set resize_limit [expr {int($::env(ECO_RESIZE_LIMIT))}]
 set resized [dict create]
-set worst [worst_slack -max]
-for {set round 1} {$round <= 6 && $worst < $setup_margin} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_margin -sort_by_slack]
-  set changes {}
+set upsized {}
+
+proc resize_framer {} {
+  global resized upsized resize_limit setup_margin
+  for {set round 1} {$round <= 8 && [dict size $resized] < $resize_limit} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin -sort_by_slack]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set tried [dict create]
+    set kept 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst eq "" || [dict exists $tried [get_full_name $inst]] || ![sizable $inst]} {
+          continue
+        }
+        set name [get_full_name $inst]
+        dict set tried $name 1
+        set cell [get_property $inst ref_name]
+        set worst [worst_slack -max]
+        set total [total_negative_slack -max]
+        set before [end_slack $end]
+        foreach bigger [list [vt_twin $cell] [next_size $cell]] {
+          if {$bigger eq "" || ![replace_cell $inst $bigger]} {
+            continue
+          }
+          if {[end_slack $end] > $before + 0.05 && [worst_slack -max] >= $worst - 0.05 &&
+              [total_negative_slack -max] >= $total - 0.05} {
+            if {![dict exists $resized $name]} {
+              dict set resized $name $cell
+            }
+            if {![regexp {_L$} $cell] || [string map {_L _SL} $cell] ne $bigger} {
+              lappend upsized $name
+            }
+            incr kept
+            break
+          }
+          replace_cell $inst $cell
+        }
+        if {[dict size $resized] >= $resize_limit} {
+          break
+        }
+      }
+      if {[dict size $resized] >= $resize_limit} {
+        break
+      }
+    }
+    utl::info ECO 9 "Setup round $round: [llength $ends] ends under $setup_margin ps,\
+      [dict size $tried] framer gates tried, $kept changed, worst [format %.1f [worst_slack -max]] ps."
+    if {$kept == 0} {
+      break
+    }
+  }
+}
+
+resize_framer
+
+# ----------------------------------------------------------------------------
+# Setup: fan-out of framer drivers
+# ----------------------------------------------------------------------------
+
+# A framer driver on a path under the margin with 6 loads or more keeps the
+# path's load, and its framer loads with 30 ps of setup slack to spare move
+# behind a buffer beside it. A split that does not raise the worst slack is taken
+# back.
+set fanout_min 6
+set fanout_room 30.0
+set fanout_split 0
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  set done 0
   foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq "" || ![string match u_framer.eco_* [get_full_name $inst]]} {
+    set pins [[$end path] pins]
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+      set pin [lindex $pins $index]
+      if {[get_property $pin direction] ne "output"} {
         continue
       }
-      set cell [get_property $inst ref_name]
-      set bigger [next_size $cell]
-      if {$bigger ne "" && [lsearch -exact -index 0 $changes $inst] < 0} {
-        lappend changes [list $inst $cell $bigger]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || ![framer_cell [get_full_name $cell]]} {
+        continue
       }
+      set driver_inst [$block findInst [get_full_name $cell]]
+      set net [[$driver_inst findITerm [lindex [split [get_full_name $pin] /] end]] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] - 1 < $fanout_min} {
+        continue
+      }
+      set next [get_full_name [lindex $pins [expr {$index + 1}]]]
+      set spare {}
+      foreach load_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[get_full_name $load_pin] eq $next || [get_property $load_pin slack_max] <= $setup_margin + $fanout_room} {
+          continue
+        }
+        set load [$block findInst [get_full_name [get_cells -of_objects $load_pin]]]
+        if {$load ne "NULL" && [framer_cell [$load getName]]} {
+          lappend spare [$load findITerm [lindex [split [get_full_name $load_pin] /] end]]
+        }
+      }
+      if {[llength $spare] < 2} {
+        continue
+      }
+      set worst [worst_slack -max]
+      set index_name [llength $split]
+      set buffer [odb::dbInst_create $block $split_master u_framer.eco_split$index_name]
+      set branch [odb::dbNet_create $block u_framer.eco_split_net$index_name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach iterm $spare {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      lassign [$driver_inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {[worst_slack -max] > $worst + 0.05} {
+        lappend split $buffer
+        incr fanout_split
+        incr done
+        break
+      }
+      foreach iterm $spare {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $branch
     }
   }
-  if {[llength $changes] == 0} {
+  if {$done == 0} {
     break
   }
-  foreach change $changes {
-    lassign $change inst cell bigger
-    replace_cell $inst $bigger
-  }
-  set now [worst_slack -max]
-  if {$now <= $worst} {
-    foreach change $changes {
-      lassign $change inst cell bigger
-      replace_cell $inst $cell
-    }
-    break
-  }
-  foreach change $changes {
-    dict set resized [get_full_name [lindex $change 0]] 1
-  }
-  utl::info ECO 10 "Sizing round $round: [llength $changes] patch cells up, worst setup slack\
-    [format %.1f $worst] to [format %.1f $now] ps."
-  set worst $now
 }
-set changed [lmap name [dict keys $resized] {$block findInst $name}]
-utl::info ECO 11 "Repair: [llength $changed] patch cells resized."
+global_connect
+utl::info ECO 15 "Setup: $fanout_split framer drivers split, worst [format %.1f [worst_slack -max]] ps."
+
+resize_framer
+
+set upsized [lsort -unique $upsized]
+utl::info ECO 7 "Setup: [dict size $resized] framer gates changed, [llength $upsized] of them to a larger cell."
+
+# ----------------------------------------------------------------------------
+# Hold: delay on framer nets
+# ----------------------------------------------------------------------------
+
+# A framer pin that ends a path under the hold margin at FF gets a buffer in
+# front of it, named under u_framer, if the net is driven by a framer cell
+# and the pin has setup slack for the buffer. Other ends are only listed.
+set hold_margin [expr {double($::env(ECO_HOLD_MARGIN))}]
+set hold_master BUFx2_ASAP7_75t_L
+set hold_setup_room 25.0
+set held {}
+set refused [dict create]
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  set inserted 0
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set pin_name [get_full_name $pin]
+    set inst [get_cells -quiet -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$inst eq "" || $net eq ""} {
+      dict set refused $pin_name "a port"
+      continue
+    }
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_cells -of_objects $other]
+    }
+    if {![framer_cell [get_full_name $inst]] || $driver eq "" || ![framer_cell [get_full_name $driver]]} {
+      dict set refused $pin_name "outside the framer"
+      continue
+    }
+    if {[get_property $pin slack_max] < $setup_margin + $hold_setup_room} {
+      dict set refused $pin_name "no setup slack"
+      continue
+    }
+    set load [$block findInst [get_full_name $inst]]
+    lassign [$load getLocation] x y
+    set buffer [insert_buffer -buffer_cell $hold_master -load_pins [list $pin_name] \
+      -buffer_name u_framer.eco_hold -net_name u_framer.eco_hold_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+    lappend held [get_full_name $buffer]
+    dict unset refused $pin_name
+    incr inserted
+  }
+  utl::info ECO 12 "Hold round $round: [llength $ends] ends under $hold_margin ps at FF,\
+    $inserted buffers, worst [format %.1f [worst_slack -min]] ps."
+  if {$inserted == 0} {
+    break
+  }
+}
+dict for {pin reason} $refused {
+  utl::warn ECO 13 "Hold: $pin left as it is, $reason."
+}
+utl::info ECO 14 "Hold: [llength $held] buffers on framer nets."
+
+set changed {}
+foreach name [concat $upsized $held] {
+  lappend changed [$block findInst $name]
+}
 foreach buffer $split {
-  if {[lsearch -exact $changed $buffer] < 0} {
-    lappend changed $buffer
-  }
+  lappend changed $buffer
 }
+set changed [lsort -unique $changed]
 
 # ----------------------------------------------------------------------------
 # Placement and routing of the repaired cells
