@@ -18,9 +18,10 @@ ECO_LAYOUT_OWN = OWN_FLOW=$(CURDIR)/$(ECO_LAYOUT_WORK) OWN_RESULTS=$(CURDIR)/$(E
 
 ECO_REGION = python3 scripts/eco_region.py --lib $(OWN_SS_LIBS) --limit $(ECO_CHANGE_LIMIT) \
   --released-def $(ECO_LAYOUT_RESULTS)/eco_0_start.def --released-netlist $(ECO_LAYOUT_RESULTS)/eco_0_start.v \
-  --eco-netlist $(ECO_LAYOUT_RESULTS)/6_final.v
+  --eco-netlist $(ECO_LAYOUT_RESULTS)/eco_4_repair.v
 
-.PHONY: eco eco-own-scripts eco-region eco-region-selftest eco-scan-shift eco-reset-netlist \
+.PHONY: eco eco-own-scripts eco-region eco-region-selftest eco-region-selftest-moved \
+        eco-region-selftest-rewired eco-scan-shift eco-reset-netlist \
         eco-clock-tree eco-cell-mix eco-check-route
 
 # ----------------------------------------------------------------------------
@@ -46,7 +47,9 @@ eco-region:
 ECO_REGION_BAD_CELL = $(shell grep -m 1 -o '^ *- gen_lane\\\[1\\\]\.u_lane\.[^ $$]* [^ ]*_ASAP7_75t_[A-Z]* + PLACED' \
   $(ECO_LAYOUT_RESULTS)/6_final.def | awk '{print $$2}')
 
-eco-region-selftest:
+eco-region-selftest: eco-region-selftest-moved eco-region-selftest-rewired
+
+eco-region-selftest-moved:
 	mkdir -p $(ECO_CHECKS)
 	@test -n '$(ECO_REGION_BAD_CELL)' || { echo "no lane cell in $(ECO_LAYOUT_RESULTS)/6_final.def"; exit 1; }
 	cell='$(ECO_REGION_BAD_CELL)' awk '$$1 == "-" && $$2 == ENVIRON["cell"] && !done { \
@@ -91,3 +94,24 @@ eco-own-scripts:
 	status=0; for target in $(ECO_OWN_SCRIPTS); do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "== $$target FAILED"; }; \
 	done; exit $$status
+
+# The D pin of a lane register joined to its own output, in a copy of the
+# repaired netlist, must fail the module item and name that register.
+eco-region-selftest-rewired:
+	mkdir -p $(ECO_CHECKS)
+	rm -f $(ECO_CHECKS)/bad_wiring.cell
+	awk '!done && $$1 ~ /^SDFH/ && $$2 ~ /^\\gen_lane\[1\]\.u_lane\./ { cell = $$2; inside = 1; output = "" } \
+	  inside && match($$0, /\.QN\([^)]*\)/) { output = substr($$0, RSTART + 4, RLENGTH - 5) } \
+	  inside && output != "" && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" output ")"); done = 1; inside = 0; \
+	    sub(/^\\/, "", cell); print cell > "$(ECO_CHECKS)/bad_wiring.cell" } { print }' \
+	  $(ECO_LAYOUT_RESULTS)/eco_4_repair.v > $(ECO_CHECKS)/bad_wiring.v
+	@test -s $(ECO_CHECKS)/bad_wiring.cell || { echo "no lane register in $(ECO_LAYOUT_RESULTS)/eco_4_repair.v"; exit 1; }
+	$(ECO_REGION) --eco-def $(ECO_LAYOUT_RESULTS)/6_final.def --eco-netlist $(ECO_CHECKS)/bad_wiring.v \
+	  > $(ECO_CHECKS)/bad_wiring.log 2>&1; \
+	  status=$$?; cat $(ECO_CHECKS)/bad_wiring.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  module' $(ECO_CHECKS)/bad_wiring.log && \
+	     grep -qF "outside: rewired $$(cat $(ECO_CHECKS)/bad_wiring.cell) " $(ECO_CHECKS)/bad_wiring.log; then \
+	    echo "self-test passed: the rewired lane register fails the module item"; \
+	  else \
+	    echo "self-test failed: exit $$status on the copy with a rewired lane register"; exit 1; \
+	  fi
