@@ -96,17 +96,21 @@ synth = "build/eco/synth/pbs_shredder.v"
 def   = "$eco/6_final.def"
 gds   = "$eco/6_final.gds"
 
-# The start is the released routed DEF as make eco copied it. The gates
-# that the patch leaves without loads stay in place, and repair only swaps
-# threshold flavors, so no start cell is moved or removed. The far test
-# adds one flop a lane, which becomes a new sink of an existing leaf net of
-# clk_core. No clock buffer is added or moved.
+# The start is the released routed DEF as make eco copied it. The patch
+# adds cells and nets named under u_framer and moves only pins of framer
+# cells onto them. The gates that it leaves without loads stay in place.
+# Repair puts long patch branches behind split buffers, swaps framer gates
+# to SLVT or one drive strength up, and adds hold buffers on framer nets,
+# each named under u_framer. No other cell is added, resized, moved,
+# removed or rewired, and no clock buffer is added or moved. The far test
+# adds one flop a lane, each a new sink of an existing leaf net of clk_core.
 
 [frozen]
 start  = "$eco/eco_0_start.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_framer.u_dispatch.far*"]
-reason = "the registered far test of each lane (far[0] to far[3] of u_framer.u_dispatch) adds four scan flops, each clocked from the existing leaf net of the dispatch clock gates that it feeds and stitched into one chain, so they are new sinks of the clock tree"
+keep   = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9", "V7"]
+except = ["u_framer.*"]
+reason = "the ECO changes only the dispatch rule inside u_framer: every cell that it adds, resizes or rewires is named under u_framer by synthesis or by the ECO scripts, and the four far-test flops (far[0] to far[3] of u_framer.u_dispatch) are new sinks of an existing clk_core leaf net, stitched into one scan chain"
 
 # At most 300 instances added, resized or moved
 
