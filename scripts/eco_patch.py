@@ -188,10 +188,25 @@ class Simulator:
         self.values = {}
         self.functions = {}
 
+    # Half the patterns are uniform. A quarter have every source mostly 0
+    # and a quarter mostly 1 (one bit in 16 flipped), so that equal counters
+    # and wide gates, which uniform patterns seldom reach, are exercised.
     def source(self, key):
         if key not in self.sources:
             digest = hashlib.sha256(f"{self.seed}:{key}".encode()).digest()
-            self.sources[key] = random.Random(digest).getrandbits(self.mask.bit_length())
+            width = self.mask.bit_length()
+            stream = random.Random(digest)
+            uniform = stream.getrandbits(width)
+            low = high = stream.getrandbits(width)
+            for _ in range(3):
+                extra = stream.getrandbits(width)
+                low &= extra
+                high |= extra
+            quarter = width // 4
+            low_mask = (1 << quarter) - 1
+            high_mask = low_mask << quarter
+            uniform_mask = self.mask ^ low_mask ^ high_mask
+            self.sources[key] = (uniform & uniform_mask) | (low & low_mask) | (high & high_mask)
         return self.sources[key]
 
     def function(self, master, pin):
@@ -277,7 +292,7 @@ def endpoints(netlist, cells):
         macro = bool(cell.buses) or not cell.outputs
         if cell.sequential and not macro:
             for pin in cell.inputs:
-                if pin in CLOCK_PINS or (pin in SCAN_PINS and master.startswith("SDF")):
+                if pin in CLOCK_PINS or (pin in SCAN_PINS and master.startswith(("SDF", "ICG"))):
                     continue
                 if pins.get(pin):
                     points[f"{gates.get(name, name)}/{pin}"] = (name, pins[pin][0])
@@ -855,7 +870,8 @@ def main():
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--old", required=True, help="netlist of the routed database")
     parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--hold", nargs="*", default=["test_mode=0", "scan_en=0"])
+    parser.add_argument("--hold", nargs="*", default=["scan_en=0"],
+                        help="inputs held as the equivalence check of sign-off holds them")
     parser.add_argument("--free-ports", nargs="*", default=["scan_out*"], help="outputs that scan drives")
     parser.add_argument("--scope", default="u_framer.", help="name prefix of the cells the patch may tap or rewire")
     parser.add_argument("--taps", choices=["scope", "inputs"], default="inputs",
