@@ -271,19 +271,20 @@ The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
 the dispatch rule inside the framer (interface specification, section 7.2).
 A lane whose oldest record is 8 or more sequence numbers ahead of the merge
 head takes no new record, and dispatch holds at 14 records in flight
-instead of 16. Its layout is the released one with 149 cells added and 49
-resized inside the framer, and four new flops on an existing clock leaf and
-one scan chain. The differences seen at the block's boundary are given in
-the table below.
+instead of 16. Its layout (run E4) is that of R29 with the changes that
+the region check counts, all on cells named under ``u_framer``: 174 cells
+added, 37 resized, 5 moved and 57 rewired. The four new flops sit on
+existing clock leaf nets of the dispatch registers and in one scan chain.
+The differences seen at the block's boundary are given in the table below.
 
 =====================  ==================================  ==================================
-Item                   Released (R28)                      ECO (E2)
+Item                   Released (R29)                      ECO (E4)
 =====================  ==================================  ==================================
 Ports and pins         as in section 2                     identical names, places and layers
 Outline and LEF        312.12 x 196.56 um                  identical
 Port timing budgets    section 8                           identical constraints
-Worst setup at SS      +11.2 ps                            +10.0 ps
-Worst hold at FF       +7.3 ps                             +1.0 ps
+Worst setup at SS      +17.3 ps                            +12.8 ps
+Worst hold at FF       +5.9 ps                             +5.9 ps
 Records in flight      up to 16                            up to 14
 Scan chain 1           1,808 flops                         1,812 flops
 =====================  ==================================  ==================================

@@ -922,9 +922,18 @@ Each lane's flag is loaded with the test of the oldest record that the lane
 holds after the edge against the merge head before it, so the subtraction
 ends at a flop and the enables start at the flag. A lane is let in again
 one cycle later than with the combinational test, and never early
-(interface specification, section 7.2). The 4 flops join existing clock
-leaf nets of the dispatch registers and are stitched into one existing scan
-chain at one link. No layout of the registered form is recorded yet.
+(interface specification, section 7.2). Each of the 4 flops joins the
+existing clock leaf net of the nearest dispatch register, so the flops are
+clocked with the registers and the register skew of the tree is kept. Run
+E2 used the leaf of the dispatch clock gates, which arrives about 40 ps
+earlier, and widened the register skew to 52.3 ps. Run E3 used the
+register leaf with a repair that only swapped threshold flavors, and missed
+setup by 16.3 ps. With sizing and load splitting in the repair, every
+path meets on the register leaf, and the worst path from a far-test flop
+into a gate enable has 150 ps to spare in run E4. The flops are stitched
+into one existing scan chain at one link between two framer flops. The
+layout of this form is run E4 (run record "E1 and E2: dispatch ECO on the
+routed layout", section 6).
 
 The ECO follows these rules:
 
@@ -934,8 +943,15 @@ The ECO follows these rules:
 * The ECO is a script on the routed database. It adds, resizes or moves at
   most 300 instances.
 * The SRAMs, the power grid, the clock tree and all cells outside the
-  framer stay fixed. The new flops join existing clock leaf nets and one
-  existing scan chain at one link.
+  framer stay fixed. A cell belongs to the framer if synthesis names it
+  under ``u_framer``. Every cell and net that the ECO adds is named so too.
+* The patch reads nets driven by framer cells, and a framer input only for
+  a value from outside the framer. It rewires only framer pins.
+* Repair may swap framer gates to SLVT or one drive strength up, move the
+  slack-rich framer loads of a framer driver behind a buffer, and add hold
+  buffers on framer nets.
+* The new flops join existing clock leaf nets and one existing scan chain
+  at one link.
 * The ECO netlist is proved equal to the patched RTL and signed off under a
   configuration of its own, with the same limits and a ``[frozen]`` table.
 

@@ -67,6 +67,7 @@ Q1   2026-12-24  synthesis           +0.9    --      --       --        --   -- 
 E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 2
 E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
 E3   2026-12-24  ECO, GDS            -16.3   --      -2.7     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
+E4   2026-12-25  ECO, timing         +12.8   --      +5.9     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 6
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R28 for the released

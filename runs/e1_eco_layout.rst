@@ -187,3 +187,143 @@ check fails on the register skew, and the region check fails on 17 gates
 resized to SLVT that lie inside the framer's region but that its ownership
 rule does not place under ``u_framer``. Both stand in signoff/pending.
 
+
+6. E4, the framer-confined ECO on R29
+=====================================
+
+6.1 Cause and change
+--------------------
+
+E2's patch could tap any net of the design with a matching value, and its
+repair could swap any gate of a framer list inferred from fan-out. The
+region check compared masters and places only. Synthesis now names every
+cell under its unit's path, so framer membership is taken from the name
+(``u_framer.``). The patch taps only nets driven by framer cells, and a
+framer input only where the value comes from a register or port outside
+the framer. It moves only framer pins, and every new cell and net is named
+under ``u_framer``. The new registers are linked into the scan chain
+between two framer flops, and each is clocked from the leaf net of the
+nearest dispatch register. The repair sizes framer gates (SLVT twin, then
+one drive strength up), moves the slack-rich framer loads of wide framer
+drivers behind buffers, and adds hold buffers on framer nets.
+
+E4 runs ``make eco`` on the layout of R29, the release netlist with unit
+paths on the release floorplan, on 4 threads. The stage took 128 s from
+the copy of the released database to the GDS. The patch report gives the
+figures below.
+
+.. code-block:: text
+
+   changed       204
+   registers     4
+   cells added   167
+   nets tapped   101, 7 of them inputs of u_framer. driven outside it
+   pins moved    59, every one under u_framer.
+   cells unloaded 38
+
+The 7 inputs are ``cfg_hold`` (the top's gate on ``u_config.load`` and
+``pending``), the release flop of lane 1, and 5 nets of layout buffers and
+a remapped gate that carry ``u_input`` values into the framer. The far
+flops sit on ``clknet_leaf_91_clk_core`` (lanes 0, 2 and 3) and
+``clknet_leaf_95_clk_core`` (lane 1), and enter chain 1 ahead of
+``u_framer.short_hold[22]``, which takes chain 1 from 1,808 to 1,812 flops.
+
+Two earlier forms of the search failed their checks. On 8192 uniform
+patterns the check on fresh patterns left 22 compare points wrong. On
+32768 uniform patterns the patch passed its own check, but sign-off's equiv
+check found 318 framer registers whose next state differed, with an
+all-zero counterexample: ties between the lane counters are seldom reached
+by uniform patterns. The search now runs on 32768 patterns, a quarter of
+them mostly 0 and a quarter mostly 1, and is checked on 65536.
+
+6.2 Repair
+----------
+
+The repair log of E4 reads as follows.
+
+.. code-block:: text
+
+   Setup round 1: 35 ends under 2.0 ps, 73 framer gates tried, 43 changed, worst -59.8 ps.
+   Setup round 8: 1 ends under 2.0 ps, 14 framer gates tried, 0 changed, worst -23.1 ps.
+   Setup: 4 framer drivers split, worst 8.3 ps.
+   Setup: 50 framer gates changed, 12 of them to a larger cell.
+   Hold: 3 buffers on framer nets.
+
+Sizing alone stopped at -23.1 ps, and the load splits then met the last
+path. The 15 hold ends under 9 ps at FF that lie outside the framer were
+listed and left as they are. The layout timer read -84.2 ps of setup at SS
+after routing and +7.9 ps after repair, and +6.1 ps of hold at FF both
+times. The router ended with no violation.
+
+6.3 Results
+-----------
+
+The runs are compared in the table below. E2's figures are from its whole
+sign-off run on R28, and E4's from sign-off's frozen and slack checks, the
+region check and the own clock tree check on R29.
+
+==============================  ==============  ==============
+Figure                          E2 (R28)        E4 (R29)
+==============================  ==============  ==============
+Cells added                     149             174
+Cells resized                   49              37
+Cells moved                     0               5
+Cells rewired                   not checked     57, all framer
+Changes outside the framer      17 unowned      0
+Far-flop clock leaf             gate leaf       register leaf
+Register skew, own check        52.3 ps         40.0 ps
+Setup at SS                     +10.0 ps        +12.8 ps
+Hold at FF                      +1.0 ps         +5.9 ps
+==============================  ==============  ==============
+
+The worst hold path of E4 at FF is a lane path that the ECO does not
+touch.
+
+.. code-block:: text
+
+   Startpoint: gen_lane[2].u_lane.rec_q[20]$_DFF_P_
+   Endpoint: gen_lane[2].u_lane.desc_seq[1][3]$_DFFE_PP_
+                                           0.0059   slack (MET)
+
+R29's whole sign-off run reads the same hold slack (+5.911 ps), so the
+ECO leaves hold at FF where the release has it, 0.1 ps short of +6 ps.
+Inside the framer the layout timer's worst hold at FF is +9.5 ps
+(``u_framer.rec[13]`` scan input). The scan link from the far flops into
+``u_framer.short_hold[22]`` got one of the three hold buffers and has
++20.8 ps. E2's worst hold path was not kept with its record. On the
+register leaf the worst far-flop path at SS, from ``far[0]`` into
+``u_framer.clockgate$_4/ENA``, has +150.0 ps in the layout timer, so the
+early leaf of the clock gates is not needed.
+
+6.4 Checks
+----------
+
+The checks that were run on E4 are given in the table below.
+
+=========================  ======  ==========================================================
+Check                      Result  Figures
+=========================  ======  ==========================================================
+Sign-off equiv             pass    6 of 6 items, 62 s
+Sign-off frozen            pass    12 of 12 items, 144 s: 174 added, 37 resized, 5 moved,
+                                   0 removed, 350 nets rerouted, V7 to M9 unchanged
+Sign-off slack             pass    36 of 36 items, 477 s: setup at SS +12.8 ps, hold at
+                                   FF +5.9 ps
+Region check               pass    211 counted against 300, 146 in dispatch_region, none
+                                   outside the framer
+Region self-tests          pass    moved lane cell and rewired lane register both fail
+                                   the module item and are named
+Own clock tree             fail    register skew 40.0 ps and insertion 279.5 ps pass,
+                                   fakeregfile lead 7.6 ps fails as on R29
+Equivalence (own script)   pass    EQUIVALENT against the patched RTL, with scan_en and
+                                   test_mode at 0
+=========================  ======  ==========================================================
+
+6.5 Not run
+-----------
+
+The whole sign-off was not run on E4. The scan shift, reset, cell mix,
+routed-layout and lane trace scripts were not run on it. The RTL checks,
+which the layout does not change, pass: ``eco-unit`` on seeds 1 to 3, and
+``eco-bench`` (sign-off's design and bench checks, 0.9406 fields per lane
+and cycle). A run with the far flops on the clock gates' leaf on R29 was
+not made.
