@@ -74,6 +74,7 @@ M4   2026-12-25  mutant proofs       --      --      --       --        --   -- 
 M5   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
 M6   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
 M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
+E4   2026-12-25  ECO, timing         +12.8   --      +5.9     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 6
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R28 for the released
