@@ -103,11 +103,18 @@ export HOLD_SLACK_MARGIN      = 5
 # (type, low and high in ps at SS), less the guard at both ends. It holds
 # their clock slew within PBS_MACRO_CLOCK_SLEW, taken at SS on the placement
 # estimate, which is tighter than the 60 ps at TT that sign-off allows. The
-# spread of the register clocks may grow by at most PBS_MACRO_CLOCK_SPREAD.
-export PBS_MACRO_CLOCK_WINDOWS = fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
-export PBS_MACRO_CLOCK_GUARD   = 6
-export PBS_MACRO_CLOCK_SLEW    = 45
-export PBS_MACRO_CLOCK_SPREAD  = 6
+# spread of the register clocks may grow by PBS_MACRO_CLOCK_SPREAD, or up to
+# PBS_MACRO_CLOCK_SPREAD_LIMIT, which leaves 8 ps of the plan's 40 ps for
+# what routing and repair add (up to 4.5 ps in runs R28 to R32).
+export PBS_MACRO_CLOCK_WINDOWS      = fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
+export PBS_MACRO_CLOCK_GUARD        = 6
+export PBS_MACRO_CLOCK_SLEW         = 45
+export PBS_MACRO_CLOCK_SPREAD       = 6
+export PBS_MACRO_CLOCK_SPREAD_LIMIT = 32
+
+# leaf_balance.tcl delays each register leaf of clk_core whose registers all
+# arrive PBS_LEAF_GAP (ps at SS) or more before the latest register.
+export PBS_LEAF_GAP = 20
 
 # The specification allows 40 ps of skew. Without a bound the tree builder
 # spends skew on timing (75 ps in the first tree). The tree is built of SLVT

@@ -290,7 +290,7 @@ proc gate_clock {gate} {
 set tree_points [tree_points]
 set tap_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set tap_places [dict create]
-set spread_bound [expr {$spread_before + $::env(PBS_MACRO_CLOCK_SPREAD)}]
+set spread_bound [expr {max($spread_before + $::env(PBS_MACRO_CLOCK_SPREAD), $::env(PBS_MACRO_CLOCK_SPREAD_LIMIT))}]
 set tap_count 0
 set refused 0
 
