@@ -52,6 +52,7 @@ FLOW_STAGE_INPUTS = \
   3_5_place_dp:$(FLOW_DIR)/place_repair.tcl \
   4_1_cts:$(FLOW_DIR)/cts_finish.tcl \
   4_1_cts:$(FLOW_DIR)/macro_clock.tcl \
+  4_1_cts:$(FLOW_DIR)/leaf_balance.tcl \
   4_1_cts:$(PROJECT_DIR)/constraints/pbs_shredder_func.sdc \
   5_2_route:$(PROJECT_DIR)/tools/route_repair.tcl \
   $(FLOW_EXTRA_INPUTS)
