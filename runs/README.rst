@@ -64,6 +64,17 @@ C12  2026-12-24  GDS                 +11.1   --      +5.8     --        0    -- 
 C13  2026-12-24  GDS                 +4.5    --      +7.9     --        0    --         --       R22 to R28: R19's floorplan with both causes fixed, section 4
 R28  2026-12-24  GDS, sign-off       +11.2   0       +7.3     8         0    19,233     36,527   R22 to R28: R19's floorplan with both causes fixed, section 4
 Q1   2026-12-24  synthesis           +0.9    --      --       --        --   --         31,906   Q1: equivalence points of the RTL check, section 4
+R29  2026-12-25  GDS, sign-off       +17.3   0       +5.9     14        0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 2
+C14  2026-12-25  GDS                 +3.5    --      +9.6     13        0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C15  2026-12-25  GDS                 +3.7    --      +9.5     4         0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C16  2026-12-25  GDS                 +26.0   --      +10.3    3         0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C17  2026-12-25  clock tree          --      --      --       --        --   --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C18  2026-12-25  clock tree          --      --      --       --        --   --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+R32  2026-12-25  GDS                 +22.1   --      +9.9     4         0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 3
+C19  2026-12-25  GDS                 --      --      --       --        --   --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C20  2026-12-25  clock tree          --      --      --       --        --   --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C21  2026-12-25  clock tree          --      --      --       --        --   --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
+C22  2026-12-25  GDS                 +15.6   --      +10.9    1         0    --         --       R29 to R33: the netlist with unit paths and release 1.1, section 4
 E1   2026-12-24  ECO, GDS            -63.4   --      +7.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 2
 E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
 E3   2026-12-24  ECO, GDS            -16.3   --      -2.7     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
