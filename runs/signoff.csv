@@ -2,19 +2,19 @@ name,figure,value
 pbs_shredder,bench_fields_per_lane_cycle,0.9406
 pbs_shredder,bench_latency_cycles,12
 pbs_shredder,bench_latency_shared_cycles,17
-pbs_shredder,cell_area_um2,18933.1
+pbs_shredder,cell_area_um2,19158.9
 pbs_shredder,core_area_um2,60256.2
 pbs_shredder,die_area_um2,61350.3
-pbs_shredder,excepted_endpoints,202
+pbs_shredder,excepted_endpoints,168
 pbs_shredder,exceptions,10
-pbs_shredder,hold_slack_ns,0.007271
+pbs_shredder,hold_slack_ns,0.010776
 pbs_shredder,max_delays_ns,0.7407
 pbs_shredder,period_ns,0.7407
-pbs_shredder,power_mw,124.976
-pbs_shredder,setup_slack_ns,0.011212
-pbs_shredder,synth_cells,93603
-pbs_shredder,timed_endpoints,122514
-pbs_shredder,wire_length_um,1.03672e+06
+pbs_shredder,power_mw,126.916
+pbs_shredder,setup_slack_ns,0.020586
+pbs_shredder,synth_cells,93035
+pbs_shredder,timed_endpoints,122504
+pbs_shredder,wire_length_um,1.02288e+06
 pbs_shredder_eco,bench_fields_per_lane_cycle,0.9406
 pbs_shredder_eco,bench_latency_cycles,12
 pbs_shredder_eco,bench_latency_shared_cycles,17
