@@ -93,11 +93,12 @@ utl::info ECO 21 "Repair: [llength $split] long patch branches split off failing
 
 # Each framer gate on a path under the margin is tried as its SLVT twin and
 # then one drive strength up in SLVT. A change stays only if it raises the
-# path's end and worsens neither the worst nor the total slack. Registers,
-# clock gates and ties keep their cells, so the clock tree stays as built.
+# path's end and worsens neither the worst nor the total slack. Scan flops
+# are sized too, because the far test loads some dispatch flops with 13 pins
+# (189 ps from merge_head[3] on E5). Clock gates and ties keep their cells.
 proc sizable {inst} {
   return [expr {[framer_cell [get_full_name $inst]] &&
-    ![regexp {^(SDF|DFF|DHL|DLL|ICG|TIE)} [get_property $inst ref_name]]}]
+    ![regexp {^(DFF|DHL|DLL|ICG|TIE)} [get_property $inst ref_name]]}]
 }
 
 proc vt_twin {cell} {
@@ -192,6 +193,35 @@ proc resize_framer {} {
   }
 }
 
+# Framer flops that start a failing path with a slow edge get the strongest
+# scan flop first, because such a slew (305 ps at merge_head[3], 13 loads,
+# run E5) costs more than any gate behind it.
+set flop_master SDFHx4_ASAP7_75t_SL
+set flop_slew 150.0
+foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack] {
+  set start [get_cells -quiet -of_objects [get_property $end startpoint]]
+  if {$start eq "" || ![framer_cell [get_full_name $start]]} {
+    continue
+  }
+  set cell [get_property $start ref_name]
+  if {![string match SDFH* $cell] || $cell eq $flop_master} {
+    continue
+  }
+  set slew 0.0
+  foreach out [get_pins -quiet -of_objects $start -filter "direction == output"] {
+    set slew [expr {max($slew, [get_property $out slew_max_rise], [get_property $out slew_max_fall])}]
+  }
+  set name [get_full_name $start]
+  if {$slew >= $flop_slew && [replace_cell $start $flop_master]} {
+    if {![dict exists $resized $name]} {
+      dict set resized $name $cell
+    }
+    lappend upsized $name
+  }
+}
+utl::info ECO 20 "Setup: [llength $upsized] loaded framer flops made $flop_master."
+
 resize_framer
 
 # ----------------------------------------------------------------------------
@@ -279,6 +309,171 @@ set upsized [lsort -unique $upsized]
 utl::info ECO 7 "Setup: [dict size $resized] framer gates changed, [llength $upsized] of them to a larger cell."
 
 # ----------------------------------------------------------------------------
+# Setup: earlier clock at framer launch registers
+# ----------------------------------------------------------------------------
+
+# A framer register that starts a path under 0 ps moves its clock pin to the
+# earliest clock net of framer sinks within launch_um of it, if the paths
+# that end at it keep launch_room ps of setup beyond the gain and those that
+# it starts keep launch_room ps of hold. A move that does not raise its
+# path's end, or that lowers the worst slack, is taken back.
+set launch_um 25.0
+set launch_room 10.0
+set launch_reach [expr {int($launch_um * [$block getDbUnitsPerMicron])}]
+set launch_moves {}
+set clock_sinks [dict create]
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || ![framer_cell [$inst getName]]} {
+    continue
+  }
+  set net [$clock_iterm getNet]
+  if {$net ne "NULL" && ![dict exists $clock_sinks [$net getName]]} {
+    dict set clock_sinks [$net getName] [list $net $inst]
+  }
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] arrival_max_rise]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set moved 0
+  foreach end $ends {
+    set start_pin [get_property $end startpoint]
+    set start [get_cells -quiet -of_objects $start_pin]
+    if {$start eq "" || ![framer_cell [get_full_name $start]]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $start]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$inst eq "NULL" || $clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set data_pin [get_pins -quiet [get_full_name $start]/D]
+    if {$data_pin eq ""} {
+      continue
+    }
+    set need [expr {-[end_slack $end]}]
+    set data_room [get_property $data_pin slack_max]
+    set hold_room 1e9
+    foreach out [get_pins -quiet -of_objects $start -filter "direction == output"] {
+      set hold_room [expr {min($hold_room, [get_property $out slack_min])}]
+    }
+    set arrival [clock_arrival $inst]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_arrival $arrival
+    dict for {name entry} $clock_sinks {
+      lassign $entry net sink
+      if {$net eq [$clock_iterm getNet]} {
+        continue
+      }
+      lassign [$sink getLocation] sink_x sink_y
+      if {abs($sink_x - $x) + abs($sink_y - $y) > $launch_reach} {
+        continue
+      }
+      set sink_arrival [clock_arrival $sink]
+      set gain [expr {$arrival - $sink_arrival}]
+      if {$sink_arrival < $best_arrival && $gain + $launch_room <= $data_room &&
+          $gain + $launch_room <= $hold_room} {
+        set best $net
+        set best_arrival $sink_arrival
+      }
+    }
+    if {$best eq "" || $arrival - $best_arrival < 1.0} {
+      continue
+    }
+    set worst [worst_slack -max]
+    set before [end_slack $end]
+    set old_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    set end_pin [get_property $end endpoint]
+    if {[get_property $end_pin slack_max] > $before + 0.05 && [worst_slack -max] >= $worst - 0.05} {
+      lappend launch_moves [$inst getName]
+      incr moved
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $old_net
+  }
+  utl::info ECO 18 "Setup round $round of the launch clocks: $moved registers moved, worst\
+    [format %.1f [worst_slack -max]] ps."
+  if {$moved == 0} {
+    break
+  }
+}
+utl::info ECO 19 "Setup: [llength $launch_moves] framer registers on an earlier clock net."
+
+# ----------------------------------------------------------------------------
+# Setup: later clock at framer capture registers
+# ----------------------------------------------------------------------------
+
+# A framer register that still ends a path under 0 ps gets a buffer in front
+# of its clock pin, named under u_framer, up to three in a row, if the paths
+# that it starts keep at least skew_room ps more than it needs. The tree's
+# leaf delays can clock a capture register a buffer earlier than its launch,
+# which no sizing within the change limit made up (run E5). A buffer that does
+# not raise the worst slack is taken back, since one that only helps its own
+# end spent hold at FF on E5.
+set skew_master BUFx2_ASAP7_75t_SL
+set skew_room 10.0
+set skewed {}
+set units [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set inserted 0
+  foreach end $ends {
+    set pin [get_property $end endpoint]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {$inst eq "" || ![framer_cell [get_full_name $inst]]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set need [expr {-[end_slack $end]}]
+    set start_slack 1e9
+    foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set start_slack [expr {min($start_slack, [get_property $out slack_max])}]
+    }
+    if {$start_slack < $need + $skew_room} {
+      continue
+    }
+    set worst [worst_slack -max]
+    set load [$block findInst [get_full_name $inst]]
+    lassign [$load getLocation] x y
+    set buffer [insert_buffer -buffer_cell $skew_master -load_pins [list [get_full_name $clock_pin]] \
+      -buffer_name u_framer.eco_skew -net_name u_framer.eco_skew_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    if {[worst_slack -max] > $worst + 0.05} {
+      lappend skewed [get_full_name $buffer]
+      incr inserted
+      continue
+    }
+    set input_net [[$buffer_inst findITerm A] getNet]
+    set output_net [[$buffer_inst findITerm Y] getNet]
+    set clock_iterm [$load findITerm CLK]
+    $clock_iterm disconnect
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $output_net
+    $clock_iterm connect $input_net
+  }
+  utl::info ECO 16 "Setup round $round of the capture clocks: $inserted buffers, worst\
+    [format %.1f [worst_slack -max]] ps."
+  if {$inserted == 0} {
+    break
+  }
+}
+utl::info ECO 17 "Setup: [llength $skewed] buffers at framer capture clock pins."
+
+# ----------------------------------------------------------------------------
 # Hold: delay on framer nets
 # ----------------------------------------------------------------------------
 
@@ -337,7 +532,7 @@ dict for {pin reason} $refused {
 utl::info ECO 14 "Hold: [llength $held] buffers on framer nets."
 
 set changed {}
-foreach name [concat $upsized $held] {
+foreach name [concat $upsized $held $skewed $launch_moves] {
   lappend changed [$block findInst $name]
 }
 foreach buffer $split {
