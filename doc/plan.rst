@@ -868,10 +868,27 @@ within 8 ps of the wanted arrival. A net that already has eight loads is
 passed over, because the library's fanout limit binds the tree. The best
 twelve are timed at SS with the tap buffer on them, and the one nearest the
 aim is kept, as long as the macro pins' clock slew stays within 45 ps and
-the spread of the register clocks grows by at most 6 ps in all. A second
+the spread of the register clocks grows by at most 6 ps in all, or stays
+within 32 ps. The second bound leaves 8 ps of the 40 ps for what routing and
+repair add, which was at most 4.5 ps on runs R28 to R32. A second
 pass takes up the gates that the later moves left outside their windows. A
 pin that then leads by more than its window less the guard gets delay
 buffers on its own branch. The tree is not changed otherwise.
+
+8.5 Leaf balance
+----------------
+
+On the netlist with unit paths the tree builder's register skew ranged from
+24 to 40 ps over nearly equal placements, against 19 ps on R28, because the
+reserve it keeps for routing exceeds its 30 ps bound and it then only
+balances. Before the macro clock taps, each leaf whose registers all arrive
+20 ps or more before the latest register gets one strong buffer
+(``BUFx6f`` up to 16 loads, ``BUFx12f`` above) on its driver's place, in two
+rounds. A buffer of that strength adds about 10 ps, less than the gap that it
+closes, so the latest register stays where it was. On run R33 the spread
+before the taps fell from 39.8 to 21.4 ps, and the routed register skew is
+27.7 ps (run record "R29 to R33: the netlist with unit paths and release
+1.1", section 4).
 
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each
