@@ -309,106 +309,6 @@ set upsized [lsort -unique $upsized]
 utl::info ECO 7 "Setup: [dict size $resized] framer gates changed, [llength $upsized] of them to a larger cell."
 
 # ----------------------------------------------------------------------------
-# Setup: earlier clock at framer launch registers
-# ----------------------------------------------------------------------------
-
-# A framer register that starts a path under 0 ps moves its clock pin to the
-# earliest clock net of framer sinks within launch_um of it, if the paths
-# that end at it keep launch_room ps of setup beyond the gain and those that
-# it starts keep launch_room ps of hold. A move that does not raise its
-# path's end, or that lowers the worst slack, is taken back.
-set launch_um 25.0
-set launch_room 10.0
-set launch_reach [expr {int($launch_um * [$block getDbUnitsPerMicron])}]
-set launch_moves {}
-set clock_sinks [dict create]
-foreach inst [$block getInsts] {
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL" || ![framer_cell [$inst getName]]} {
-    continue
-  }
-  set net [$clock_iterm getNet]
-  if {$net ne "NULL" && ![dict exists $clock_sinks [$net getName]]} {
-    dict set clock_sinks [$net getName] [list $net $inst]
-  }
-}
-
-proc clock_arrival {inst} {
-  return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] arrival_max_rise]
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
-  set moved 0
-  foreach end $ends {
-    set start_pin [get_property $end startpoint]
-    set start [get_cells -quiet -of_objects $start_pin]
-    if {$start eq "" || ![framer_cell [get_full_name $start]]} {
-      continue
-    }
-    set inst [$block findInst [get_full_name $start]]
-    set clock_iterm [$inst findITerm CLK]
-    if {$inst eq "NULL" || $clock_iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set data_pin [get_pins -quiet [get_full_name $start]/D]
-    if {$data_pin eq ""} {
-      continue
-    }
-    set need [expr {-[end_slack $end]}]
-    set data_room [get_property $data_pin slack_max]
-    set hold_room 1e9
-    foreach out [get_pins -quiet -of_objects $start -filter "direction == output"] {
-      set hold_room [expr {min($hold_room, [get_property $out slack_min])}]
-    }
-    set arrival [clock_arrival $inst]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_arrival $arrival
-    dict for {name entry} $clock_sinks {
-      lassign $entry net sink
-      if {$net eq [$clock_iterm getNet]} {
-        continue
-      }
-      lassign [$sink getLocation] sink_x sink_y
-      if {abs($sink_x - $x) + abs($sink_y - $y) > $launch_reach} {
-        continue
-      }
-      set sink_arrival [clock_arrival $sink]
-      set gain [expr {$arrival - $sink_arrival}]
-      if {$sink_arrival < $best_arrival && $gain + $launch_room <= $data_room &&
-          $gain + $launch_room <= $hold_room} {
-        set best $net
-        set best_arrival $sink_arrival
-      }
-    }
-    if {$best eq "" || $arrival - $best_arrival < 1.0} {
-      continue
-    }
-    set worst [worst_slack -max]
-    set before [end_slack $end]
-    set old_net [$clock_iterm getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $best
-    set end_pin [get_property $end endpoint]
-    if {[get_property $end_pin slack_max] > $before + 0.05 && [worst_slack -max] >= $worst - 0.05} {
-      lappend launch_moves [$inst getName]
-      incr moved
-      continue
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect $old_net
-  }
-  utl::info ECO 18 "Setup round $round of the launch clocks: $moved registers moved, worst\
-    [format %.1f [worst_slack -max]] ps."
-  if {$moved == 0} {
-    break
-  }
-}
-utl::info ECO 19 "Setup: [llength $launch_moves] framer registers on an earlier clock net."
-
-# ----------------------------------------------------------------------------
 # Setup: later clock at framer capture registers
 # ----------------------------------------------------------------------------
 
@@ -532,7 +432,7 @@ dict for {pin reason} $refused {
 utl::info ECO 14 "Hold: [llength $held] buffers on framer nets."
 
 set changed {}
-foreach name [concat $upsized $held $skewed $launch_moves] {
+foreach name [concat $upsized $held $skewed] {
   lappend changed [$block findInst $name]
 }
 foreach buffer $split {

@@ -127,7 +127,54 @@ tree net within the step's reach gave more than 9.4 ps on the placement.
 5. Release layout R33
 =====================
 
-.. R33 figures follow the run.
+R33 is the main build of commit ``5b74e1c`` on 8 threads, and its DEF equals
+C22's byte for byte although C22 ran on 6. The flow ran in 4 minutes 43
+seconds from the floorplan. Global routing ends 1 track over on one gcell
+edge (x = 163.0 um, y = 120.3 um, beside the back edge of group 0's low
+bank), whose nets are a crossbar net, a branch of the scan enable tree and
+a repair buffer net. Detailed routing ends with no marker.
+
+The whole sign-off run with ``--record`` (4 jobs) ended as follows, beside
+continuous integration and the ECO stage on the same machine::
+
+    PASS  slack        36 of 36 items passed, 752 s
+    PASS  coverage     3 of 3 items passed, 1211 s
+    PASS  ir           2 of 2 items passed, 1933 s
+    PASS  mutants      2 of 2 items passed, 3451 s
+    SIGNOFF PASS pbs_shredder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=93035 ... power_mw=126.92 ... setup_slack_ns=0.020586 hold_slack_ns=0.010776 ...
+
+Its other figures are 119,394 placed cells, 60.99% utilization, IR drop
+2.43% (17.0 mV), register skew 25.6 ps, coverage 99.62% of lines and 99.13%
+of branches, and mutant scores of 93.3% (all) and 100% (control), with the
+two survivors of plan section 11.4. Its processes used at most 24.4 GB
+together, sampled every 5 s. The run under the release bars is {A2LINE}
+
+The own scripts on R33 gave the lines below.
+
+.. code-block:: text
+
+   all rules passed                                     (floorplan and scan rules)
+   SLVT share of cells         9.65 %   limit 28.00 %   PASS
+   Utilization 60.99 % against the bound of 70.00 %: PASS
+   clk_core skew, registers                           27.7   <= 40              PASS
+   clk_core insertion, largest                       276.1   <= 350             PASS
+   clk_core lead fakeram7_64x256, smallest            14.7   30 to 88           FAIL
+   clk_core lead fakeram7_64x256, largest             58.4   30 to 88           PASS
+   clk_core lead fakeram7_64x28, smallest             30.6   32 to 54           FAIL
+   clk_core lead fakeram7_64x28, largest              38.7   32 to 54           PASS
+   clk_core lead fakeregfile_128x64, smallest         28.3   24 to 172          PASS
+   clk_core lead fakeregfile_128x64, largest          50.5   24 to 172          PASS
+   FAIL  global_route_overflow  1 tracks over after the last pass in 5_1_grt.log
+   PASS  setup_ss               worst 16.10 ps          (func)
+   PASS  hold_ff                worst 8.08 ps           (func)
+   Verdict: EQUIVALENT (exit 0)
+   16 chains, 27197 flops, 4128 shift cycles, 37120 bits checked, 0 mismatches
+   SEQUENCE_FLOPS PASS
+   compared from cycle 2 to cycle 14137, 0 mismatches   (lane trace)
+
+The four-state reset simulations on the RTL and the netlist passed (no
+unknown data bit of 656 at the end).
 
 6. Not run
 ==========
