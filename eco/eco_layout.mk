@@ -11,10 +11,12 @@ ECO_CHECKS         := build/eco/checks
 ECO_CHANGE_LIMIT   ?= 300
 
 # The released files that the ECO started from are the copies in its own
-# results, so a release rebuilt since then changes nothing here.
+# results, so a release rebuilt since then changes nothing here. The ECO's
+# last global route is the incremental one at the end of its repair.
 ECO_LAYOUT_OWN = OWN_FLOW=$(CURDIR)/$(ECO_LAYOUT_WORK) OWN_RESULTS=$(CURDIR)/$(ECO_LAYOUT_RESULTS) \
   OWN_REPORTS=$(CURDIR)/$(ECO_LAYOUT_REPORTS) OWN_LOGS=$(CURDIR)/$(ECO_LAYOUT_LOGS) \
-  OWN_DIR=$(CURDIR)/$(ECO_CHECKS)/own OWN_ROUTE_DRC=$(CURDIR)/$(ECO_LAYOUT_REPORTS)/eco_4_repair_drc.rpt
+  OWN_DIR=$(CURDIR)/$(ECO_CHECKS)/own OWN_ROUTE_DRC=$(CURDIR)/$(ECO_LAYOUT_REPORTS)/eco_4_repair_drc.rpt \
+  OWN_GRT_LOG=eco_4_repair.log
 
 ECO_REGION = python3 scripts/eco_region.py --lib $(OWN_SS_LIBS) --limit $(ECO_CHANGE_LIMIT) \
   --released-def $(ECO_LAYOUT_RESULTS)/eco_0_start.def --released-netlist $(ECO_LAYOUT_RESULTS)/eco_0_start.v \

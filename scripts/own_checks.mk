@@ -173,6 +173,9 @@ OWN_ROUTE_THREADS ?= 4
 OWN_ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(OWN_ROUTE_THREADS) \
   -exit $(OWN_PROJECT)/scripts/check_route.tcl
 OWN_ROUTE_GRT = ROUTE_GRT_OVERFLOW='$(FLOW_GRT_OVERFLOW_LINES)'
+
+# The log of the last global route, whose overflow the check reads
+OWN_GRT_LOG ?= 5_1_grt.log
 OWN_ROUTE_SPEF_USED = $(if $(OWN_ROUTE_SPEF),$(call own_input,$(OWN_ROUTE_SPEF)),$(OWN_ROUTE_EXTRACTED))
 
 check-route:
@@ -184,7 +187,7 @@ check-route:
 	  ROUTE_SPEF=$(call own_input,$(OWN_ROUTE_SPEF)) ROUTE_SPEF_OUT=$(OWN_ROUTE_EXTRACTED) \
 	  ROUTE_DRC=$(call own_input,$(OWN_ROUTE_DRC)) \
 	  ROUTE_FLOW_LOGS="$$(ls $(OWN_DIR)/inputs/logs/*.log 2>/dev/null | tr '\n' ' ')" \
-	  $(OWN_ROUTE_GRT) ROUTE_GRT_LOG=$(OWN_DIR)/inputs/logs/5_1_grt.log \
+	  $(OWN_ROUTE_GRT) ROUTE_GRT_LOG=$(OWN_DIR)/inputs/logs/$(OWN_GRT_LOG) \
 	  $(OWN_ROUTE_RUN) > $(OWN_DIR)/check_route_func.log 2>&1; \
 	$(call own_report,$(OWN_DIR)/check_route_func.log,^Routed layout check,CHECK_ROUTE); func=$$?; \
 	$(OWN_ROUTE) ROUTE_DEF=$(call own_input,$(OWN_ROUTE_DEF)) ROUTE_MODE=shift ROUTE_LAYOUT=0 \
