@@ -208,12 +208,12 @@ block's M8 and M9 straps.
 
 The static IR drop inside the block is measured from its M9 pins at the
 typical corner, whose supply is the nominal 0.70 V, and must stay within 3%
-of the supply on each rail (21 mV). On run R28 sign-off gives 2.48%
-(17.4 mV), with both rails passing. This is the block's share of the drop.
+of the supply on each rail (21 mV). On run R33 sign-off gives 2.43%
+(17.0 mV), with both rails passing. This is the block's share of the drop.
 The drop of the chip grid up to the M9 pins adds to it and must be budgeted
 at the chip level. If the chip holds the same 3% from its supply to every
-cell, the chip grid above the block's pins is left 0.52% of the supply
-(3.6 mV) on each rail.
+cell, the chip grid above the block's pins is left 0.57% of the supply
+(4.0 mV) on each rail.
 
 10. Test mode and scan
 ======================
@@ -278,20 +278,20 @@ The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
 the dispatch rule inside the framer (interface specification, section 7.2).
 A lane whose oldest record is 8 or more sequence numbers ahead of the merge
 head takes no new record, and dispatch holds at 14 records in flight
-instead of 16. Its layout (run E4) is that of R29 with the changes that
-the region check counts, all on cells named under ``u_framer``: 174 cells
-added, 37 resized, 5 moved and 57 rewired. The four new flops sit on
+instead of 16. Its layout (run E5) is that of R33 with the changes that
+the region check counts, all on cells named under ``u_framer``: 189 cells
+added, 69 resized, 3 moved and 67 rewired. The four new flops sit on
 existing clock leaf nets of the dispatch registers and in one scan chain.
 The differences seen at the block's boundary are given in the table below.
 
 =====================  ==================================  ==================================
-Item                   Released (R29)                      ECO (E4)
+Item                   Released (R33)                      ECO (E5)
 =====================  ==================================  ==================================
 Ports and pins         as in section 2                     identical names, places and layers
 Outline and LEF        312.12 x 196.56 um                  identical
 Port timing budgets    section 8                           identical constraints
-Worst setup at SS      +17.3 ps                            +12.8 ps
-Worst hold at FF       +5.9 ps                             +5.9 ps
+Worst setup at SS      +20.6 ps                            -15.9 ps, open
+Worst hold at FF       +10.8 ps                            +10.8 ps
 Records in flight      up to 16                            up to 14
 Scan chain 1           1,808 flops                         1,812 flops
 =====================  ==================================  ==================================

@@ -988,8 +988,12 @@ setup by 16.3 ps. With sizing and load splitting in the repair, every
 path meets on the register leaf, and the worst path from a far-test flop
 into a gate enable has 150 ps to spare in run E4. The flops are stitched
 into one existing scan chain at one link between two framer flops. The
-layout of this form is run E4 (run record "E1 and E2: dispatch ECO on the
-routed layout", section 6).
+layout of this form is run E4 on R29 (run record "E1 and E2: dispatch ECO on
+the routed layout", section 6). On the release 1.1 layout R33 the same ECO
+(run E5) misses setup by 15.9 ps at sign-off, on the enables of framer clock
+gates that the far test and the outstanding-count adders feed, and the
+repair, held to framer cells and to 300 changed cells, reached no further
+(same record, section 7).
 
 The ECO follows these rules:
 

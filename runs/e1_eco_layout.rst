@@ -327,3 +327,91 @@ which the layout does not change, pass: ``eco-unit`` on seeds 1 to 3, and
 ``eco-bench`` (sign-off's design and bench checks, 0.9406 fields per lane
 and cycle). A run with the far flops on the clock gates' leaf on R29 was
 not made.
+
+7. E5, the ECO on the release 1.1 layout R33
+============================================
+
+7.1 Run
+-------
+
+E5 runs ``make eco`` on R33 with the scripts of E4, on 4 threads. The stage
+took 3 minutes 11 seconds from the ECO synthesis to the GDS. The patch adds
+181 cells (83 in the dispatch region) and changes 341 nets. It taps 124
+nets, 13 of them framer inputs driven outside the framer, and moves 74 pins,
+every one under ``u_framer``. The far flops sit on ``clknet_leaf_234_clk_core``
+(lanes 0 and 1) and on a leaf behind two leaf delays (lanes 2 and 3), the
+nearest leaves of dispatch registers.
+
+7.2 Repair
+----------
+
+After routing, the patch left the layout timer at -106.3 ps of setup at SS.
+E4's repair, with 80 framer gates changed at most, reached -30.9 ps, and
+-25.8 ps with 100. The worst paths ran from ``merge_head[3]``, a dispatch
+flop that the far test loads with 13 pins (305 ps of slew, 189 ps of
+delay), to the enables of two framer clock gates, whose clock arrives about
+80 ps before the registers', and from ``lane_held`` to ``lane_outstanding``
+through the outstanding-count adders. Three steps were added to the repair:
+
+* Framer flops that start a failing path with a slew of 150 ps or more
+  become ``SDFHx4_ASAP7_75t_SL`` first (one flop on E5).
+* A framer register that still ends a failing path gets a buffer at its
+  clock pin, if its own paths have the slack, and keeps it only if the
+  worst slack rises (2 buffers on E5). Keeping every buffer that helped its
+  own end took hold at FF to -0.4 ps, and was not kept.
+* Moves of framer launch registers to earlier clock nets were tried and
+  taken out: one moved ``lane_held[3]`` onto a net behind a clock gate, and
+  sign-off's equiv check found that register's next state changed.
+
+The repair log of E5 reads as follows.
+
+.. code-block:: text
+
+   Setup: 1 loaded framer flops made SDFHx4_ASAP7_75t_SL.
+   Setup round 1: 100 ends under 2.0 ps, 107 framer gates tried, 79 changed, worst -68.0 ps.
+   Setup: 4 framer drivers split, worst -31.7 ps.
+   Setup: 80 framer gates changed, 10 of them to a larger cell.
+   Setup round 1 of the capture clocks: 2 buffers, worst -22.8 ps.
+   Hold round 1: 2 ends under 9.0 ps at FF, 2 buffers, worst 10.8 ps.
+   max at slow: worst slack -24.61 ps
+   min at fast: worst slack 10.92 ps
+
+The last 24.6 ps lie on ``merge_head[3]`` to ``u_framer.clockgate$_134`` and
+``$_135`` (enable), the far test's term of the dispatch gate enables, which
+the registered form was to take off the gates (section 5). E4 met the same
+paths on R29 with 50 gates changed. The 300-cell goal leaves no room for the
+sizing that these paths would need, and E5 misses setup.
+
+7.3 Checks
+----------
+
+The region check on E5 reads::
+
+    added          189       0
+    removed          0     244
+    resized         69       0
+    moved            3       0
+    rewired         67       0
+    169 changed logic cells in dispatch_region
+    0 changed cells in other units, 0 unattributed
+    PASS  count    258 logic cells added, resized or moved, limit 300
+    ECO_REGION PASS
+
+The other own scripts gave the results in the table below.
+
+==========================  ======  ========================================================
+Check                       Result  Figures
+==========================  ======  ========================================================
+Scan shift                  pass    16 chains, 27,201 flops, 37,184 bits, 0 mismatches
+Reset on the netlist        pass    0 unknown data bits of 656 at the end
+Clock tree                  fail    register skew 27.7 ps, insertion 276.1 ps, leads of
+                                    lane 0's buffer half (14.7 ps) and schema table
+                                    (30.6 ps) low, as on R33
+Cell mix                    pass    SLVT 9.74% of cells
+Routed-layout check         {ROUTE}
+Equivalence (own script)    pass    EQUIVALENT against the patched RTL
+Lane trace                  {TRACE}
+Dispatch unit, ECO bench    pass    eco-unit on seeds 1 to 3, self-test fails the released RTL
+==========================  ======  ========================================================
+
+{SIGNOFF_E5}
