@@ -306,8 +306,9 @@ stand in signoff/pending.
        the requirements word it, and never early (interface
        specification, section 7.2). The change holds four flops where
        the requirements expect one, because each lane's test reads its
-       own oldest record. Each flop is clocked from an existing leaf net
-       of the dispatch clock gates, and all four join chain 1 at one link.
+       own oldest record. Each flop is clocked from the nearest existing
+       leaf net of a dispatch register, and all four join chain 1 at one
+       link.
      - Sign-off of the ECO configuration on run E2 (check ``slack``,
        +10.0 ps at SS), the dispatch unit check ``eco-unit`` (every grant
        against the registered rule, cycle by cycle)
@@ -320,3 +321,84 @@ stand in signoff/pending.
      - Each script and the crossing entry take the port's name too.
      - ``sequence-flops`` and its self-test, ``lane-trace`` and its
        self-test, sign-off check ``crossings`` on R28
+   * - L4
+     - The scan stitch tied ``scan_in[15]`` straight to the first ring flop,
+       so sign-off's port buffer item failed on run R29. R28 had passed
+       only because repair had left a buffer there.
+     - Minor
+     - Each ``scan_in`` port gets a buffer of its own at its chain's head.
+     - Sign-off check ``electrical`` on R33
+   * - L5
+     - The scan swap destroys and creates every flop, which dropped the
+       crossing bounds that name the handshake registers, so placement
+       met the handshake paths as 10 ns clock paths at -145 ps.
+     - Serious
+     - The constraints are read again after the swap.
+     - Placement report of R33 (+8.8 ps), sign-off check ``crossings`` on
+       R33
+   * - H1
+     - Framer membership was inferred from fan-out, since synthesis named
+       registers only, and the dispatch region was sized from the 255
+       dispatch flops alone.
+     - Serious
+     - Synthesis maps every unit as a module and writes each cell under its
+       unit's path. The dispatch region holds every dispatch cell at half
+       density.
+     - Run R29 (record "R29 to R33: the netlist with unit paths and
+       release 1.1", section 2), region check ``eco-region`` on E5
+   * - H2
+     - The ECO patch could tap and rewire any net, the repair could swap
+       gates outside the framer, and the region check compared masters and
+       places only.
+     - Serious
+     - Patch and repair take only cells named under ``u_framer``. The
+       ``[frozen]`` table keeps ``netlist`` (framer cells excepted) and the
+       M8 and M9 grid, and the region check compares connections on the
+       repaired netlist.
+     - Sign-off check ``frozen`` on E5 (12 of 12), ``eco-region`` on E5 and
+       its two self-tests (a moved lane cell, a rewired lane pin)
+   * - H3
+     - The ECO's far flops sat on the clock gates' leaf (register skew
+       52.3 ps), and its hold at FF was +1.0 ps on E2, against 6 ps for a
+       block placed four times.
+     - Serious
+     - The far flops take a register leaf, the ECO repair sizes, splits and
+       adds hold buffers within the framer, and the release's hold repair
+       works to 9 ps.
+     - Sign-off hold at FF +10.8 ps on R33 and E5, own clock tree check
+       (register skew 27.7 ps on both). E5 still misses setup (open).
+   * - H4
+     - ``scan_in[15]`` and ``scan_out[15]`` were timed against ``clk_core``
+       although their chain is clocked by ``clk_ring``, and the crossing
+       bounds covered whole clocks.
+     - Serious
+     - The ring chain's ports are timed to ``clk_ring`` in both modes, and
+       the bounds start at the handshake registers alone.
+     - Sign-off checks ``crossings`` and ``slack`` on R28 and R33
+   * - H5
+     - No own script read the global-route overflow, and the spread of
+       that figure had not been measured.
+     - Minor
+     - The routed-layout check fails on any overflow, and the seed spread,
+       the nets on each edge and the M8 strap offset were run.
+     - ``check-route-selftest``, runs R30, R31 and R33
+   * - H6
+     - README figures rested on no committed record.
+     - Minor
+     - Every figure names its run and stands in a run record or in
+       ``runs/signoff.csv``.
+     - Run records "R29 to R33" and "E1 and E2", section 7
+   * - H7
+     - The argument for the lane's surviving mutant missed that
+       ``length_q`` reaches ``p1_count`` on every field step.
+     - Minor
+     - The argument is corrected, and both survivors go to sequential
+       proofs.
+     - ``mutant-equiv`` (undecided on both), ``mutant-pdr`` (survivor 23
+       proved, survivor 10 undecided) and their self-tests
+   * - H8
+     - Banners over ten words, facts strung on semicolons, an untrue fill
+       comment and no IR drop share in the integration notes.
+     - Minor
+     - Each was rewritten.
+     - None (documents)
