@@ -203,25 +203,28 @@ model:
 # ----------------------------------------------------------------------------
 
 # Every result is built first. One whole sign-off run peaks at about 24 GB
-# at 4 jobs (run R29), so the two configurations run one after the other,
-# and the project's own scripts, which need far less, run beside them. Each
-# of the own scripts fails on its own.
-OWN_SCRIPTS_LOG := build/signoff/own_scripts.log
+# at 4 jobs, and the two configurations side by side at 4 and 3 jobs peaked
+# at 37.6 GB together (runs R33 and E5), so they run side by side, and the
+# project's own scripts, which need far less, run after them. Each of the
+# own scripts fails on its own.
+ECO_SIGNOFF_JOBS ?= 3
+OWN_SCRIPTS_LOG  := build/signoff/own_scripts.log
 
 signoff: route
 	$(MAKE) eco
 	mkdir -p build/signoff
 	status=0; \
-	( own=0; \
-	  $(MAKE) -k own-scripts || own=1; \
-	  $(MAKE) eco-own-scripts || own=1; \
-	  $(MAKE) lane-trace-eco || own=1; \
-	  $(MAKE) eco-unit eco-selftest || own=1; \
-	  exit $$own ) > $(OWN_SCRIPTS_LOG) 2>&1 & own_pid=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco_full || status=1; \
-	wait $$own_pid || status=1; \
-	cat $(OWN_SCRIPTS_LOG); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+	  > build/signoff/full.log 2>&1 & released_pid=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco_full \
+	  > build/signoff/eco_full.log 2>&1 & eco_pid=$$!; \
+	wait $$released_pid || status=1; \
+	wait $$eco_pid || status=1; \
+	cat build/signoff/full.log build/signoff/eco_full.log; \
+	$(MAKE) -k own-scripts || status=1; \
+	$(MAKE) eco-own-scripts || status=1; \
+	$(MAKE) lane-trace-eco || status=1; \
+	$(MAKE) eco-unit eco-selftest || status=1; \
 	exit $$status
 
 # Nothing may be open at a release.
