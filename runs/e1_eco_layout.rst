@@ -408,9 +408,11 @@ Clock tree                  fail    register skew 27.7 ps, insertion 276.1 ps, l
                                     lane 0's buffer half (14.7 ps) and schema table
                                     (30.6 ps) low, as on R33
 Cell mix                    pass    SLVT 9.74% of cells
-Routed-layout check         {ROUTE}
+Routed-layout check         fail    func setup at SS -24.6 ps, 1 track of overflow in the
+                                    repair's global route (as R33), hold at FF +8.1 ps,
+                                    router 0 violations, shift mode passes
 Equivalence (own script)    pass    EQUIVALENT against the patched RTL
-Lane trace                  {TRACE}
+Lane trace                  pass    0 mismatches from cycle 2 to cycle 14,137
 Dispatch unit, ECO bench    pass    eco-unit on seeds 1 to 3, self-test fails the released RTL
 ==========================  ======  ========================================================
 

@@ -3,9 +3,9 @@
 .. Netlist with unit paths and the release 1.1 layout
 .. ===========================================================================
 
-======================================================
+=======================================================
 R29 to R33: the netlist with unit paths and release 1.1
-======================================================
+=======================================================
 
 1. Runs
 =======
@@ -148,7 +148,16 @@ Its other figures are 119,394 placed cells, 60.99% utilization, IR drop
 2.43% (17.0 mV), register skew 25.6 ps, coverage 99.62% of lines and 99.13%
 of branches, and mutant scores of 93.3% (all) and 100% (control), with the
 two survivors of plan section 11.4. Its processes used at most 24.4 GB
-together, sampled every 5 s. The run under the release bars is {A2LINE}
+together, sampled every 5 s. The run under the release bars (``--release``, 4
+jobs, 3,768 s, at most 24.2 GB, beside the ECO's first ``--record`` run)
+ended::
+
+    PASS  drc          3 of 3 items passed, 3654 s
+    PASS  mutants      2 of 2 items passed, 3768 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pbs_shredder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two runs side by side peaked at 37.6 GB together.
 
 The own scripts on R33 gave the lines below.
 
