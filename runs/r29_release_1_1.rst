@@ -97,7 +97,7 @@ R29    (reference)                                   29.3      40.0       fail  
 C14    tree bound 24 ps                              28.9      28.0       pass    13
 C15    C14 and the M8 offset                         26.8      35.2       fail    4
 C16    M8 offset                                     40.4      45.3       fail    3
-C17    C16 and the tool's tree repair after the tree 40.4      --         --      --
+C17    C16 and the tool's tree repair at the tree    40.4      --         --      --
 C18    C16 and leaf delays of BUFx2                  40.4      --         --      --
 R32    section 3                                     37.9      43.2       fail    4
 C19    R32 and the tool's tree repair after routing  37.9      --         --      --
