@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_repair.tcl
-# Setup and hold repair of the framer on extracted parasitics
+# Framer setup and hold repair on extracted parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_load.tcl]

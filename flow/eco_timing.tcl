@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_timing.tcl
-# Extracted timing of an ECO step's database at both corners
+# Extracted timing of an ECO step at both corners
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_load.tcl]

@@ -1,6 +1,6 @@
 # ============================================================================
 # pdn_channels.tcl
-# Rail stacks in the lane channels on one strap pair
+# Lane channel rail stacks on one strap pair
 # ============================================================================
 
 # The write data of both buffer halves takes every M4 track of a lane

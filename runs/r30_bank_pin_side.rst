@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. r30_bank_pin_side.rst
-.. Overflow causes of R28 and their fixes, R30 and R31
+.. Overflow causes of R28 and their fixes
 .. ===========================================================================
 
 =======================================================

@@ -1,6 +1,6 @@
 # ============================================================================
 # bank_write_enable_high.sed
-# Survivor 10, low register file write enable held at 1
+# Survivor 10, low bank write enable held at 1
 # ============================================================================
 # Applied to rtl/pbs_reorder_bank.sv
 
