@@ -416,4 +416,35 @@ Lane trace                  pass    0 mismatches from cycle 2 to cycle 14,137
 Dispatch unit, ECO bench    pass    eco-unit on seeds 1 to 3, self-test fails the released RTL
 ==========================  ======  ========================================================
 
-{SIGNOFF_E5}
+7.4 Sign-off
+------------
+
+The ECO configuration's ``--record`` run (3 jobs) wrote E5's rows of
+``runs/signoff.csv``. A first such run was ended by the kernel's
+out-of-memory killer after 40 minutes, when two further sign-off runs
+started beside it, and was run again. It ended as follows::
+
+{B1LINES}
+
+The run under the release bars (4 jobs, 5,123 s, at most 23.8 GB) ran
+beside it and ended as follows::
+
+    FAIL  slack        35 of 36 items passed, 1230 s
+            fail setup/func/SS: -0.015893 ns (at least 0), u_framer.u_dispatch.lane_outstanding[14]$_DFF_P_/QN to u_framer.clockgate$_136/ENA; 9 of 60586 endpoints miss, by 0.08925 ns in all [open: ...]
+    FAIL  record       16 of 19 items passed, 0 s
+            fail eco_cells_changed: 261, recorded as 198 (within 3.96)
+            fail excepted_endpoints: 168, recorded as 202 (within 0.02)
+            fail setup_slack_ns: -0.015893, recorded as 0.009973 (within 0.0148)
+    SIGNOFF FAIL pbs_shredder_eco (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared E5 with E2's rows, which the ``--record`` run had
+not yet replaced. The setup miss is listed in ``signoff/pending``, and the
+release bars fail any open item.
+
+7.5 Not run
+-----------
+
+No form of the patch with fewer cells was tried, and the far flops were not
+tried on the clock gates' leaf on R33. The ECO views (``make views-eco``)
+were not written for E5.
+
