@@ -424,7 +424,11 @@ The ECO configuration's ``--record`` run (3 jobs) wrote E5's rows of
 out-of-memory killer after 40 minutes, when two further sign-off runs
 started beside it, and was run again. It ended as follows::
 
-{B1LINES}
+    OPEN  slack        35 of 36 items passed, 1559 s
+    PASS  drc          3 of 3 items passed, 6781 s
+    PASS  mutants      2 of 2 items passed, 6840 s
+    SIGNOFF OPEN pbs_shredder_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_fields_per_lane_cycle=0.9406 bench_latency_cycles=12 bench_latency_shared_cycles=17 synth_cells=93341 die_area_um2=61350 core_area_um2= ...
 
 The run under the release bars (4 jobs, 5,123 s, at most 23.8 GB) ran
 beside it and ended as follows::
