@@ -23,7 +23,7 @@ ECO_REGION = python3 scripts/eco_region.py --lib $(OWN_SS_LIBS) --limit $(ECO_CH
   --eco-netlist $(ECO_LAYOUT_RESULTS)/eco_4_repair.v
 
 .PHONY: eco eco-own-scripts eco-region eco-region-selftest eco-region-selftest-moved \
-        eco-region-selftest-rewired eco-scan-shift eco-reset-netlist \
+        eco-region-selftest-rewired eco-region-selftest-clock eco-scan-shift eco-reset-netlist \
         eco-clock-tree eco-cell-mix eco-check-route
 
 # ----------------------------------------------------------------------------
@@ -49,7 +49,7 @@ eco-region:
 ECO_REGION_BAD_CELL = $(shell grep -m 1 -o '^ *- gen_lane\\\[1\\\]\.u_lane\.[^ $$]* [^ ]*_ASAP7_75t_[A-Z]* + PLACED' \
   $(ECO_LAYOUT_RESULTS)/6_final.def | awk '{print $$2}')
 
-eco-region-selftest: eco-region-selftest-moved eco-region-selftest-rewired
+eco-region-selftest: eco-region-selftest-moved eco-region-selftest-rewired eco-region-selftest-clock
 
 eco-region-selftest-moved:
 	mkdir -p $(ECO_CHECKS)
@@ -116,4 +116,20 @@ eco-region-selftest-rewired:
 	    echo "self-test passed: the rewired lane register fails the module item"; \
 	  else \
 	    echo "self-test failed: exit $$status on the copy with a rewired lane register"; exit 1; \
+	  fi
+
+# A buffer in front of a framer register's clock pin, in copies of the
+# repaired netlist and layout, must fail the clock item and name that buffer.
+eco-region-selftest-clock:
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/make_bad_clock.py $(ECO_LAYOUT_RESULTS)/eco_4_repair.v $(ECO_LAYOUT_RESULTS)/6_final.def \
+	  $(ECO_CHECKS)/bad_clock.v $(ECO_CHECKS)/bad_clock.def > $(ECO_CHECKS)/bad_clock.cell
+	$(ECO_REGION) --eco-def $(ECO_CHECKS)/bad_clock.def --eco-netlist $(ECO_CHECKS)/bad_clock.v \
+	  > $(ECO_CHECKS)/bad_clock.log 2>&1; \
+	  status=$$?; cat $(ECO_CHECKS)/bad_clock.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  clock' $(ECO_CHECKS)/bad_clock.log && \
+	     grep -q '^clock: u_framer.eco_selftest_clock (' $(ECO_CHECKS)/bad_clock.log; then \
+	    echo "self-test passed: the buffer at $$(cat $(ECO_CHECKS)/bad_clock.cell)/CLK fails the clock item"; \
+	  else \
+	    echo "self-test failed: exit $$status on the copy with a framer clock buffer"; exit 1; \
 	  fi

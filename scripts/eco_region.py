@@ -65,6 +65,41 @@ def unit_of(name):
     return head if dot else ""
 
 
+# Nets that reach a clock pin through buffers, inverters and clock gates
+def clock_nets(netlist, cells):
+    found = set()
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        for pin, nets in pins.items():
+            if pin == "clk" or (pin == "CLK" and cell.sequential):
+                found.update(nets)
+    queue = list(found)
+    while queue:
+        net = queue.pop()
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            continue
+        name = driver[0]
+        master, pins = netlist.instances[name]
+        cell = cells[master]
+        if master.startswith("ICG"):
+            inputs = ["CLK"]
+        elif not cell.sequential and len(cell.inputs) == 1 and len(cell.outputs) == 1:
+            inputs = cell.inputs
+        else:
+            continue
+        for pin in inputs:
+            for source in pins.get(pin, []):
+                if source not in found:
+                    found.add(source)
+                    queue.append(source)
+    return found
+
+
+def is_register(master, cells):
+    return cells[master].sequential and not master.startswith("ICG")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released-def", required=True)
@@ -79,8 +114,12 @@ def main():
     cells = read_liberty(args.lib)
     released, regions = read_def(args.released_def)
     eco, _ = read_def(args.eco_def)
-    released_pins = {name: pins for name, (_, pins) in Netlist(args.released_netlist, cells).instances.items()}
-    eco_pins = {name: pins for name, (_, pins) in Netlist(args.eco_netlist, cells).instances.items()}
+    released_netlist = Netlist(args.released_netlist, cells)
+    eco_netlist = Netlist(args.eco_netlist, cells)
+    released_pins = {name: pins for name, (_, pins) in released_netlist.instances.items()}
+    eco_pins = {name: pins for name, (_, pins) in eco_netlist.instances.items()}
+    released_clocks = clock_nets(released_netlist, cells)
+    eco_clocks = clock_nets(eco_netlist, cells)
 
     # Both netlists must be those of the layouts compared
     for netlist, components, path in ((released_pins, released, args.released_netlist),
@@ -135,6 +174,26 @@ def main():
                 if inside(box, location):
                     in_regions[region_name] += 1
 
+    # Clock tree
+    # An added register may join an existing clock net at its clock pin. A
+    # released cell may change only pins off the clock nets, in place and
+    # with its own cell.
+    on_clock = []
+    changed = set(changes["added"]) | set(changes["resized"]) | set(changes["moved"]) | set(changes["rewired"])
+    for name in sorted(changed & set(eco_pins)):
+        master = eco[name][0]
+        for pin, nets in eco_pins[name].items():
+            for net in nets:
+                if net not in eco_clocks:
+                    continue
+                if pin == "CLK" and is_register(master, cells) and name in changes["added"] \
+                        and net in released_clocks:
+                    continue
+                kept = name in released_pins and released_pins[name].get(pin) == nets
+                if kept and name not in changes["moved"] and name not in changes["resized"]:
+                    continue
+                on_clock.append((name, master, pin, net))
+
     logic = {kind: len(names) - fill[kind] for kind, names in changes.items()}
     counted = logic["added"] + logic["resized"] + len(set(changes["moved"]) - set(changes["resized"]))
     unattributed = sum(1 for item in outside if item[3].startswith("unattributed"))
@@ -156,9 +215,13 @@ def main():
     print()
     for kind, name, master, reason in outside:
         print(f"outside: {kind} {name} ({master}), {reason}")
+    for name, master, pin, net in on_clock:
+        print(f"clock: {name} ({master}) pin {pin} on clock net {net}")
 
     verdicts = [
         ("module", not outside, f"{len(outside)} changes outside {args.scope.rstrip('.')} or its region"),
+        ("clock", not on_clock, f"{len(on_clock)} changed cell pins on clock nets, "
+                  f"{len(released_clocks)} clock nets released, {len(eco_clocks)} after the ECO"),
         ("count", counted <= args.limit, f"{counted} logic cells added, resized or moved, limit {args.limit}"),
     ]
     for item, passed, text in verdicts:
