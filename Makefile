@@ -16,7 +16,7 @@ SIGNOFF_FLAGS      ?=
 .PHONY: help ci check-route-ci cases cases-check bench coverage reset-ports reset-ports-selftest \
         synth place route \
         sequence-flops sequence-flops-selftest \
-        early check-floorplan model signoff release own-scripts views views-release views-eco \
+        early check-floorplan model signoff signoff-runs signoff-released released-runs signoff-eco own-scripts-all release own-scripts views views-release views-eco \
         check-views check-views-release check-views-eco check-views-selftest picture clean
 
 help:
@@ -38,8 +38,9 @@ help:
 	@echo "early         early sign-off on the placed layout"
 	@echo "check-floorplan  floorplan and scan rules, with the bad-input test"
 	@echo "model         protocol models (outside CI)"
-	@echo "signoff       both revisions built, signed off and checked by the own scripts"
-	@echo "release       the same under the release bars"
+	@echo "signoff       both revisions built, signed off, recorded, signed off under the release bars,"
+	@echo "              and checked by the own scripts"
+	@echo "release       both revisions under the release bars alone"
 	@echo "eco           ECO stage on the routed layout of make route"
 	@echo "eco-own-scripts  own scripts, region check and equivalence on the ECO layout"
 
@@ -202,34 +203,56 @@ model:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result is built first. One whole sign-off run peaks at about 24 GB
-# at 4 jobs, and the two configurations side by side at 4 and 3 jobs peaked
-# at 37.6 GB together (runs R33 and E5), so they run side by side, and the
-# project's own scripts, which need far less, run after them. Each of the
-# own scripts fails on its own.
-ECO_SIGNOFF_JOBS ?= 3
-OWN_SCRIPTS_LOG  := build/signoff/own_scripts.log
+# Every result is built first. Each revision is signed off with its figures
+# recorded in runs/signoff.csv, then again under the release bars, which
+# compare against those rows. The two revisions run side by side at 4 jobs
+# each, because one whole run peaks at about 24 GB. The own scripts start
+# once the released revision's runs end.
+# Recipe lines that call $(MAKE) hold nothing else, so make -n starts no run.
+ECO_SIGNOFF_JOBS ?= 4
+SIGNOFF_DIR      := build/signoff
 
 signoff: route
 	$(MAKE) eco
-	mkdir -p build/signoff
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full \
-	  > build/signoff/full.log 2>&1 & released_pid=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco_full \
-	  > build/signoff/eco_full.log 2>&1 & eco_pid=$$!; \
-	wait $$released_pid || status=1; \
-	wait $$eco_pid || status=1; \
-	cat build/signoff/full.log build/signoff/eco_full.log; \
-	$(MAKE) -k own-scripts || status=1; \
-	$(MAKE) eco-own-scripts || status=1; \
-	$(MAKE) lane-trace-eco || status=1; \
-	$(MAKE) eco-unit eco-selftest || status=1; \
-	exit $$status
+	$(MAKE) -k -j 3 signoff-runs
 
-# Nothing may be open at a release.
+signoff-runs: signoff-released signoff-eco own-scripts-all
+
+signoff-released: released-runs
+	tail -n 1 $(SIGNOFF_DIR)/full.log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_DIR)/full_release.log | grep -qx 'SIGNOFF PASS'
+
+released-runs:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full \
+	  > $(SIGNOFF_DIR)/full.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/full.log
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/full_release \
+	  > $(SIGNOFF_DIR)/full_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/full_release.log
+
+signoff-eco:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/eco_full \
+	  > $(SIGNOFF_DIR)/eco_full.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_full.log
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/eco_release \
+	  > $(SIGNOFF_DIR)/eco_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_release.log
+	tail -n 1 $(SIGNOFF_DIR)/eco_full.log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_DIR)/eco_release.log | grep -qx 'SIGNOFF PASS'
+
+# Each own script runs, and the target fails if any of them failed.
+OWN_SCRIPTS_ALL = own-scripts eco-own-scripts lane-trace-eco eco-unit eco-selftest
+
+own-scripts-all: released-runs
+	$(MAKE) -k -j 1 $(OWN_SCRIPTS_ALL)
+
+# Under the release bars alone, against the rows already recorded
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/full_release \
+	  > $(SIGNOFF_DIR)/full_release.log 2>&1 & released_pid=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/eco_release \
+	  > $(SIGNOFF_DIR)/eco_release.log 2>&1 & eco_pid=$$!; \
+	status=0; wait $$released_pid || status=1; wait $$eco_pid || status=1; \
+	tail -n 3 $(SIGNOFF_DIR)/full_release.log $(SIGNOFF_DIR)/eco_release.log; exit $$status
 
 own-scripts: check-floorplan cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
   reset-xcheck-netlist sequence-flops lane-trace
