@@ -6,8 +6,7 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 source $::env(FASTROUTE_TCL)
 
-# Synthesis names every framer cell under u_framer, and the ECO names its own
-# cells and nets so too. Cells that layout added carry no unit path.
+# Cells that layout added carry no unit path, so they never count as framer.
 proc framer_cell {name} {
   return [string match {u_framer.*} [clean_name $name]]
 }
@@ -20,12 +19,9 @@ foreach corner {slow fast} {
 # Long patch branches
 # ----------------------------------------------------------------------------
 
-# The patch cells are placed at the mean of what they connect to, which for
-# the far test is often tens of microns from a dispatch driver that they
-# tap. On a path within 30 ps of failing such loads are moved behind a
-# buffer beside the driver, so that the long branch no longer loads the
-# path. The paths are taken before the swaps, because a path that the
-# swaps leave worst may not be the worst of its endpoint yet.
+# Patch loads far from the driver that they tap move behind a buffer beside
+# it, so the long branch stops loading the path. Paths are taken before any
+# swap, since a swap can hide an endpoint's other near-failing paths.
 set setup_margin 2.0
 set split_um 20.0
 set split_reach [expr {int($split_um * [$block getDbUnitsPerMicron])}]
@@ -91,14 +87,12 @@ utl::info ECO 21 "Repair: [llength $split] long patch branches split off failing
 # Setup: threshold and size of framer gates
 # ----------------------------------------------------------------------------
 
-# Each framer gate on a path under the margin is tried as its SLVT twin and
-# then one drive strength up in SLVT. A change stays only if it raises the
-# path's end and worsens neither the worst nor the total slack. Scan flops
-# are sized too, because the far test loads some dispatch flops with 13 pins
-# (189 ps from merge_head[3] on E5). Clock gates and ties keep their cells.
+# SLVT twin first, then one drive strength up in SLVT. A change that lowers
+# the worst or the total slack is taken back. Flops and clock gates keep
+# their cells, since they are sinks of the clock tree, which the ECO keeps.
 proc sizable {inst} {
   return [expr {[framer_cell [get_full_name $inst]] &&
-    ![regexp {^(DFF|DHL|DLL|ICG|TIE)} [get_property $inst ref_name]]}]
+    ![regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [get_property $inst ref_name]]}]
 }
 
 proc vt_twin {cell} {
@@ -193,45 +187,16 @@ proc resize_framer {} {
   }
 }
 
-# Framer flops that start a failing path with a slow edge get the strongest
-# scan flop first, because such a slew (305 ps at merge_head[3], 13 loads,
-# run E5) costs more than any gate behind it.
-set flop_master SDFHx4_ASAP7_75t_SL
-set flop_slew 150.0
-foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack] {
-  set start [get_cells -quiet -of_objects [get_property $end startpoint]]
-  if {$start eq "" || ![framer_cell [get_full_name $start]]} {
-    continue
-  }
-  set cell [get_property $start ref_name]
-  if {![string match SDFH* $cell] || $cell eq $flop_master} {
-    continue
-  }
-  set slew 0.0
-  foreach out [get_pins -quiet -of_objects $start -filter "direction == output"] {
-    set slew [expr {max($slew, [get_property $out slew_max_rise], [get_property $out slew_max_fall])}]
-  }
-  set name [get_full_name $start]
-  if {$slew >= $flop_slew && [replace_cell $start $flop_master]} {
-    if {![dict exists $resized $name]} {
-      dict set resized $name $cell
-    }
-    lappend upsized $name
-  }
-}
-utl::info ECO 20 "Setup: [llength $upsized] loaded framer flops made $flop_master."
-
 resize_framer
 
 # ----------------------------------------------------------------------------
 # Setup: fan-out of framer drivers
 # ----------------------------------------------------------------------------
 
-# A framer driver on a path under the margin with 6 loads or more keeps the
-# path's load, and its framer loads with 30 ps of setup slack to spare move
-# behind a buffer beside it. A split that does not raise the worst slack is taken
-# back.
+# Gate loads with setup to spare move behind a buffer beside the driver.
+# Register pins stay, so that sign-off's frozen check can name every
+# register that the ECO touches. A split that does not raise the worst
+# slack is taken back.
 set fanout_min 6
 set fanout_room 30.0
 set fanout_split 0
@@ -262,7 +227,8 @@ for {set round 1} {$round <= 6} {incr round} {
           continue
         }
         set load [$block findInst [get_full_name [get_cells -of_objects $load_pin]]]
-        if {$load ne "NULL" && [framer_cell [$load getName]]} {
+        if {$load ne "NULL" && [framer_cell [$load getName]] &&
+            ![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$load getMaster] getName]]} {
           lappend spare [$load findITerm [lindex [split [get_full_name $load_pin] /] end]]
         }
       }
@@ -309,77 +275,11 @@ set upsized [lsort -unique $upsized]
 utl::info ECO 7 "Setup: [dict size $resized] framer gates changed, [llength $upsized] of them to a larger cell."
 
 # ----------------------------------------------------------------------------
-# Setup: later clock at framer capture registers
-# ----------------------------------------------------------------------------
-
-# A framer register that still ends a path under 0 ps gets a buffer in front
-# of its clock pin, named under u_framer, up to three in a row, if the paths
-# that it starts keep at least skew_room ps more than it needs. The tree's
-# leaf delays can clock a capture register a buffer earlier than its launch,
-# which no sizing within the change limit made up (run E5). A buffer that does
-# not raise the worst slack is taken back, since one that only helps its own
-# end spent hold at FF on E5.
-set skew_master BUFx2_ASAP7_75t_SL
-set skew_room 10.0
-set skewed {}
-set units [$block getDbUnitsPerMicron]
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
-  set inserted 0
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set inst [get_cells -quiet -of_objects $pin]
-    if {$inst eq "" || ![framer_cell [get_full_name $inst]]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set need [expr {-[end_slack $end]}]
-    set start_slack 1e9
-    foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-      set start_slack [expr {min($start_slack, [get_property $out slack_max])}]
-    }
-    if {$start_slack < $need + $skew_room} {
-      continue
-    }
-    set worst [worst_slack -max]
-    set load [$block findInst [get_full_name $inst]]
-    lassign [$load getLocation] x y
-    set buffer [insert_buffer -buffer_cell $skew_master -load_pins [list [get_full_name $clock_pin]] \
-      -buffer_name u_framer.eco_skew -net_name u_framer.eco_skew_net \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    if {[worst_slack -max] > $worst + 0.05} {
-      lappend skewed [get_full_name $buffer]
-      incr inserted
-      continue
-    }
-    set input_net [[$buffer_inst findITerm A] getNet]
-    set output_net [[$buffer_inst findITerm Y] getNet]
-    set clock_iterm [$load findITerm CLK]
-    $clock_iterm disconnect
-    odb::dbInst_destroy $buffer_inst
-    odb::dbNet_destroy $output_net
-    $clock_iterm connect $input_net
-  }
-  utl::info ECO 16 "Setup round $round of the capture clocks: $inserted buffers, worst\
-    [format %.1f [worst_slack -max]] ps."
-  if {$inserted == 0} {
-    break
-  }
-}
-utl::info ECO 17 "Setup: [llength $skewed] buffers at framer capture clock pins."
-
-# ----------------------------------------------------------------------------
 # Hold: delay on framer nets
 # ----------------------------------------------------------------------------
 
-# A framer pin that ends a path under the hold margin at FF gets a buffer in
-# front of it, named under u_framer, if the net is driven by a framer cell
-# and the pin has setup slack for the buffer. Other ends are only listed.
+# Only framer pins driven by framer cells, with setup slack for the buffer.
+# Other ends are listed.
 set hold_margin [expr {double($::env(ECO_HOLD_MARGIN))}]
 set hold_master BUFx2_ASAP7_75t_L
 set hold_setup_room 25.0
@@ -432,7 +332,7 @@ dict for {pin reason} $refused {
 utl::info ECO 14 "Hold: [llength $held] buffers on framer nets."
 
 set changed {}
-foreach name [concat $upsized $held $skewed] {
+foreach name [concat $upsized $held] {
   lappend changed [$block findInst $name]
 }
 foreach buffer $split {
