@@ -11,12 +11,12 @@ export PDK_ROOT  ?= /opt/pdk
 SIGNOFF_CONFIG     := signoff/pbs_shredder.toml
 ECO_SIGNOFF_CONFIG := signoff/pbs_shredder_eco.toml
 SIGNOFF_JOBS       ?= 4
-SIGNOFF_FLAGS      ?=
 
 .PHONY: help ci check-route-ci cases cases-check bench coverage reset-ports reset-ports-selftest \
         synth place route \
         sequence-flops sequence-flops-selftest \
-        early check-floorplan model signoff signoff-runs signoff-released released-runs signoff-eco own-scripts-all release own-scripts views views-release views-eco \
+        early check-floorplan model signoff signoff-runs signoff-released released-record released-release signoff-eco \
+        eco-record eco-release own-scripts-released own-scripts-eco release own-scripts views views-release views-eco views-released-built views-eco-built \
         check-views check-views-release check-views-eco check-views-selftest picture clean
 
 help:
@@ -151,6 +151,13 @@ views-release: route
 	$(MAKE) flow-views
 
 views-eco: eco
+	$(MAKE) views-eco-built
+
+# The views of each layout as it stands, with nothing rebuilt
+views-released-built:
+	$(MAKE) flow-views
+
+views-eco-built:
 	$(MAKE) flow-views VIEWS_DIR=$(CURDIR)/build/views_eco FLOW_RESULTS=$(CURDIR)/$(ECO_LAYOUT_RESULTS)
 
 VIEWS_CHECK = python3 scripts/check_views.py --config flow/config.mk --constraints constraints
@@ -207,42 +214,53 @@ model:
 # recorded in runs/signoff.csv, then again under the release bars, which
 # compare against those rows. The two revisions run side by side at 4 jobs
 # each, because one whole run peaks at about 24 GB. The own scripts start
-# once the released revision's runs end.
+# once the released revision's runs end, so that no more than two large
+# jobs share the memory, and they rebuild nothing that a run still reads.
 # Recipe lines that call $(MAKE) hold nothing else, so make -n starts no run.
 ECO_SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR      := build/signoff
 
 signoff: route
 	$(MAKE) eco
-	$(MAKE) -k -j 3 signoff-runs
+	$(MAKE) -k -j 4 signoff-runs
 
-signoff-runs: signoff-released signoff-eco own-scripts-all
+signoff-runs: signoff-released signoff-eco own-scripts-released own-scripts-eco
 
-signoff-released: released-runs
+# Released revision
+signoff-released: released-release
 	tail -n 1 $(SIGNOFF_DIR)/full.log | grep -qx 'SIGNOFF PASS'
 	tail -n 1 $(SIGNOFF_DIR)/full_release.log | grep -qx 'SIGNOFF PASS'
 
-released-runs:
+released-record:
 	mkdir -p $(SIGNOFF_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full \
 	  > $(SIGNOFF_DIR)/full.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/full.log
+
+released-release: released-record
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/full_release \
 	  > $(SIGNOFF_DIR)/full_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/full_release.log
 
-signoff-eco:
-	mkdir -p $(SIGNOFF_DIR)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/eco_full \
-	  > $(SIGNOFF_DIR)/eco_full.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_full.log
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/eco_release \
-	  > $(SIGNOFF_DIR)/eco_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_release.log
+# ECO revision
+signoff-eco: eco-release
 	tail -n 1 $(SIGNOFF_DIR)/eco_full.log | grep -qx 'SIGNOFF PASS'
 	tail -n 1 $(SIGNOFF_DIR)/eco_release.log | grep -qx 'SIGNOFF PASS'
 
-# Each own script runs, and the target fails if any of them failed.
-OWN_SCRIPTS_ALL = own-scripts eco-own-scripts lane-trace-eco eco-unit eco-selftest
+eco-record:
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/eco_full \
+	  > $(SIGNOFF_DIR)/eco_full.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_full.log
 
-own-scripts-all: released-runs
-	$(MAKE) -k -j 1 $(OWN_SCRIPTS_ALL)
+eco-release: eco-record
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/eco_release \
+	  > $(SIGNOFF_DIR)/eco_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_release.log
+
+# Own scripts, each run even when another fails
+own-scripts-released: released-release
+	$(MAKE) -k -j 1 own-scripts views-released-built check-views-release
+
+own-scripts-eco: own-scripts-released eco-record
+	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-selftest views-eco-built check-views-eco \
+	  ECO_SRC_STEP=
 
 # Under the release bars alone, against the rows already recorded
 release:
