@@ -25,11 +25,17 @@ FLOW_PICTURE_STAGE ?= 3_5_place_dp
 # Stock flow
 # ----------------------------------------------------------------------------
 
+# laypnr's tree builder builds the latency that the constraints give a
+# clock pin into the tree, counted from the register clock, and removes it
+# from the constraints. The macro clock pins get their lead targets so
+# (flow/macro_clock.tcl).
+FLOW_TREE_ARGS ?= -latency_as_skew
+
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
 # copied in here and marked old (-o): otherwise every call redoes every stage.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) PBS_TREE_TOOL_ARGS="$(FLOW_TREE_ARGS)" \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
