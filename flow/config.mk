@@ -99,27 +99,26 @@ export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
 export HOLD_SLACK_MARGIN      = 5
 
-# macro_clock.tcl holds each macro clock pin inside its type's lead window
-# (type, low and high in ps at SS), less the guard at both ends. It holds
-# their clock slew within PBS_MACRO_CLOCK_SLEW, taken at SS on the placement
-# estimate, which is tighter than the 60 ps at TT that sign-off allows. The
-# spread of the register clocks may grow by PBS_MACRO_CLOCK_SPREAD, or up to
-# PBS_MACRO_CLOCK_SPREAD_LIMIT, which leaves 8 ps of the plan's 40 ps for
-# what routing and repair add (up to 4.5 ps in runs R28 to R32).
-export PBS_MACRO_CLOCK_WINDOWS      = fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
-export PBS_MACRO_CLOCK_GUARD        = 6
-export PBS_MACRO_CLOCK_SLEW         = 45
-export PBS_MACRO_CLOCK_SPREAD       = 6
-export PBS_MACRO_CLOCK_SPREAD_LIMIT = 32
+# macro_clock.tcl gives each macro clock pin a lead target for the tree
+# builder, taken from its type's lead window (type, low and high in ps at
+# SS): the window's middle, but no more than PBS_MACRO_CLOCK_RISE above its
+# low end, because a larger lead takes time from the register-to-macro paths.
+export PRE_CTS_TCL             = $(FLOW_DIR)/macro_clock.tcl
+export PBS_MACRO_CLOCK_WINDOWS = fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
+export PBS_MACRO_CLOCK_RISE    = 20
 
-# leaf_balance.tcl delays each register leaf of clk_core whose registers all
-# arrive PBS_LEAF_GAP (ps at SS) or more before the latest register.
-export PBS_LEAF_GAP = 20
+# leaf_balance.tcl delays each ungated register leaf of clk_core whose
+# registers all arrive PBS_LEAF_GAP (ps at SS, global-route estimate) or
+# more before the latest register. That estimate reads the spread about
+# 1.6 times the extracted one (27.3 against 16.6 ps on run C25), and a gap
+# of 20 ps took the extracted skew of run C23 to 23.6 ps, so the gap is 30.
+export PBS_LEAF_GAP = 30
 
 # The specification allows 40 ps of skew. Without a bound the tree builder
 # spends skew on timing (75 ps in the first tree). The tree is built of SLVT
 # buffers, because with LVT ones the insertion delay reached 373 ps against
-# the specification's 350 ps.
+# the specification's 350 ps. PBS_TREE_TOOL_ARGS holds the tree builder's
+# own options, which the tools' make include gives.
 CTS_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
-export CTS_ARGS = -max_skew 30 \
+export CTS_ARGS = -max_skew 30 $(PBS_TREE_TOOL_ARGS) \
   -buf_list {$(foreach buffer,$(CTS_BUFFERS),$(buffer)_ASAP7_75t_SL)}

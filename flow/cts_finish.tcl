@@ -134,18 +134,11 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname $::env(POST_CTS_TCL)] leaf_balance.tcl]
 
 # ----------------------------------------------------------------------------
-# Macro clock lead
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname $::env(POST_CTS_TCL)] macro_clock.tcl]
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# The macro clock taps widen the register spread by a few ps, and routing
-# took that out of the setup slack (4.6 ps at the end), so this repair works
-# to a wider setup margin than the later ones.
+# Routing has taken up to 4.6 ps of setup slack after this repair, so it
+# works to a wider setup margin than the later ones.
 set ::env(SETUP_SLACK_MARGIN) 12
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
