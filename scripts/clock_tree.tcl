@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_tree.tcl
-# Clock latency, skew and macro lead at SS
+# Clock latency, skew, gate offset and macro lead at SS
 # ============================================================================
 
 proc give_up {message} {
@@ -18,12 +18,12 @@ proc mean {values} {
 # ----------------------------------------------------------------------------
 
 foreach variable {CLOCK_LEFS CLOCK_LIBS CLOCK_DEF CLOCK_SDC CLOCK_RC CLOCK_MAX_SKEW
-                  CLOCK_MAX_INSERTION CLOCK_MACRO_WINDOWS CLOCK_CHECKED} {
+                  CLOCK_MAX_INSERTION CLOCK_MAX_GATE_OFFSET CLOCK_MACRO_WINDOWS CLOCK_CHECKED} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     give_up "$variable is not set"
   }
 }
-foreach variable {CLOCK_MAX_SKEW CLOCK_MAX_INSERTION} {
+foreach variable {CLOCK_MAX_SKEW CLOCK_MAX_INSERTION CLOCK_MAX_GATE_OFFSET} {
   if {![string is double -strict $::env($variable)]} {
     give_up "$variable is not a number: $::env($variable)"
   }
@@ -137,6 +137,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # Latency midway between the early and late arrival, so the SDC's derates
 # cancel, counted from the clock edge.
 set latencies [dict create]
+set pin_latency [dict create]
 set macro_pins [dict create]
 set unclocked {}
 foreach sink $sinks {
@@ -156,9 +157,60 @@ foreach sink $sinks {
   set latency [expr {($early + $late) / 2.0 - $origin}]
   dict lappend latencies $clock,$group $latency
   dict lappend latencies $clock,late [expr {$late - $origin}]
+  dict set pin_latency [get_full_name $pin] $latency
   if {$group eq "macros"} {
     set cell [get_cells -of_objects $pin]
     dict lappend macro_pins $clock [list [get_property $cell ref_name] [get_full_name $pin] $latency]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate offsets
+# ----------------------------------------------------------------------------
+
+# A gate's offset is the mean latency of the registers that it clocks,
+# through buffers and inverters, less the latency of its own clock pin. A
+# gate that also clocks another gate sits where the deeper branch needs it,
+# so its offset is reported and not judged.
+set gate_offsets {}
+set parent_offsets {}
+foreach name $gate_cells {
+  set gate_pin [get_full_name [get_pins $name/CLK]]
+  if {![dict exists $pin_latency $gate_pin]} {
+    continue
+  }
+  set registers {}
+  set parent 0
+  set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin_name [get_full_name [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set parent 1
+      } elseif {[dict exists $pin_latency $pin_name]} {
+        lappend registers [dict get $pin_latency $pin_name]
+      }
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  set offset [expr {[mean $registers] - [dict get $pin_latency $gate_pin]}]
+  if {$parent} {
+    lappend parent_offsets [list $name $offset [llength $registers]]
+  } else {
+    lappend gate_offsets [list $name $offset [llength $registers]]
   }
 }
 
@@ -197,8 +249,9 @@ foreach clock $clocks {
 puts [string repeat - 80]
 puts ""
 
-set max_skew  $::env(CLOCK_MAX_SKEW)
-set max_depth $::env(CLOCK_MAX_INSERTION)
+set max_skew   $::env(CLOCK_MAX_SKEW)
+set max_depth  $::env(CLOCK_MAX_INSERTION)
+set max_offset $::env(CLOCK_MAX_GATE_OFFSET)
 puts [format "%-44s %10s   %-18s %s" Figure Value Limit Result]
 puts [string repeat - 80]
 if {[llength $unclocked]} {
@@ -225,6 +278,31 @@ foreach clock $::env(CLOCK_CHECKED) {
   puts [format "%-44s %10.1f   %-18s %s" "$clock spread, registers and gates" $tree_spread "" "not judged"]
   set depth [tcl::mathfunc::max {*}$all]
   judge "$clock insertion, largest" [format %.1f $depth] "<= $max_depth" [expr {$depth <= $max_depth}]
+
+  if {$clock eq "clk_core"} {
+    if {![llength $gate_offsets]} {
+      judge "$clock gate offset" none "some gates" 0
+    } else {
+      set ranked [lsort -real -decreasing -index 1 $gate_offsets]
+      set largest [lindex $ranked 0 1]
+      judge "$clock gate offset, largest" [format %.1f $largest] "<= $max_offset" \
+        [expr {$largest <= $max_offset}]
+      foreach item $ranked {
+        lassign $item name offset count
+        if {$offset <= $max_offset} {
+          break
+        }
+        puts [format "  %-52s %7.1f   %d registers" $name $offset $count]
+      }
+      puts [format "%-44s %10.1f   %-18s %s" "$clock gate offset, mean" \
+              [mean [lmap item $gate_offsets {lindex $item 1}]] "" "not judged"]
+    }
+    if {[llength $parent_offsets]} {
+      set largest [lindex [lsort -real -decreasing -index 1 $parent_offsets] 0]
+      puts [format "%-44s %10.1f   %-18s %s" "$clock gate offset, gates over gates" \
+              [lindex $largest 1] "" "not judged"]
+    }
+  }
 
   set register_mean [mean $registers]
   set leads [lmap value $macros {expr {$register_mean - $value}}]

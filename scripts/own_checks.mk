@@ -49,6 +49,7 @@ OWN_START           ?= 60
 OWN_MAX_UTILIZATION ?= 70
 OWN_MAX_SKEW        ?= 40
 OWN_MAX_INSERTION   ?= 350
+OWN_MAX_GATE_OFFSET ?= 100
 
 # Lead windows of the macro clock pins at SS (ps), by type
 OWN_MACRO_WINDOWS   ?= fakeram7_64x256 30 88 fakeram7_64x28 32 54 fakeregfile_128x64 24 172
@@ -67,7 +68,8 @@ own_report = status=$$?; sed -n '/$(2)/,$$p' $(1) | grep -a -v -E '^\[(INFO|WARN
   [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx '$(3) PASS'
 
 .PHONY: cell-mix outline clock-tree check-route own-checks own-checks-selftest \
-        cell-mix-selftest outline-selftest clock-tree-selftest check-route-selftest
+        cell-mix-selftest outline-selftest clock-tree-selftest clock-tree-offset-selftest \
+        check-route-selftest
 
 own-checks: cell-mix outline clock-tree check-route
 
@@ -131,7 +133,8 @@ OWN_CLOCK_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit $(OWN_PROJECT)/
 clock-tree:
 	@$(call own_copy,$(OWN_TREE_DEF) $(OWN_TREE_SPEF))
 	$(OWN_CLOCK) CLOCK_MAX_SKEW=$(OWN_MAX_SKEW) CLOCK_MAX_INSERTION=$(OWN_MAX_INSERTION) \
-	  CLOCK_MACRO_WINDOWS="$(OWN_MACRO_WINDOWS)" $(OWN_CLOCK_RUN) > $(OWN_DIR)/clock_tree.log 2>&1; \
+	  CLOCK_MAX_GATE_OFFSET=$(OWN_MAX_GATE_OFFSET) CLOCK_MACRO_WINDOWS="$(OWN_MACRO_WINDOWS)" \
+	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/clock_tree.log 2>&1; \
 	$(call own_report,$(OWN_DIR)/clock_tree.log,^Clock tree of,CLOCK_TREE)
 
 # The same tree must pass under limits that nothing misses, and fail on the
@@ -142,10 +145,10 @@ OWN_NARROW_WINDOWS = $(subst fakeram7_64x256 -1000 1000,fakeram7_64x256 -1000 -9
 
 clock-tree-selftest:
 	@$(call own_copy,$(OWN_TREE_DEF) $(OWN_TREE_SPEF))
-	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 \
+	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 CLOCK_MAX_GATE_OFFSET=100000 \
 	  CLOCK_MACRO_WINDOWS="$(OWN_LOOSE_WINDOWS)" \
 	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/loose_clock_tree.log 2>&1; loose=$$?; \
-	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 \
+	$(OWN_CLOCK) CLOCK_MAX_SKEW=100000 CLOCK_MAX_INSERTION=100000 CLOCK_MAX_GATE_OFFSET=100000 \
 	  CLOCK_MACRO_WINDOWS="$(OWN_NARROW_WINDOWS)" \
 	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/bad_clock_tree.log 2>&1; narrow=$$?; \
 	sed -n '/^Figure/,$$p' $(OWN_DIR)/bad_clock_tree.log; \
@@ -157,6 +160,35 @@ clock-tree-selftest:
 	  echo "self-test passed: loose limits pass, a window below every lead fails on the buffer halves alone"; \
 	else \
 	  echo "self-test failed: exit $$loose with loose limits, $$narrow with a narrow window, failed: $$failed"; exit 1; \
+	fi
+
+# A copy in which the buffer behind the framer clock gate
+# u_framer.clockgate$_134 stands at the far corner of the die, so that the
+# gate's registers are clocked through two long wires, must fail on the gate
+# offset alone, with that gate listed. The copy's parasitics are estimated,
+# because the extracted ones belong to the old place.
+OWN_OFFSET_GATE   = u_framer.clockgate$$_134
+OWN_OFFSET_CORNER = 300000 190000
+
+clock-tree-offset-selftest:
+	@$(call own_copy,$(OWN_TREE_DEF))
+	buffer=$$(grep -a -m1 ' ( $(OWN_OFFSET_GATE) GCLK ) ' $(call own_input,$(OWN_TREE_DEF)) | \
+	  grep -o '( [^ ]* A )' | head -n 1 | cut -d ' ' -f 2); \
+	[ -n "$$buffer" ] && sed -e "s/^\(    - $$buffer .*+ PLACED ( \)[0-9]* [0-9]* /\1$(OWN_OFFSET_CORNER) /" \
+	  $(call own_input,$(OWN_TREE_DEF)) > $(OWN_DIR)/bad_offset.def && \
+	grep -q "^    - $$buffer .*+ PLACED ( $(OWN_OFFSET_CORNER) )" $(OWN_DIR)/bad_offset.def
+	$(OWN_CLOCK) CLOCK_DEF=$(OWN_DIR)/bad_offset.def CLOCK_SPEF= CLOCK_MAX_SKEW=100000 \
+	  CLOCK_MAX_INSERTION=100000 CLOCK_MAX_GATE_OFFSET=$(OWN_MAX_GATE_OFFSET) \
+	  CLOCK_MACRO_WINDOWS="$(OWN_LOOSE_WINDOWS)" \
+	  $(OWN_CLOCK_RUN) > $(OWN_DIR)/bad_offset.log 2>&1; status=$$?; \
+	sed -n '/^Figure/,$$p' $(OWN_DIR)/bad_offset.log; \
+	failed=$$(grep -a 'FAIL$$' $(OWN_DIR)/bad_offset.log | grep -v '^CLOCK_TREE' | \
+	  sed 's/  .*//' | tr '\n' '|'); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "clk_core gate offset, largest|" ] && \
+	   grep -a -q '^  $(OWN_OFFSET_GATE) ' $(OWN_DIR)/bad_offset.log; then \
+	  echo "self-test passed: a gate whose buffer stands far off fails on the gate offset alone"; \
+	else \
+	  echo "self-test failed: exit $$status, failed: $$failed"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -227,4 +259,5 @@ check-route-selftest:
 	  echo "self-test failed: exit $$status, some of $(OWN_ROUTE_MUST_FAIL) not failed"; exit 1; \
 	fi
 
-own-checks-selftest: cell-mix-selftest outline-selftest clock-tree-selftest check-route-selftest
+own-checks-selftest: cell-mix-selftest outline-selftest clock-tree-selftest clock-tree-offset-selftest \
+  check-route-selftest
