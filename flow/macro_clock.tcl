@@ -26,11 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {![dict size $targets]} {
-  utl::error FLW 950 "No macro clock pin found for the lead targets."
+  utl::error FLW 952 "No macro clock pin found for the lead targets."
 }
 
 dict for {pin aim} $targets {
   set_clock_latency -clock clk_core [expr {-$aim}] [get_pins $pin]
 }
-utl::info FLW 951 "Macro clock lead targets on [dict size $targets] pins:\
+utl::info FLW 953 "Macro clock lead targets on [dict size $targets] pins:\
   [join [lmap {type aim} $lead_aims {format "%s %.0f ps" $type $aim}] {, }]."
