@@ -769,8 +769,9 @@ typical corner, whose supply is the nominal 0.70 V, so it allows 21 mV.
 and drives one balanced
 tree over the flops, the clock gates and the macro clock pins. The skew,
 taken over the register clock pins, is at most 40 ps at SS, and the insertion
-delay at most 350 ps at SS. A clock gate's own clock pin lies one gate delay
-ahead of its registers and is not counted in the skew.
+delay at most 350 ps at SS. A clock gate's own clock pin lies ahead of its
+registers by the gate and the buffers behind it. That offset is not counted
+in the skew and is bounded in section 8.6.
 
 The macro clock pins are reached ahead of the register tree, because each
 macro input needs 50 ps of hold from a typical-only view, and a pin that is
@@ -850,51 +851,92 @@ on the routed layout.
 8.4 Building the lead
 ---------------------
 
-The tree builder balances the macro clock pins with the registers, so the
-lead is made after the tree, branch by branch. Each macro is clocked through
-a clock gate of its own (one for each buffer half and schema table, one for
-each bank pair), and one or two buffers behind the gate drive the macro pins.
-The gate is made SLVT and is clocked from a tap buffer (``BUFx4_ASAP7_75t_SL``)
-of its own, placed on an ungated tree net whose arrival at SS gives the lead.
-Only the tap buffer's input is added to that net, so the registers below it
-keep their clock. The aim is the middle of the window, but no more than 20 ps
+The lead is given when the tree is built. Each macro is clocked through a
+clock gate of its own (one for each buffer half and schema table, one for
+each bank pair). Before the tree is built, every macro clock pin gets a
+negative clock latency equal to its aim. The tree builder builds that
+latency into the tree, counted from the register clock, and removes it from
+the constraints, so each macro branch leaves the trunk where its arrival
+gives the lead. The aim is the middle of the window, but no more than 20 ps
 above its low end, because a larger lead takes time from the register-to-macro
-paths. A pin must come at least 6 ps inside its window on the placement
-estimate, to allow for the routed tree.
+paths. The aims and the routed leads of run C32 are given in the table below.
 
-The tree nets within 25 µm of the gate are ranked by the arrival at their
-nearest pin, and the reach grows to 50, 100 and 150 µm while none comes
-within 8 ps of the wanted arrival. A net that already has eight loads is
-passed over, because the library's fanout limit binds the tree. The best
-twelve are timed at SS with the tap buffer on them, and the one nearest the
-aim is kept, as long as the macro pins' clock slew stays within 45 ps and
-the spread of the register clocks grows by at most 6 ps in all, or stays
-within 32 ps. The second bound leaves 8 ps of the 40 ps for what routing and
-repair add, which was at most 4.5 ps on runs R28 to R32. A second
-pass takes up the gates that the later moves left outside their windows. A
-pin that then leads by more than its window less the guard gets delay
-buffers on its own branch. The tree is not changed otherwise.
+======================  ============  =====  ==================
+Type                    Window        Aim    Lead on C32
+======================  ============  =====  ==================
+``fakeram7_64x256``     30 to 88 ps   50 ps  37.8 to 53.1 ps
+``fakeram7_64x28``      32 to 54 ps   43 ps  34.6 to 45.3 ps
+``fakeregfile_128x64``  24 to 172 ps  44 ps  38.1 to 44.2 ps
+======================  ============  =====  ==================
+
+Lane 0's tile lies farthest from the ``clk_core`` pin, and two of its macros
+come short of their aims (37.8 ps on a buffer half, 34.6 ps on the schema
+table), because the register tree would otherwise have to end later still. To give them their lead, the register tree ends later than
+without the targets (mean register latency 285.5 ps on C32 against 261.4 ps
+on R33, insertion 294.4 ps against the limit of 350 ps). Making the macro
+clock gates SLVT took every buffer half to 50.7 ps or more, but brought bank
+half pins down to 27.1 ps and setup to +5.6 ps (run C27), and aims 6 ps lower
+put the bank halves below their window (run C31). Neither was kept.
 
 8.5 Leaf balance
 ----------------
 
-On the netlist with unit paths the tree builder's register skew ranged from
-24 to 40 ps over nearly equal placements, against 19 ps on R28, because the
-reserve it keeps for routing exceeds its 30 ps bound and it then only
-balances. Before the macro clock taps, each leaf whose registers all arrive
-20 ps or more before the latest register gets one strong buffer
-(``BUFx6f`` up to 16 loads, ``BUFx12f`` above) on its driver's place, in two
-rounds. A buffer of that strength adds about 10 ps, less than the gap that it
-closes, so the latest register stays where it was. On run R33 the spread
-before the taps fell from 39.8 to 21.4 ps, and the routed register skew is
-27.7 ps (run record "R29 to R33: the netlist with unit paths and release
-1.1", section 4).
+With useful skew, the tree builder's register skew ranged from 24 to 40 ps
+over nearly equal placements of the netlist with unit paths. With the macro
+targets of section 8.4 it builds no useful skew and only balances, and the
+routed register skew is 16.6 ps on run C32.
+
+After the tree, each register leaf that no clock gate drives, and whose
+registers all arrive 30 ps or more before the latest register, gets one
+strong buffer (``BUFx6f`` up to 16 loads, ``BUFx12f`` above) on its driver's
+place. The leaves are timed on a global route before and after, each
+changed leaf is reported with both arrivals, and a delay is taken out again
+unless its leaf ends later than before and no later than the latest
+register. The global-route estimate reads the register spread about 1.6
+times the extracted one (27.3 against 16.6 ps), and a gap of 20 ps delayed
+99 leaves that the estimate judged early and took the extracted skew to
+23.6 ps (run C23), so the gap is 30 ps. On C32 no leaf reaches it.
+
+A leaf behind a clock gate is never delayed. A delay there moves the
+registers and leaves the gate's clock where it was, so the gate's enable
+paths lose what the leaf gains. On R33, 324 of the 734 leaf delays stood
+behind clock gates.
+
+8.6 Clock gate offset
+---------------------
 
 Clock gates are ICG cells behind ``pbs_clock_gate``, with at least one for
 each lane, each group and each buffer half (the half's macro clock). Each
 gate is forced open during its domain's reset and takes its test enable from
 ``test_mode``. The lanes are LVT, and SLVT is used on critical paths only, at
 most 28% of the cells.
+
+The enable of a clock gate is captured at the gate's own clock pin, so each
+ps by which that pin leads its registers comes off the paths into the
+enable. The offset of a gate is the mean clock latency of the registers
+that it clocks, through buffers and inverters, less the latency of its own
+clock pin, at SS and midway between early and late arrival. It is made of
+the gate's own delay and the clock buffers behind it. On the routed R33 the
+gate's delay was at most 30.4 ps at SS, and a buffer stage behind a gate,
+with its wire, at most 35.7 ps. A gate has at most two stages behind it, a
+root buffer and one level of leaves, because a leaf drives up to 64 pins and
+the largest gate that clocks no further gate has 256 registers. The offset
+of such a gate must therefore be at most 30 + 2 x 35 = 100 ps. A gate that
+clocks further gates has its pin where the deepest branch below it needs
+it, so its offset is reported and not judged. The figures of the own clock
+tree check are given in the table below.
+
+=========================================  ===============  ===============
+Offset at SS                               R33              C32
+=========================================  ===============  ===============
+Largest, gates over registers alone        80.7 ps          90.8 ps
+Mean, gates over registers alone           43.8 ps          40.3 ps
+``u_framer.clockgate$_134`` to ``$_136``   40.6 to 42.4 ps  40.4 to 42.0 ps
+Largest, gates over other gates            166.1 ps         166.6 ps
+=========================================  ===============  ===============
+
+The largest offset of both layouts is that of the framer's saved-record
+gate (``u_framer.u_saved_gate``), whose 256 registers hang on two stages.
 
 9. Lane count
 =============

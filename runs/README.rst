@@ -88,6 +88,16 @@ M6   2026-12-25  mutant model check  --      --      --       --        --   -- 
 M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
 E4   2026-12-25  ECO, timing         +12.8   --      +5.9     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 6
 E5   2026-12-25  ECO, sign-off       -15.9   -89.3   +10.8    1         0    --         --       E1 and E2: dispatch ECO on the routed layout, section 7
+C23  2026-12-25  GDS                 +12.0   --      +10.5    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C24  2026-12-25  GDS                 +7.9    --      +10.3    4         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C25  2026-12-25  GDS                 +17.8   --      +9.3     2         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C26  2026-12-25  GDS                 +13.5   --      +10.7    2         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C27  2026-12-25  GDS                 +5.6    --      +10.8    1         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C28  2026-12-25  GDS                 +5.6    --      +10.8    1         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C29  2026-12-25  GDS                 +17.8   --      +9.3     2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C30  2026-12-25  GDS                 +17.9   --      +11.1    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C31  2026-12-25  GDS                 +13.3   --      +11.5    4         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
+C32  2026-12-25  GDS                 +17.9   0       +11.1    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 5
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R33 for the released
