@@ -11,7 +11,7 @@ foreach {type low high} $::env(PBS_MACRO_CLOCK_WINDOWS) {
 
 # The tree builder takes the latency of a macro clock pin as its place in
 # the tree, counted from the register clock, builds it and removes it from
-# the constraints (implementation tools' README, section 3). A negative
+# the constraints ("Implementation tools", section 3). A negative
 # latency asks for a lead.
 set targets [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
