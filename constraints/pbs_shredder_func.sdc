@@ -33,11 +33,13 @@ if {[llength $macros]} {
 # gates under their own enables.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan chains hold their functional data paths in this mode. The layout flow
-# (PBS_LAYOUT_FLOW) leaves scan_en free, so that shift paths get hold repair
-# there too. scan_en then has no setup check, because it only changes at the
-# 10 ns shift clock, which the shift mode times. scan_in keeps its check, as
-# sign-off times it at each chain's first SI pin.
+# Scan chains hold their functional data paths in this mode, with scan_en at
+# its mission value of 0. The layout flow (PBS_LAYOUT_FLOW) leaves scan_en
+# free instead, so that shift paths get hold repair there too, and cuts its
+# setup check against clk_core. In a test scan_en changes only between cycles
+# of the 10 ns tester clock, and the shift mode times it there as an input,
+# from its port to every SE pin. scan_in keeps its check, as sign-off times it
+# at each chain's first SI pin.
 if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {

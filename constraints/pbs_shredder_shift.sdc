@@ -35,9 +35,6 @@ if {[llength $macros]} {
 # through its test enable.
 set_case_analysis 1 [get_ports test_mode]
 
-# Every scan flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
@@ -62,7 +59,7 @@ set core_scan_out [lmap chain $core_chains {format {scan_out[%d]} $chain}]
 # Core clock ports. With the synchronizers bypassed, the reset ports act as
 # synchronous inputs driven by the tester.
 set core_in  [get_ports [concat {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid
-                                 tuple_ready core_rst_n test_mode scan_en} $core_scan_in]]
+                                 tuple_ready core_rst_n test_mode} $core_scan_in]]
 set core_out [get_ports [concat {s_axis_tready tuple_data[*] tuple_valid} $core_scan_out]]
 set_input_delay  {*}$core -max 3000 $core_in
 set_input_delay  {*}$core -min    0 $core_in
@@ -76,3 +73,11 @@ set_input_delay  {*}$ring -max 5000 $ring_in
 set_input_delay  {*}$ring -min    0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min    0 $ring_out
+
+# Scan enable, south edge. It is left free and timed as a tester input, so
+# that its tree into every SE pin is checked in this mode. The func mode
+# holds it at 0. It is timed against clk_core, and the chain 15 flops on
+# clk_ring take it as a synchronous path because both clocks are in phase here.
+set scan_enable [get_ports scan_en]
+set_input_delay  {*}$core -max 3000 $scan_enable
+set_input_delay  {*}$core -min    0 $scan_enable
