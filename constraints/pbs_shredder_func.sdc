@@ -122,19 +122,43 @@ if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
 # Ring node crossing
 # ----------------------------------------------------------------------------
 
-# Handshake registers of the ring node: request and the words that the ring
-# side holds for the core, and acknowledge and the read words that the core
-# side holds for the ring. Synthesis names each held word after the port that
-# it drives (frame_addr becomes cfg_addr).
-set ring_words {request cfg_write cfg_addr cfg_wdata}
-set core_words {cfg_ack cfg_rdata cfg_err}
+# Handshake registers of the ring node and their widths: request and the
+# words that the ring side holds for the core, and acknowledge and the read
+# words that the core side holds for the ring. Synthesis names each held word
+# after the port that it drives (frame_addr becomes cfg_addr).
+set ring_words {request 1 cfg_write 1 cfg_addr 16 cfg_wdata 32}
+set core_words {cfg_ack 1 cfg_rdata 32 cfg_err 1}
 
-# The netlist joins a unit's path and its register names with a dot.
-# Synthesis reads these constraints with the units still kept as modules,
-# where a slash stands in its place.
-set divider [expr {[llength [get_pins -quiet u_ring.request*/CLK]] ? "." : "/"}]
-set ring_handshake [get_pins [lmap word $ring_words {format u_ring%s%s*/CLK $divider $word}]]
-set core_handshake [get_pins [lmap word $core_words {format u_config%s%s*/CLK $divider $word}]]
+# Clock pins of one side's handshake registers, by exact name. The netlists
+# are flat with the unit in the name (u_ring.cfg_addr[3]$_DFFE_PP_), and
+# synthesis reads these constraints with the units kept as modules, where a
+# slash stands in place of the dot. The read stops unless one spelling names
+# every bit, because an exception with an empty list is dropped without a
+# message.
+proc handshake_clock_pins {unit words} {
+  set names {}
+  foreach {word width} $words {
+    if {$width == 1} {
+      lappend names "$word\$_DFFE_PP_"
+    } else {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lappend names "$word\[$bit\]\$_DFFE_PP_"
+      }
+    }
+  }
+  set found {}
+  foreach divider {. /} {
+    set pins [get_pins -quiet [lmap name $names {string cat $unit $divider $name /CLK}]]
+    if {[llength $pins] == [llength $names]} {
+      return $pins
+    }
+    lappend found "[llength $pins] as $unit$divider*"
+  }
+  error "ring node crossing: [llength $names] handshake registers expected in $unit, found [join $found { or }]"
+}
+
+set ring_handshake [handshake_clock_pins u_ring   $ring_words]
+set core_handshake [handshake_clock_pins u_config $core_words]
 
 # The clocks meet only in these registers, and each direction is bounded to
 # one core period so that the held words settle before the synchronized
