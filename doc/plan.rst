@@ -352,11 +352,17 @@ Clock          Func       Shift      Uncertainty        Domain
 ``clk_ring``   10 ns      10 ns      22 ps / 8 ps       Ring side of ``pbs_ring_node``
 =============  =========  =========  =================  ===================================
 
-The clocks are asynchronous to each other in both modes. The only crossing is
-the request and acknowledge handshake inside ``pbs_ring_node``, built from
-``pbs_sync_bit`` in each direction, with the address and data held stable
-while the request is raised. Each crossing path is bounded to one
-``clk_core`` period in the constraints, with a written reason.
+The clocks are asynchronous to each other in func mode. In shift mode both
+come from the tester at one period and in phase, and paths between them are
+timed as synchronous. The only crossing is the request and acknowledge
+handshake inside ``pbs_ring_node``, built from ``pbs_sync_bit`` in each
+direction, with the address and data held stable while the request is
+raised. Each crossing path is bounded to one ``clk_core`` period in the
+constraints, with a written reason. The bounds start at the handshake
+registers, named bit by bit (50 on the ring side and 34 on the core side),
+and reading the constraints stops with an error when a count differs,
+because an exception with an empty list would be dropped without a message.
+Any other path between the clocks is timed as synchronous and fails.
 
 4.2 Resets
 ----------
@@ -423,12 +429,16 @@ port closes and opens.
 
 The two modes are given in the table below.
 
-=======  =============  ===========  ============  ============
-Mode     ``test_mode``  ``scan_en``  ``clk_core``  ``clk_ring``
-=======  =============  ===========  ============  ============
-func     0              0            740.7 ps      10 ns
-shift    1              1            10 ns         10 ns
-=======  =============  ===========  ============  ============
+=======  =============  ============  ============  ============
+Mode     ``test_mode``  ``scan_en``   ``clk_core``  ``clk_ring``
+=======  =============  ============  ============  ============
+func     0              0             740.7 ps      10 ns
+shift    1              timed input   10 ns         10 ns
+=======  =============  ============  ============  ============
+
+The tester holds ``scan_en`` at 1 while the chains shift and lowers it for
+each capture cycle, so the shift mode times it as an input against the
+tester clock, from its port to every SE pin (section 5.3).
 
 The block is full scan. In shift mode ``test_mode`` bypasses both reset
 synchronizers, so the reset ports act as the synchronized resets, and holds
@@ -527,22 +537,38 @@ that involve a macro pin rest on the typical macro view and are estimates.
 ---------
 
 The port budgets are the input and output delays of the constraints against
-the mean clock arrival. The time left inside the block is derived in the
-table below for func mode. Each port is driven by ``BUFx4_ASAP7_75t_L`` and
-loaded with 10 fF.
+the mean clock arrival. Each port is driven by ``BUFx4_ASAP7_75t_L`` and
+loaded with 10 fF. Scan chain 15 holds the ``clk_ring`` flops alone, so its
+ports (``scan_in[15]`` and ``scan_out[15]``) go with the ring's in both modes
+and cross no clock. The time left inside the block is derived in the table
+below for func mode.
 
-==================  ======  ==============  ==============  ===================
-Interface           Edge    Input delay     Output delay    Left inside
-==================  ======  ==============  ==============  ===================
-Input stream        west    330 ps          330 ps          388.7 ps
-Output link         east    480 ps          480 ps          238.7 ps
-Register ring       north   5 ns            5 ns            4,978 ps
-Clock, reset, test  south   370 ps          370 ps          348.7 ps
-==================  ======  ==============  ==============  ===================
+=======================  =====  ========  ===========  ============  ===========
+Interface                Edge   Clock     Input delay  Output delay  Left inside
+=======================  =====  ========  ===========  ============  ===========
+Input stream             west   clk_core  330 ps       330 ps        388.7 ps
+Output link              east   clk_core  480 ps       480 ps        238.7 ps
+Register ring, chain 15  north  clk_ring  5 ns         5 ns          4,978 ps
+Test, chains 0 to 14     south  clk_core  370 ps       370 ps        348.7 ps
+=======================  =====  ========  ===========  ============  ===========
 
 Each figure inside is the period less the external delay and the 22 ps of
-uncertainty. In shift mode the ring keeps its 5 ns and the other ports get
-3 ns of the 10 ns period.
+uncertainty. In func mode sign-off holds ``scan_en`` at 0. The layout flow
+leaves it free for hold repair of the shift paths and cuts its setup check,
+which the shift mode covers. The reset ports are asynchronous in func mode
+and are bounded to one ``clk_core`` period into their synchronizers in place
+of a budget. In shift mode they come from the tester like the other inputs.
+
+The shift mode budgets against the 10 ns tester clock are given in the table
+below. There ``scan_en`` is an input like any other, so its buffer tree into
+every SE pin is timed for setup and hold.
+
+=======================  =====  ========  ===========  ============  ===========
+Interface                Edge   Clock     Input delay  Output delay  Left inside
+=======================  =====  ========  ===========  ============  ===========
+Register ring, chain 15  north  clk_ring  5 ns         5 ns          4,978 ps
+All other ports          all    clk_core  3 ns         3 ns          6,978 ps
+=======================  =====  ========  ===========  ============  ===========
 
 5.4 Latency
 -----------
@@ -646,8 +672,10 @@ The regions of the core are given in the table below, from north to south.
      - The other lane tiles (2 and 3 at 4 lanes), flipped so that their
        channels open north onto the center band.
    * - Edges
-     - The ring pins sit on the north edge and the clock, reset and scan pins
-       on the south edge, each in the 24 µm just east of the lane tiles.
+     - The ring pins and the ports of scan chain 15, whose flops are all on
+       ``clk_ring``, sit on the north edge. The core clock, reset, test and
+       the ports of chains 0 to 14 sit on the south edge. Each group lies in
+       the 24 µm just east of the lane tiles.
        That is the strip nearest the middle of the edge with no macro
        beside it. At the middle itself the pins face a lane tile, and their nets and the clock
        root climbed through that tile's channel, already the fullest part of
@@ -656,8 +684,9 @@ The regions of the core are given in the table below, from north to south.
 Macros are placed by script on the manufacturing grid, in R0, MY, MX or R180
 only, with halos, and with soft placement blockages over the channel mouths.
 The same script sets the dispatch region of section 6.6. The
-nets of the north and south pins cross the macro rows on M5 to M7, and the
-ring budget of 5 ns leaves ample time for that length.
+nets of the north and south pins cross the macro rows on M5 to M7. The north
+pins, chain 15's among them, have the ring budget of 5 ns, which leaves ample
+time for that length.
 
 6.3 Lane tile
 -------------
