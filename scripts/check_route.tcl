@@ -402,6 +402,64 @@ foreach corner {ss ff} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Only the shift mode times scan_en, so its tree into the SE pins is listed
+# there on its own, apart from the worst paths of the whole mode.
+if {$mode eq "shift"} {
+  puts ""
+  set scan_enable [get_ports -quiet scan_en]
+
+  # SE pins reached through the buffer tree
+  item scan_enable_pins {
+    set net [$block findNet scan_en]
+    if {$net eq "NULL"} {
+      error "no scan_en net"
+    }
+    set nets [list $net]
+    set reached 0
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+          incr reached
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set flops [llength [get_cells -quiet -filter {ref_name =~ SDF*} *]]
+    report scan_enable_pins [expr {$flops > 0 && $reached == $flops}] \
+      "$reached SE pins on the scan_en tree of [llength $nets] nets, $flops scan flops"
+  }
+
+  foreach corner {ss ff} {
+    foreach {side check} {max setup min hold} {
+      item scan_enable_${check}_$corner {
+        set paths [find_timing_paths -from $scan_enable -path_delay $side -scenes $corner \
+                     -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+          error "no timed path from scan_en"
+        }
+        set path [lindex $paths 0]
+        set slack [expr {[$path slack] * 1e12}]
+        report scan_enable_${check}_$corner [expr {$slack >= 0}] \
+          [format "worst %.2f ps at %s" $slack [get_full_name [$path pin]]]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
