@@ -75,8 +75,8 @@ set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min    0 $ring_out
 
 # Scan enable, south edge. It is left free and timed as a tester input, so
-# that its tree into every SE pin is checked in this mode. The func mode
-# holds it at 0. It is timed against clk_core, and the chain 15 flops on
+# that its tree into every SE pin is checked in this mode. Sign-off holds it
+# at 0 in func mode. It is timed against clk_core, and the chain 15 flops on
 # clk_ring take it as a synchronous path because both clocks are in phase here.
 set scan_enable [get_ports scan_en]
 set_input_delay  {*}$core -max 3000 $scan_enable
