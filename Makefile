@@ -224,7 +224,7 @@ signoff: route
 	$(MAKE) -k own-scripts || status=1; \
 	$(MAKE) eco-own-scripts || status=1; \
 	$(MAKE) lane-trace-eco || status=1; \
-	$(MAKE) eco-unit eco-selftest || status=1; \
+	$(MAKE) eco-unit eco-unit-selftest eco-selftest || status=1; \
 	exit $$status
 
 # Nothing may be open at a release.

@@ -18,7 +18,7 @@ ECO_EDITED := model/pbs_model.py model/gen_cases.py tb/pbs_shredder_tb.sv
 
 ECO_CASES = $(ECO_SRC)/tests/cases/dispatch_*
 
-.PHONY: eco-src eco-bench eco-selftest eco-unit eco-edit eco-patches
+.PHONY: eco-src eco-bench eco-selftest eco-unit eco-unit-selftest eco-edit eco-patches
 
 # ----------------------------------------------------------------------------
 # Source copy
@@ -74,8 +74,8 @@ eco-selftest: eco-src
 	$(call eco_expect_fail,dispatch_blocked,step 15: dispatch does not hold)
 	@echo "self-test passed: the released RTL fails the window, lead and blocked cases"
 
-# The patched dispatch unit against the registered rule at every cycle,
-# which the bench's settled register reads cannot see
+# The patched dispatch unit against the exact rule at every cycle, which
+# the bench's settled register reads cannot see
 ECO_UNIT := $(ECO_DIR)/unit
 
 eco-unit: eco-src
@@ -90,6 +90,34 @@ eco-unit: eco-src
 	  grep -v '^- ' $(ECO_UNIT)/seed$$seed.log | tail -n 12; \
 	  grep -q '^UNIT PASS' $(ECO_UNIT)/seed$$seed.log || { echo "eco-unit failed on seed $$seed"; exit 1; }; \
 	done
+
+# The dispatch patch of release 1.1 tests the lead against the merge head of
+# the cycle before, so it lets a lane in one cycle late. The unit check must
+# fail it on a lane that the rule lets in, with seed 1.
+ECO_LATE        := $(ECO_DIR)/late
+ECO_LATE_COMMIT := eaaea6d
+ECO_LATE_FAIL   := lane [0-9] is due with its oldest record [0-7] ahead of the merge head, and grant is
+
+eco-unit-selftest:
+	rm -rf $(ECO_LATE)
+	mkdir -p $(ECO_LATE)/src $(ECO_LATE)/obj
+	cp -r rtl $(ECO_LATE)/src/
+	git show $(ECO_LATE_COMMIT):eco/pbs_dispatch.patch > $(ECO_LATE)/pbs_dispatch.patch
+	patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $(ECO_LATE)/src < $(ECO_LATE)/pbs_dispatch.patch
+	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dispatch_unit_tb --Mdir $(ECO_LATE)/obj \
+	  $(ECO_LATE)/src/rtl/pbs_pkg.sv $(ECO_LATE)/src/rtl/pbs_dispatch.sv eco/dispatch_unit_tb.sv \
+	  > $(ECO_LATE)/build.log 2>&1 || { tail -20 $(ECO_LATE)/build.log; exit 1; }
+	$(ECO_LATE)/obj/Vdispatch_unit_tb +seed=1 > $(ECO_LATE)/seed1.log 2>&1 || true
+	grep -a -m 1 '^cycle ' $(ECO_LATE)/seed1.log || true
+	grep -a '^UNIT' $(ECO_LATE)/seed1.log || true
+	if grep -a -q '^UNIT FAIL' $(ECO_LATE)/seed1.log && \
+	   grep -a -m 1 '^cycle ' $(ECO_LATE)/seed1.log | grep -q -E '^cycle [0-9]+: $(ECO_LATE_FAIL)' && \
+	   ! grep -a -q '^boundary case not reached' $(ECO_LATE)/seed1.log; then \
+	  echo "self-test passed: the one-cycle-late dispatch fails the unit check"; \
+	else \
+	  echo "self-test failed: the one-cycle-late dispatch does not fail the unit check as due"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Patch upkeep
