@@ -358,35 +358,77 @@ eligible when it has a free half and no schema access holds dispatch
 7.2 ECO rule
 ------------
 
-The ECO revision adds two conditions. Dispatch holds at 14 records in flight.
-A lane that holds a record is ineligible while its oldest record's sequence
-number is 8 or more ahead of the merge head, the sequence number of the
-oldest record not yet retired by every group. The distance is taken modulo
-32. A lane that holds no record is not subject to the distance rule, because
-its oldest-sequence register is stale.
+The ECO revision adds two conditions to the released rule. Dispatch holds
+at 14 records in flight, and a lane is ineligible while its oldest record is
+8 or more sequence numbers ahead of the merge head. Both conditions are
+evaluated in every cycle on the registered state of that same cycle, with no
+delay. The terms of the rule are given in the table below. Every difference
+is taken modulo 32.
 
-The distance test is registered, one flag for each lane. At each edge the
-flag is loaded with the test of the oldest record that the lane holds after
-the edge, against the merge head before the edge. That record is the
-granted record for a lane that is empty or releases its only record at the
-same edge, the younger record after a release, and the unchanged oldest
-record otherwise. The flag of a lane that a release leaves empty is
-cleared. The window test uses the present merge head.
+=================  ==========================================================
+Term               Value in cycle n
+=================  ==========================================================
+Merge head H(n)    Sequence number of the oldest record not yet retired by
+                   every group, as ``STATUS`` shows it in cycle n
+Next number N(n)   Sequence number that the next dispatched record gets
+Lead L(n)          Lane's oldest record's sequence number minus H(n)
+In flight F(n)     N(n) minus H(n)
+=================  ==========================================================
 
-If the merge head, as ``STATUS`` shows it, first lies within 7 of a lane's
-oldest record in cycle n, the flag clears at the edge that ends cycle n and
-the lane is eligible from cycle n+1. This is one cycle later than a test
-against the present merge head would allow. The merge head only moves
-forward, so a lane is never let in while its oldest record is 8 or more
-ahead of the present merge head. The merge head is itself registered twice
-behind the head registers of the groups. If the head of the group furthest
-behind first lies within 7 of the lane's oldest record in cycle m, the merge
-head follows in cycle m+2 and the lane is eligible from cycle m+3.
+The rule for cycle n is as follows:
+
+* A lane is far when it holds one or two records and L(n) is 8 or more. A
+  lane that holds no record is never far, because its oldest-sequence
+  register is stale.
+* A lane is eligible when it has a free half, no schema access holds
+  dispatch, and it is not far.
+* A record offered in cycle n is dispatched in cycle n to the eligible lane
+  with the fewest outstanding bytes, the lowest lane number on a tie, when
+  F(n) is 13 or less. The released rule then applies unchanged, so the record
+  waits when that lane is busy with a write.
+
+The lane state, N and H change only at clock edges, so a lane's
+eligibility changes only in the first cycle after the edge that changes its
+lead. The edges that change a lead are listed in the table below.
+
+===============================================  ==================================
+Edge at the end of cycle n                       Lead in cycle n+1
+===============================================  ==================================
+Grant to an empty lane                           N(n) minus H(n+1)
+Grant and release of a one-record lane           N(n) minus H(n+1)
+Release of the older of two records              Younger record's number minus H(n+1)
+Release of the only record                       None, the lane is empty
+Merge head moves, lane state unchanged           Oldest record's number minus H(n+1)
+===============================================  ==================================
+
+A lane is therefore ineligible from the first cycle in which it holds an
+oldest record 8 or more ahead of the merge head, and eligible again in the
+first cycle in which the merge head lies within 7 of that record. A record
+can be dispatched to that lane in that same cycle. The merge head only moves
+forward and never passes a lane's oldest record, so a held record's lead
+never rises. The merge head is registered twice behind the head registers of
+the groups. If the head of the group furthest behind first lies within 7 of
+the lane's oldest record in cycle m, the merge head follows in cycle m+2 and
+the lane is eligible from cycle m+2.
 
 When a move of the merge head in cycle n also frees the window, the record
-that waited is dispatched in cycle n among the lanes that were eligible
-under the merge head of cycle n-1. If there is none, it is dispatched in
-cycle n+1 under the new merge head.
+that waited is dispatched in cycle n under the rule with H(n), to a lane
+that the same move may have let in.
+
+Examples at the boundaries are given in the table below. Each lane holds
+one record unless stated.
+
+==========  ==========  ===========  ======  ================================
+Merge head  Oldest      Next number  Lead    Lane in that cycle
+==========  ==========  ===========  ======  ================================
+3           10          12           7       Eligible
+3           11          12           8       Ineligible
+27          2           4            7       Eligible, across the wrap
+27          3           4            8       Ineligible, across the wrap
+3           30 (empty)  9            27      Eligible, the lane holds nothing
+3           4 (any)     17           --      Dispatch holds, 14 in flight
+3           4 (any)     16           --      Dispatch allowed, 13 in flight
+==========  ==========  ===========  ======  ================================
 
 The table below gives when a lane is ineligible and when it is let in again
 in each revision. In the table, the merge head comes within 7 of the lane's
@@ -399,9 +441,13 @@ Lane holds two records                         Ineligible          Ineligible
 Lane holds no record                           Eligible            Eligible
 Oldest record 0 to 7 ahead of the merge head   Eligible            Eligible
 Oldest record 8 or more ahead                  Eligible            Ineligible
-Same lane, merge head within 7 in cycle n      Eligible            Eligible from cycle n+1
+Same lane, merge head within 7 in cycle n      Eligible            Eligible from cycle n
 Records in flight at which dispatch holds      16                  14
 =============================================  ==================  ==================================
+
+The dispatch patch of release 1.1 tests the lead against the merge head of
+the cycle before, so it lets a lane in one cycle later than this rule, and
+does not meet it.
 
 8. Register ring
 ================
