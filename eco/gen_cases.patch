@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b9f0bb847 100644
+index d45b1b2597eed32aabe04d5b89176be70a174ef3..a821fa6d75f0dced59419f9be583169423a70cd5 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -4,4 +4,5 @@
@@ -8,7 +8,7 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +import copy
  import os
  import random
-@@ -984,4 +985,281 @@
+@@ -984,4 +985,269 @@
  
  
 +# ----------------------------------------------------------------------------
@@ -65,10 +65,8 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +        return [(len(held), self.oldest[index] % pm.SEQ_NUMBERS, sum(r[1] for r in held))
 +                for index, held in enumerate(self.held)]
 +
-+    def choice(self, far_head=None):
-+        far_head = self.head if far_head is None else far_head
-+        return pm.dispatch_choice(self.lanes(), self.head % pm.SEQ_NUMBERS, self.next % pm.SEQ_NUMBERS,
-+                                  far_head=far_head % pm.SEQ_NUMBERS)
++    def choice(self):
++        return pm.dispatch_choice(self.lanes(), self.head % pm.SEQ_NUMBERS, self.next % pm.SEQ_NUMBERS)
 +
 +    def state(self):
 +        return [(held, (oldest - self.head) % pm.SEQ_NUMBERS, size) for held, oldest, size in self.lanes()]
@@ -101,23 +99,16 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +                self.head += 1
 +                changed = True
 +
-+    def dispatch_waiting(self, far_head):
-+        """Waiting records after a move of the merge head, and the cycle of
-+        the first dispatch counted from the move. In the cycle of the move
-+        the registered far test still sees far_head."""
-+        if not self.waiting:
-+            return None, None
-+        cycle = 0
-+        if self.choice(far_head) is None:
-+            far_head, cycle = None, 1
++    def dispatch_waiting(self):
++        """Waiting records after a move of the merge head, dispatched in the
++        cycle of the move under the new head."""
 +        decision = None
-+        while self.waiting and self.choice(far_head) is not None:
-+            lane = self.choice(far_head)
++        while self.waiting and self.choice() is not None:
++            lane = self.choice()
 +            if decision is None:
 +                decision = lane
 +            self.grant(lane, *self.waiting.pop(0))
-+            far_head = None
-+        return decision, (None if decision is None else cycle)
++        return decision
 +
 +    def add(self, size, tuples):
 +        self.transfers.append(Transfer(dispatch_record(self.rng, size, tuples), pause=True))
@@ -140,27 +131,25 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +    def fill(self):
 +        self.offer(op=STEP_FILL)
 +
-+    def pulse(self, expect="any", cycle="any"):
++    def pulse(self, expect="any"):
 +        """One output beat leaves and the merge head moves by one record.
 +        Whether the lanes settle before or after the waiting record is
 +        dispatched must not change the decision."""
 +        before = copy.deepcopy(self.__dict__)
 +        self.limit += 1
 +        self.head = min(self.fetch, self.limit)
-+        early = self.dispatch_waiting(before["head"])
++        early = self.dispatch_waiting()
 +        self.settle()
 +        early_state = (self.lanes(), self.head, self.next)
 +        self.__dict__.update(copy.deepcopy(before))
 +        self.limit += 1
 +        self.settle()
-+        decision, dispatch_cycle = self.dispatch_waiting(before["head"])
++        decision = self.dispatch_waiting()
 +        self.settle()
-+        assert (decision, dispatch_cycle) == early, (self.name, early, decision, dispatch_cycle)
++        assert decision == early, (self.name, early, decision)
 +        assert early_state == (self.lanes(), self.head, self.next), self.name
 +        if expect != "any":
 +            assert decision == expect, (self.name, len(self.steps), decision)
-+        if cycle != "any":
-+            assert dispatch_cycle == cycle, (self.name, len(self.steps), dispatch_cycle)
 +        self.steps.append((STEP_PULSE, decision, (before["next"] - before["head"]) % pm.SEQ_NUMBERS,
 +                           [(len(h), (o - before["head"]) % pm.SEQ_NUMBERS, sum(r[1] for r in h))
 +                            for h, o in zip(before["held"], before["oldest"])], 0))
@@ -209,7 +198,7 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +    for _ in range(5):
 +        track.offer(expect=3)
 +    track.offer(expect=0)
-+    track.pulse(expect=None, cycle=None)
++    track.pulse(expect=None)
 +    track.offer(expect=3)
 +    track.offer(expect=1)
 +    track.write()
@@ -231,8 +220,8 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +    track.offer(expect=2)
 +    track.offer(expect=None)
 +    track.offer(expect=None)
-+    track.pulse(expect=2, cycle=0)
-+    track.pulse(expect=2, cycle=0)
++    track.pulse(expect=2)
++    track.pulse(expect=2)
 +    track.write()
 +
 +
@@ -262,8 +251,7 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +def dispatch_blocked():
 +    """Lanes 0 to 3 each hold a record 8 to 11 ahead of the merge head, so
 +    dispatch holds with 12 in flight until the head moves and lane 0 drops
-+    to a lead of 7. The registered far test lets lane 0 in one cycle after
-+    the move."""
++    to a lead of 7, which lets lane 0 in in the cycle of the move."""
 +    track = DispatchTrack("dispatch_blocked")
 +    for _ in range(3):
 +        track.fill()
@@ -276,7 +264,7 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +    track.offer(120, stall=True, expect=2)
 +    track.offer(130, stall=True, expect=3)
 +    track.offer(expect=None)
-+    track.pulse(expect=0, cycle=1)
++    track.pulse(expect=0)
 +    track.write()
 +
 +
@@ -290,7 +278,7 @@ index d45b1b2597eed32aabe04d5b89176be70a174ef3..ef9e981d542a342228d38c8090438a7b
 +
  def main():
      global CASES
-@@ -1005,4 +1283,5 @@
+@@ -1005,4 +1271,5 @@
      case_status_long()
      case_handover()
 +    case_dispatch()

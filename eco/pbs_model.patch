@@ -1,8 +1,8 @@
 diff --git a/model/pbs_model.py b/model/pbs_model.py
-index 1c54cd62ed5cdaee0395b06a0c7cc6f3b01ac6f8..45d26decb1aaae329dab29768d24b83fe4380357 100644
+index 1c54cd62ed5cdaee0395b06a0c7cc6f3b01ac6f8..33b9b22027a5c3938c3edee062e2cab77b9eaa77 100644
 --- a/model/pbs_model.py
 +++ b/model/pbs_model.py
-@@ -467,5 +467,73 @@
+@@ -467,5 +467,69 @@
  
  
 +# ----------------------------------------------------------------------------
@@ -20,12 +20,10 @@ index 1c54cd62ed5cdaee0395b06a0c7cc6f3b01ac6f8..45d26decb1aaae329dab29768d24b83f
 +    return held > 0 and (oldest - head) % SEQ_NUMBERS >= ECO_LEAD
 +
 +
-+def dispatch_choice(lanes, head, next_seq, eco=True, far_head=None):
++def dispatch_choice(lanes, head, next_seq, eco=True):
 +    """Lane that takes the next record, None for a hold. Each lane is
-+    (held, oldest, outstanding bytes); head is the merge head. The far test
-+    is registered, so it sees far_head, the merge head of the cycle before."""
-+    if far_head is None:
-+        far_head = head
++    (held, oldest, outstanding bytes); head is the merge head of the same
++    cycle, which both the window and the far test read."""
 +    window = (next_seq - head) % SEQ_NUMBERS
 +    if window >= (ECO_WINDOW if eco else RELEASED_WINDOW):
 +        return None
@@ -33,7 +31,7 @@ index 1c54cd62ed5cdaee0395b06a0c7cc6f3b01ac6f8..45d26decb1aaae329dab29768d24b83f
 +    for index, (held, oldest, outstanding) in enumerate(lanes):
 +        if held == 2:
 +            continue
-+        if eco and dispatch_far(held, oldest, far_head):
++        if eco and dispatch_far(held, oldest, head):
 +            continue
 +        if choice is None or outstanding < lanes[choice][2]:
 +            choice = index
@@ -61,14 +59,12 @@ index 1c54cd62ed5cdaee0395b06a0c7cc6f3b01ac6f8..45d26decb1aaae329dab29768d24b83f
 +    assert dispatch_choice(lanes, 3, 14) is None
 +    assert dispatch_choice(lanes, 3, 14, eco=False) == 1
 +    assert dispatch_choice(lanes, 4, 14) == 1
-+    # In the cycle the head moves the far test still sees the old head, also
-+    # across the wrap, while the window already sees the new one
-+    assert dispatch_choice(lanes, 4, 14, far_head=3) is None
-+    assert dispatch_choice([(1, 11, 2), (1, 4, 100)], 4, 12, far_head=3) == 1
-+    assert dispatch_choice([(1, 11, 2), (1, 4, 100)], 4, 12, far_head=4) == 0
-+    assert dispatch_choice([(1, 3, 2), (1, 28, 100)], 28, 4, far_head=27) == 1
-+    assert dispatch_choice([(1, 3, 2), (1, 28, 100)], 28, 4, far_head=28) == 0
-+    assert dispatch_choice([empty], 4, 17, far_head=3) == 0
++    # The move lets a lane in at once, also across the wrap
++    assert dispatch_choice([(1, 11, 2), (1, 4, 100)], 3, 12) == 1
++    assert dispatch_choice([(1, 11, 2), (1, 4, 100)], 4, 12) == 0
++    assert dispatch_choice([(1, 3, 2), (1, 28, 100)], 27, 4) == 1
++    assert dispatch_choice([(1, 3, 2), (1, 28, 100)], 28, 4) == 0
++    assert dispatch_choice([empty], 4, 17) == 0
 +    print("dispatch rule self test passed")
 +
 +

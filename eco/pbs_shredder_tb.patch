@@ -1,5 +1,5 @@
 diff --git a/tb/pbs_shredder_tb.sv b/tb/pbs_shredder_tb.sv
-index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620bd6f70444 100644
+index 388898524692cf1af03487ba1bc094994c491f74..d2c1629ec2ad596f014176924ae97b391782d7ab 100644
 --- a/tb/pbs_shredder_tb.sv
 +++ b/tb/pbs_shredder_tb.sv
 @@ -242,5 +242,5 @@
@@ -24,7 +24,7 @@ index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620b
 +    run_case("repeated");
      check_counts();
      check_idle_status();
-@@ -2007,4 +2012,333 @@
+@@ -2007,4 +2012,329 @@
  
    // ==========================================================================
 +  // Dispatch cases
@@ -93,15 +93,14 @@ index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620b
 +  endfunction
 +
 +  // The ECO rule on one set of register words: the lane that takes the next
-+  // record, or -1 while dispatch holds. The far test is registered, so it
-+  // sees far_head, the merge head of the cycle before.
-+  function automatic int eco_choice(int which, int far_head);
++  // record, or -1 while dispatch holds
++  function automatic int eco_choice(int which);
 +    int choice;
 +    choice = -1;
 +    if (state_window(which) >= ECO_WINDOW)
 +      return -1;
 +    for (int lane = 0; lane < n_lanes; lane++)
-+      if (state_held(which, lane) < 2 && !far_from(which, lane, far_head) &&
++      if (state_held(which, lane) < 2 && !far_from(which, lane, state_head(which)) &&
 +          (choice < 0 || state_bytes(which, lane) < state_bytes(which, choice)))
 +        choice = lane;
 +    return choice;
@@ -218,7 +217,7 @@ index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620b
 +    // Offer: the rule on the settled state must give the decision of the
 +    // case, and the block must make it when the record arrives.
 +    if (op == STEP_OFFER) begin
-+      choice = eco_choice(0, state_head(0));
++      choice = eco_choice(0);
 +      $display("step %0d: offer, %s due; %s", step, decision_text(choice), state_text(0));
 +      if (choice != expected)
 +        fail($sformatf("step %0d: the rule gives %s where the case expects %s (%s)", step,
@@ -264,14 +263,11 @@ index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620b
 +          state_held(1, expected) <= state_held(0, expected))
 +        fail($sformatf("step %0d: record %0d is not in lane %0d after the merge head moves (%s)", step,
 +                       state_next(0), expected, state_text(1)));
-+      // In the cycle the head moves the far test still sees the old head, and
-+      // a lane that it left out is let in one cycle later.
++      // The waiting record goes out under the new merge head.
 +      if (expected >= 0) begin
 +        undo_record(expected, record_length(int'(state_words[0][9][15:0])));
 +        check_lead(step, 2, expected);
-+        choice = eco_choice(2, state_head(0));
-+        if (choice < 0)
-+          choice = eco_choice(2, state_head(2));
++        choice = eco_choice(2);
 +        if (choice != expected)
 +          fail($sformatf("step %0d: the rule gives %s after the merge head moves where the case expects lane %0d (%s)",
 +                         step, decision_text(choice), expected, state_text(2)));
@@ -358,7 +354,7 @@ index 35dc3035bd1440eda039676eda0cfda13e091736..01c473300a4f4cc373995ff82a0f620b
 +  // ==========================================================================
    // Sequence
    // ==========================================================================
-@@ -2028,4 +2362,5 @@
+@@ -2028,4 +2358,5 @@
        "hotspot":   run_hotspot();
        "status":    run_status();
 +      "dispatch":  run_dispatch();
