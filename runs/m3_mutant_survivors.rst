@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ====================================
-M3 to M7: the two mutation survivors
+M3 to M9: the two mutation survivors
 ====================================
 
 1. Runs
@@ -22,6 +22,8 @@ M4     ``make mutant-equiv``                2 (``MUTANT_THREADS``), 1,800 s budg
 M5     ``make mutant-equiv-selftest``       2, 1,800 s budget each
 M6     ``make mutant-pdr``                  1, 1,800 s budget each
 M7     ``make mutant-pdr-selftest``         1, 1,800 s budget each
+M8     ``make bank-invariant``              3 (build), bench runs one at a time
+M9     ``make bank-invariant-selftest``     3 (build)
 =====  ===================================  ===========================================
 
 2. Survivors
@@ -79,23 +81,78 @@ is undecided.
 In M7 both changed-output edits gave a counterexample at frame 8, the lane
 after 206.6 s and the bank after 30.5 s.
 
-5. Results
+5. Bank invariant
+=================
+
+No workload can tell survivor 10 apart. The extra writes land only where
+the argument of the plan, section 11.4, puts them. With ``write_valid`` low
+the bank's write address and data still name the slot of the last real
+write and its word, or, after a reset and before the first write, the last
+slot of lane 0, which no queue holds. A tuple is read only once it is
+counted, so no directed case can kill the mutant, and none was added.
+
+``tb/reorder_bank_checks.sv`` states the invariant as a check bound to every
+group. In every cycle after the first reset edge with ``write_valid`` low,
+the low word at the write address must equal the low 64 bits of the write
+data whenever the slot lies between the lane's read and allocation
+pointers. A failure stops the run with its own message.
+
+M8 ran the twelve bench runs of the sign-off bench on the released RTL and
+on the survivor, which is the sed edit ``bank_write_enable_high`` applied to
+a copy. Every run passed with the invariant held in both. The cycles in
+which it was checked on a live slot, summed over the eight groups, are
+given in the table below for the released RTL, and the survivor gave the
+same figures.
+
+==========================  ======  ==============
+Bench run                   Result  Live checks
+==========================  ======  ==============
+``workload``                PASS    20,772
+``latency``                 PASS    5,321
+``errors``                  PASS    2,921
+``ready``, seed 1           PASS    12,414
+``schema``                  PASS    9,371
+``reset``                   PASS    7,120
+``reset_min``, seed 1       PASS    5,649
+``reset_min``, seed 2       PASS    4,910
+``records``                 PASS    14,937
+``repeated``                PASS    683
+``hotspot``                 PASS    5,758
+``status``                  PASS    35,880
+==========================  ======  ==============
+
+In M9 the sed edit ``bank_write_enable_low``, whose low register file is
+never written, broke the invariant in the ``workload`` run::
+
+    %Error: reorder_bank_checks.sv:50: Assertion failed in
+      pbs_shredder_tb.dut.gen_group[2].u_group.u_bank_checks: bank low word 33
+      of a live slot is 0000000000000000 where the write data held is
+      0000000000000043
+
+The invariant is checked in simulation only, and is not proved. It is not
+inductive alone. A proof also needs the queue invariants that a read is
+made only from a lane whose queue is not empty, that no queue holds more
+than 32 entries, and that at most one lane is selected for a write, which
+holds while every live sequence number lies within 16 of the fetch cursor.
+
+6. Results
 ==========
 
-The results are given in the table below.
+The results are given in the table below. Survivor 10 stays undecided.
 
-=========  ========================  ========================  ===============================
-Survivor   Proof (M4)                Model check (M6)          Self-tests (M5, M7)
-=========  ========================  ========================  ===============================
-10, bank   exit 2 after 1,653.5 s    undecided after 1,800 s   Not equivalent in both, as due
-23, lane   exit 2 after 1,173.3 s    proved after 13.1 s       Not equivalent in both, as due
-=========  ========================  ========================  ===============================
+=========  ========================  ========================  ===============================  ===========================
+Survivor   Proof (M4)                Model check (M6)          Self-tests (M5, M7)              Bank invariant (M8, M9)
+=========  ========================  ========================  ===============================  ===========================
+10, bank   exit 2 after 1,653.5 s    undecided after 1,800 s   Not equivalent in both, as due   Held in 12 runs, not proved
+23, lane   exit 2 after 1,173.3 s    proved after 13.1 s       Not equivalent in both, as due   Not applicable
+=========  ========================  ========================  ===============================  ===========================
 
-6. Not run
+7. Not run
 ==========
 
 Neither check covers the register file macro's own view, only the model
 that sign-off simulates. Every x value of the references is set to 0 in
 the model check, as it is in the lowered mutant of the proofs. The
 sign-off mutation check still lists both mutants as survivors, because it
-reads none of these results. No whole sign-off run was made.
+reads none of these results. The mutation check was not run again after
+M8, because no case was added. No whole sign-off run was made.
