@@ -279,7 +279,6 @@ module dispatch_unit_tb;
   int          reached [CASES];
   int          grants;
   logic [4:0]  head_before;
-  logic [4:0]  flight_before;
 
   task automatic count_cases();
     int  lane;
