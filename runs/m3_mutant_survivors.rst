@@ -89,51 +89,62 @@ the argument of the plan, section 11.4, puts them. With ``write_valid`` low
 the bank's write address and data still name the slot of the last real
 write and its word, or, after a reset and before the first write, the last
 slot of lane 0, which no queue holds. A tuple is read only once it is
-counted, so no directed case can kill the mutant, and none was added.
+counted, so a dead slot is written again before it is read. No directed
+case can kill the mutant, and none was added.
 
-``tb/reorder_bank_checks.sv`` states the invariant as a check bound to every
-group. In every cycle after the first reset edge with ``write_valid`` low,
-the low word at the write address must equal the low 64 bits of the write
-data whenever the slot lies between the lane's read and allocation
-pointers. A failure stops the run with its own message.
+``tb/reorder_bank_checks.sv`` states the two halves of this argument as
+checks bound to every group, from the first reset edge on:
+
+* In a cycle with ``write_valid`` low, a slot at the write address that lies
+  between its lane's read and allocation pointers holds the low 64 bits of
+  the write data in the low register file.
+* A read takes a slot between its lane's pointers that is not being written
+  in the same cycle.
+
+A failure stops the run with its own message.
 
 M8 ran the twelve bench runs of the sign-off bench on the released RTL and
 on the survivor, which is the sed edit ``bank_write_enable_high`` applied to
-a copy. Every run passed with the invariant held in both. The cycles in
-which it was checked on a live slot, summed over the eight groups, are
-given in the table below for the released RTL, and the survivor gave the
-same figures.
+a copy. Every run passed with both checks held. The table below gives, for
+the released RTL, the cycles in which the write check met a live slot and
+the reads checked, summed over the eight groups. The survivor gave the same
+figures.
 
-==========================  ======  ==============
-Bench run                   Result  Live checks
-==========================  ======  ==============
-``workload``                PASS    20,772
-``latency``                 PASS    5,321
-``errors``                  PASS    2,921
-``ready``, seed 1           PASS    12,414
-``schema``                  PASS    9,371
-``reset``                   PASS    7,120
-``reset_min``, seed 1       PASS    5,649
-``reset_min``, seed 2       PASS    4,910
-``records``                 PASS    14,937
-``repeated``                PASS    683
-``hotspot``                 PASS    5,758
-``status``                  PASS    35,880
-==========================  ======  ==============
+==========================  ======  ================  ==============
+Bench run                   Result  Live slot checks  Reads checked
+==========================  ======  ================  ==============
+``workload``                PASS              20,772          13,872
+``latency``                 PASS               5,321           3,462
+``errors``                  PASS               2,921             892
+``ready``, seed 1           PASS              12,414           3,623
+``schema``                  PASS               9,371           4,332
+``reset``                   PASS               7,120           1,785
+``reset_min``, seed 1       PASS               5,649           3,965
+``reset_min``, seed 2       PASS               4,910           3,643
+``records``                 PASS              14,937             718
+``repeated``                PASS                 683             179
+``hotspot``                 PASS               5,758           4,261
+``status``                  PASS              35,880           4,888
+==========================  ======  ================  ==============
 
-In M9 the sed edit ``bank_write_enable_low``, whose low register file is
-never written, broke the invariant in the ``workload`` run::
+M9 broke each check with its own self-test edit in the ``workload`` run.
+With ``bank_write_enable_low`` the low register file is never written, and
+with ``bank_read_ahead`` the bank is read one slot past the read pointer::
 
-    %Error: reorder_bank_checks.sv:50: Assertion failed in
+    %Error: reorder_bank_checks.sv:55: Assertion failed in
       pbs_shredder_tb.dut.gen_group[2].u_group.u_bank_checks: bank low word 33
       of a live slot is 0000000000000000 where the write data held is
       0000000000000043
+    %Error: reorder_bank_checks.sv:62: Assertion failed in
+      pbs_shredder_tb.dut.gen_group[7].u_group.u_bank_checks: bank read of
+      word 38, which is not a written live slot
 
-The invariant is checked in simulation only, and is not proved. It is not
-inductive alone. A proof also needs the queue invariants that a read is
-made only from a lane whose queue is not empty, that no queue holds more
-than 32 entries, and that at most one lane is selected for a write, which
-holds while every live sequence number lies within 16 of the fetch cursor.
+The checks hold in simulation only, and are not proved. Neither is
+inductive alone. A proof also needs the queue invariants that a lane's
+record counts never exceed the written entries of its queue, that no queue
+holds more than 32 entries, and that at most one lane is selected for a
+write, which holds while every live sequence number lies within 16 of the
+fetch cursor.
 
 6. Results
 ==========
