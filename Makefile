@@ -259,8 +259,8 @@ own-scripts-released: released-release
 	$(MAKE) -k -j 1 own-scripts views-released-built check-views-release
 
 own-scripts-eco: own-scripts-released eco-record
-	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-selftest views-eco-built check-views-eco \
-	  ECO_SRC_STEP=
+	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-unit-selftest eco-selftest views-eco-built \
+	  check-views-eco ECO_SRC_STEP=
 
 # Under the release bars alone, against the rows already recorded
 release:
