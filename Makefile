@@ -74,7 +74,7 @@ cases-check:
 	rm -rf build/cases-check
 	mkdir -p build/cases-check
 	python3 model/gen_cases.py --out build/cases-check
-	diff -r --exclude=mutants tests/cases build/cases-check
+	diff -r --exclude=mutants --exclude=eco tests/cases build/cases-check
 
 # ----------------------------------------------------------------------------
 # Function checks

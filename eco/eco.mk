@@ -8,6 +8,10 @@ ECO_SRC   := $(ECO_DIR)/src
 ECO_EDIT  := $(ECO_DIR)/edit
 ECO_JOBS  ?= 3
 
+# The source copy ahead of the function checks, left out (ECO_SRC_STEP=)
+# while a sign-off run reads the copy
+ECO_SRC_STEP ?= eco-src
+
 # Patches of the released sources, in the order they are applied
 ECO_PATCHES := eco/pbs_dispatch.patch eco/pbs_model.patch eco/gen_cases.patch \
   eco/pbs_shredder_tb.patch eco/dispatch_cases.patch
@@ -62,7 +66,7 @@ define eco_expect_fail
 	    echo "self-test failed: $(1) on the released RTL does not fail with '$(2)'"; exit 1; fi
 endef
 
-eco-selftest: eco-src
+eco-selftest: $(ECO_SRC_STEP)
 	rm -rf $(ECO_SELFTEST)
 	mkdir -p $(ECO_SELFTEST)
 	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
@@ -78,7 +82,7 @@ eco-selftest: eco-src
 # the bench's settled register reads cannot see
 ECO_UNIT := $(ECO_DIR)/unit
 
-eco-unit: eco-src
+eco-unit: $(ECO_SRC_STEP)
 	rm -rf $(ECO_UNIT)
 	mkdir -p $(ECO_UNIT)
 	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
@@ -91,19 +95,19 @@ eco-unit: eco-src
 	  grep -q '^UNIT PASS' $(ECO_UNIT)/seed$$seed.log || { echo "eco-unit failed on seed $$seed"; exit 1; }; \
 	done
 
-# The dispatch patch of release 1.1 tests the lead against the merge head of
-# the cycle before, so it lets a lane in one cycle late. The unit check must
-# fail it on a lane that the rule lets in, with seed 1.
+# The dispatch patch of release 1.1 (commit eaaea6d, kept in tests/cases/eco)
+# tests the lead against the merge head of the cycle before, so it lets a
+# lane in one cycle late. The unit check must fail it on a lane that the
+# rule lets in, with seed 1.
 ECO_LATE        := $(ECO_DIR)/late
-ECO_LATE_COMMIT := eaaea6d
+ECO_LATE_PATCH  := tests/cases/eco/dispatch_late_lead.patch
 ECO_LATE_FAIL   := lane [0-9] is due with its oldest record [0-7] ahead of the merge head, and grant is
 
 eco-unit-selftest:
 	rm -rf $(ECO_LATE)
 	mkdir -p $(ECO_LATE)/src $(ECO_LATE)/obj
 	cp -r rtl $(ECO_LATE)/src/
-	git show $(ECO_LATE_COMMIT):eco/pbs_dispatch.patch > $(ECO_LATE)/pbs_dispatch.patch
-	patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $(ECO_LATE)/src < $(ECO_LATE)/pbs_dispatch.patch
+	patch -p1 -F0 -N -s --no-backup-if-mismatch -r - -d $(ECO_LATE)/src < $(ECO_LATE_PATCH)
 	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module dispatch_unit_tb --Mdir $(ECO_LATE)/obj \
 	  $(ECO_LATE)/src/rtl/pbs_pkg.sv $(ECO_LATE)/src/rtl/pbs_dispatch.sv eco/dispatch_unit_tb.sv \
