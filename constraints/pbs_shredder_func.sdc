@@ -10,7 +10,8 @@
 create_clock -name clk_core -period   740.7 [get_ports clk_core]
 create_clock -name clk_ring -period 10000.0 [get_ports clk_ring]
 
-set_clock_uncertainty -setup 22 [get_clocks {clk_core clk_ring}]
+set setup_uncertainty 22
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks {clk_core clk_ring}]
 set_clock_uncertainty -hold   8 [get_clocks {clk_core clk_ring}]
 
 # On-chip variation
@@ -175,4 +176,24 @@ set_max_delay 740.7 -ignore_clock_latency -from $core_handshake -to [get_clocks 
 if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
   set_false_path -hold -from $ring_handshake -to [get_clocks clk_core]
   set_false_path -hold -from $core_handshake -to [get_clocks clk_ring]
+}
+
+# ----------------------------------------------------------------------------
+# ECO reserve
+# ----------------------------------------------------------------------------
+
+# The dispatch ECO lengthens the lane choice into the framer clock-gate
+# enables, so the released layout flow holds PBS_ECO_RESERVE ps of extra
+# setup on them. The ECO stage reads these constraints without it, and
+# sign-off times the enables with the common uncertainty.
+if {[info exists ::env(PBS_LAYOUT_FLOW)]} {
+  set framer_gates [get_pins -quiet u_framer.clockgate*/CLK]
+  if {[llength $framer_gates] != 140} {
+    error "ECO reserve: 140 framer clock gates expected, found [llength $framer_gates]"
+  }
+  set gate_uncertainty $setup_uncertainty
+  if {[info exists ::env(PBS_ECO_RESERVE)]} {
+    set gate_uncertainty [expr {$setup_uncertainty + $::env(PBS_ECO_RESERVE)}]
+  }
+  set_clock_uncertainty -setup $gate_uncertainty $framer_gates
 }

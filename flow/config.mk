@@ -97,6 +97,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export PBS_FLOW_SDC           = $(PROJECT_DIR)/constraints/pbs_shredder_func.sdc
 export PBS_LAYOUT_FLOW        = 1
+
+# Extra setup (ps) on the framer clock-gate enables for the dispatch ECO,
+# which lengthens the lane choice into them
+export PBS_ECO_RESERVE        = 60
 export HOLD_SLACK_MARGIN      = 5
 
 # macro_clock.tcl gives each macro clock pin a lead target for the tree

@@ -6,8 +6,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb eco_0_start.sdc
 
-# Port budgets follow the built tree, as in the clock tree stage
+# Port budgets follow the built tree, as in the clock tree stage. The
+# released layout's reserve on the framer clock-gate enables is the ECO's
+# to spend, so it is left out here.
 set ::clock_tree_built 1
+unset -nocomplain ::env(PBS_ECO_RESERVE)
 read_sdc $::env(PBS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
