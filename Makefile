@@ -59,6 +59,7 @@ include scripts/check_floorplan.mk
 include scripts/scan_shift.mk
 include scripts/lane_trace.mk
 include scripts/own_checks.mk
+include scripts/sdc_read.mk
 include eco/eco.mk
 include tools/eco.mk
 include eco/eco_layout.mk
@@ -273,7 +274,7 @@ release:
 	tail -n 3 $(SIGNOFF_DIR)/full_release.log $(SIGNOFF_DIR)/eco_release.log; exit $$status
 
 own-scripts: check-floorplan cell-mix outline clock-tree check-route equiv scan-shift reset-xcheck \
-  reset-xcheck-netlist sequence-flops lane-trace
+  reset-xcheck-netlist sequence-flops lane-trace sdc-read
 
 # The oldest-sequence registers of dispatch, which the ECO reads, must
 # survive synthesis and layout in the released netlist.
@@ -293,7 +294,7 @@ sequence-flops-selftest:
 # ----------------------------------------------------------------------------
 
 ci: cases-check bench coverage reset-ports reset-ports-selftest reset-xcheck early check-floorplan \
-  check-floorplan-selftest route check-route-ci check-route-selftest equiv sequence-flops \
+  check-floorplan-selftest route check-route-ci check-route-selftest sdc-read sdc-read-selftest equiv sequence-flops \
   sequence-flops-selftest lane-trace lane-trace-selftest views-release check-views-release \
   check-views-selftest
 
