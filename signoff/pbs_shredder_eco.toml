@@ -97,20 +97,41 @@ def   = "$eco/6_final.def"
 gds   = "$eco/6_final.gds"
 
 # The start is the released routed DEF as make eco copied it. The patch
-# adds cells and nets named under u_framer and moves only pins of framer
-# cells onto them. The gates that it leaves without loads stay in place.
-# Repair puts long patch branches behind split buffers, swaps framer gates
-# to SLVT or one drive strength up, and adds hold buffers on framer nets,
-# each named under u_framer. No other cell is added, resized, moved,
-# removed or rewired, and no clock buffer is added or moved. The far test
-# adds one flop a lane, each a new sink of an existing leaf net of clk_core.
+# adds gates named u_framer.eco_cell* and moves only pins of framer cells
+# onto them. The gates that it leaves without loads stay in place. Repair
+# puts long patch branches behind split buffers (u_framer.eco_split*),
+# swaps framer gates to their SLVT twin or one drive strength up in SLVT,
+# and adds hold buffers on framer data nets (u_framer.eco_hold*). Flops and
+# clock gates keep their cells. No clock buffer is added, resized or moved,
+# and no clock pin is moved or rewired. The only clock tree change is the
+# nine new dispatch flops (far, room and the merge head copy), new sinks of
+# existing leaf nets of clk_core, listed by name, so that every other clock
+# tree change fails. The list serves every kept item, so the register whose
+# scan input now comes from the new flops (short_end[34]) is named too, and
+# the own region check covers its clock pin. Repair added no hold buffer on
+# E6, so no name for one is listed.
 
 [frozen]
 start  = "$eco/eco_0_start.def"
 keep   = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9", "V7"]
-except = ["u_framer.*"]
-reason = "the ECO changes only the dispatch rule inside u_framer: every cell that it adds, resizes or rewires is named under u_framer by synthesis or by the ECO scripts, and the four far-test flops (far[0] to far[3] of u_framer.u_dispatch) are new sinks of an existing clk_core leaf net, stitched into one scan chain"
+except = [
+  "u_framer._*",
+  "u_framer.u_*._*",
+  "u_framer.eco_cell*",
+  "u_framer.eco_split*",
+  "u_framer.u_dispatch.far[0]$_DFF_P_",
+  "u_framer.u_dispatch.far[1]$_DFF_P_",
+  "u_framer.u_dispatch.far[2]$_DFF_P_",
+  "u_framer.u_dispatch.far[3]$_DFF_P_",
+  "u_framer.u_dispatch.head_copy[0]$_DFF_P_",
+  "u_framer.u_dispatch.head_copy[1]$_DFF_P_",
+  "u_framer.u_dispatch.head_copy[2]$_DFF_P_",
+  "u_framer.u_dispatch.head_copy[3]$_DFF_P_",
+  "u_framer.u_dispatch.room$_DFF_P_",
+  "u_framer.short_end[34]$_DFFE_PP_",
+]
+reason = "the ECO changes only the dispatch rule inside u_framer: the patch and repair change framer gates and add gates and buffers named under u_framer, and the nine new dispatch flops are new sinks of existing clk_core leaf nets, stitched into one scan chain"
 
 # At most 300 instances added, resized or moved
 
