@@ -27,6 +27,8 @@ help:
 	@echo "mutant-equiv-selftest  the same proofs on two mutants that change outputs"
 	@echo "mutant-pdr    model check of the same two survivors"
 	@echo "mutant-pdr-selftest  the model check on the two mutants that change outputs"
+	@echo "bank-invariant  bench runs with the reorder bank's write invariant, released and survivor 10"
+	@echo "bank-invariant-selftest  the same invariant on a low register file that is never written"
 	@echo "lane-trace    routed lanes against the reference lane, cycle by cycle"
 	@echo "lane-trace-eco  the same on the ECO netlist (LANE_TRACE_ECO_NETLIST)"
 	@echo "reset-ports   transfers at the edge where each port's logic enters reset"
@@ -133,6 +135,70 @@ reset-ports-selftest:
 	  else \
 	    echo "self-test failed: the late tready reset passes the bench"; exit 1; \
 	  fi
+
+# ----------------------------------------------------------------------------
+# Reorder bank invariant
+# ----------------------------------------------------------------------------
+
+# Survivor 10 holds the write enable of group 1's low register file at 1.
+# With write_valid low the bank's write address and data still name the slot
+# of the last write and its word, so the extra writes store the word that the
+# slot holds, and a read takes only a live slot written in an earlier cycle.
+# tb/reorder_bank_checks.sv asserts both in every group. Every bench run must
+# pass with them on the released RTL and on the survivor. The self-test
+# copies, one whose low file is never written and one that reads a slot
+# ahead, must each break its own check.
+BANK_DIR     := build/bank_invariant
+BANK_MUTANTS := tests/cases/mutants
+BANK_RUNS    := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bank-invariant bank-invariant-selftest
+
+# Copy of the RTL with an optional sed edit of one file, and its bench
+define bank_build
+	rm -rf $(BANK_DIR)/$(1)
+	mkdir -p $(BANK_DIR)/$(1)/rtl
+	cp rtl/*.sv $(BANK_DIR)/$(1)/rtl/
+	$(if $(2),sed -i -f $(BANK_MUTANTS)/$(2).sed $(BANK_DIR)/$(1)/rtl/$(3))
+	$(if $(2),! cmp -s rtl/$(3) $(BANK_DIR)/$(1)/rtl/$(3))
+	$(VERILATE_BENCH) --Mdir $(BANK_DIR)/$(1)/obj tb/models/*.sv \
+	  $(subst rtl/,$(BANK_DIR)/$(1)/rtl/,$(BENCH_RTL)) tb/reorder_bank_checks.sv tb/pbs_shredder_tb.sv \
+	  > $(BANK_DIR)/$(1).build.log 2>&1 || { tail -n 20 $(BANK_DIR)/$(1).build.log; exit 1; }
+endef
+
+define bank_runs
+	set -e; for run in $(BANK_RUNS); do \
+	  log=$(BANK_DIR)/$(1)/$${run//[+=,]/_}.log; \
+	  timeout 600 $(BANK_DIR)/$(1)/obj/Vpbs_shredder_tb $${run//,/ } +period_ns=0.7407 > $$log 2>&1 || true; \
+	  counts=$$(awk '/^BANK /{live += $$8; reads += $$13} END {print live + 0, "write checks on a live slot,", reads + 0, "reads"}' $$log); \
+	  echo "$(1) $${run//,/ }: $$(grep -a -m 1 '^BENCH' $$log), $$counts checked"; \
+	  grep -a -q '^BENCH PASS' $$log && ! grep -a -q '%Error' $$log && grep -a -q '^BANK ' $$log || \
+	    { grep -a -m 3 -e '%Error' -e '^BENCH FAIL' $$log; echo "bank-invariant failed: $(1), $${run//,/ }"; exit 1; }; \
+	done
+endef
+
+define bank_expect_error
+	timeout 600 $(BANK_DIR)/$(1)/obj/Vpbs_shredder_tb +test=workload +period_ns=0.7407 \
+	  > $(BANK_DIR)/$(1)/workload.log 2>&1 || true
+	grep -a -m 1 '%Error' $(BANK_DIR)/$(1)/workload.log || true
+	if grep -a -q '%Error: .* $(2)' $(BANK_DIR)/$(1)/workload.log; then \
+	  echo "self-test passed: $(1) breaks '$(2)'"; \
+	else \
+	  echo "self-test failed: $(1) does not break '$(2)'"; exit 1; \
+	fi
+endef
+
+bank-invariant:
+	$(call bank_build,released)
+	$(call bank_runs,released)
+	$(call bank_build,survivor_10,bank_write_enable_high,pbs_reorder_bank.sv)
+	$(call bank_runs,survivor_10)
+
+bank-invariant-selftest:
+	$(call bank_build,never_written,bank_write_enable_low,pbs_reorder_bank.sv)
+	$(call bank_expect_error,never_written,bank low word [0-9]* of a live slot is)
+	$(call bank_build,read_ahead,bank_read_ahead,pbs_group.sv)
+	$(call bank_expect_error,read_ahead,bank read of word [0-9]*. which is not a written live slot)
 
 # ----------------------------------------------------------------------------
 # Layout
