@@ -402,3 +402,82 @@ stand in signoff/pending.
      - Minor
      - Each was rewritten.
      - None (documents)
+   * - K1
+     - The ECO repair put ``BUFx2`` cells in front of framer register clock
+       pins, and ``[frozen]`` excepted every framer cell from the clock
+       tree item, so sign-off could not see them.
+     - Serious
+     - The capture clock step is gone, flops and clock gates keep their
+       cells, and ``[frozen]`` names every register and clock gate that the
+       ECO adds or rewires. The region check fails on any changed cell pin
+       on a clock net.
+     - ``eco-region`` on E6 and its clock self-test (a buffer at a framer
+       register's clock pin), sign-off check ``frozen`` on E6
+   * - K2
+     - The ECO missed setup at SS on the framer clock-gate enables (E5,
+       -15.9 ps), on a window test from the merge head and a lane choice
+       rebuilt deeper than the release's, and its far test let a lane in
+       one cycle late.
+     - Serious
+     - The window bit and the far bits are registered from next-state terms
+       of a merge head copy held in dispatch, so the rule holds in every
+       cycle. The released flow holds 60 ps more setup on the framer
+       clock-gate enables for the ECO.
+     - ``eco-unit`` against the exact rule and its self-test on the release
+       1.1 patch, routed-layout check on E6, sign-off of R34 and E6
+   * - K3
+     - Leaf balance delayed gated leaves and measured nothing after, and
+       two lane 0 macro clock pins stayed below their lead windows.
+     - Serious
+     - The macro clock pins get their lead from latency targets when the
+       tree is built, and leaf balance leaves gated leaves alone, times each
+       change and keeps it only where it helps. The clock tree check judges
+       the clock gate offset against 100 ps.
+     - Own clock tree check on R34 and E6, ``clock-tree-offset-selftest``
+   * - K4
+     - ``scan_en`` was held by case analysis in shift mode and cut in the
+       layout flow, so its tree into 27,197 SE pins was timed in no mode.
+     - Major
+     - The shift mode times ``scan_en`` as an input against ``clk_core``
+       with the shift port budget.
+     - Routed-layout check, shift mode (scan enable items), sign-off
+       ``slack`` in shift mode
+   * - K5
+     - The crossing bounds matched the handshake registers by wildcards, and
+       an empty match dropped a bound without a message.
+     - Minor
+     - The registers are named bit by bit, and a count that differs from
+       the expected one stops the read.
+     - ``sdc-read`` on three netlists and its self-test (one register
+       renamed)
+   * - K6
+     - README figures of the ECO revision stood in no run record, and the
+       ECO's release run compared against another run's rows.
+     - Major
+     - Each revision's release run follows its own record run in
+       ``make signoff``, and every README figure stands in a run record or
+       in ``runs/signoff.csv``.
+     - Run record "R34 and E6: release 1.2"
+   * - K7
+     - Survivor 10 of the mutation check was decided by no test.
+     - Minor
+     - No workload can tell it apart, and the invariant that makes it
+       unobservable is checked in simulation. It stays an undecided
+       survivor.
+     - ``bank-invariant`` and its self-test (run record "M3 to M9: the two
+       mutation survivors", section 5)
+   * - K8
+     - The synthesis estimate moved from -2 to -33 ps with the narrowed
+       crossing bounds, unexplained.
+     - Minor
+     - The estimate follows whether synthesis sees a clock-level bound, and
+       no crossing path is at fault, so the constraints stay.
+     - Runs S3 to S10 (run record "S3 to S10: synthesis estimate under
+       narrowed crossing bounds")
+   * - K9
+     - ``make -n signoff`` started real sign-off runs, and some comments
+       quoted run figures.
+     - Minor
+     - Recipe lines that call make hold nothing else, and the comments
+       became labels.
+     - ``make -n signoff-runs`` on a clone, which started no run

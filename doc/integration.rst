@@ -194,6 +194,12 @@ Register ring       ``clk_ring``  5 ns            5 ns            5 ns
 Clock, reset, test  ``clk_core``  370 ps          370 ps          3 ns
 ==================  ============  ==============  ==============  ============
 
+In shift mode ``scan_en`` is timed as a ``clk_core`` input with up to 3 ns
+of input delay and none for hold, so its tree must reach every SE pin within
+the shift cycle. In func mode it is held at 0. ``scan_in[15]`` and
+``scan_out[15]`` belong to the ring chain and are timed to ``clk_ring`` in
+both modes.
+
 ``tuple_ready`` may arrive as late as 480 ps after the clock edge, which
 leaves the column writer time to arbitrate four shredders within the cycle.
 Inside the block about 240 ps then remain to the output register.

@@ -1012,59 +1012,72 @@ ambiguity.
 ``pbs_dispatch`` already holds the occupancy, the oldest sequence number of
 each lane and the merge head. ``LANE_STAT`` reads them, so synthesis must keep
 them, and a check before netlist freeze confirms that their flops are in the
-released netlist. The change adds about 100 gates and one flop a lane (4
-flops) inside ``pbs_dispatch`` and no wire from elsewhere. Both revisions are
-built by make. Whether each is signed off is stated in the status section
-of the project overview "Alliston-PBS".
+released netlist. Both revisions are built by make. Whether each is signed
+off is stated in the status section of the project overview
+"Alliston-PBS".
 
-The distance test is registered. In the first form of the change it was
-combinational, in front of the lane choice, and on the routed ECO layout
-(run record "E1 and E2: dispatch ECO on the routed layout", section 2) the path from
-the merge head through the subtraction, the lane choice and the grant into
-the enables of the dispatch clock gates missed setup at SS. The selection
-loop between the dispatch registers met. The slacks of that form at SS are
-given in the table below.
+Both tests are registered, so that neither subtraction lies on the lane
+choice or on the enables of the dispatch clock gates. The change adds the
+registers given in the table below, all under ``u_framer.u_dispatch``.
 
-======================================  =======================  ==========  ======================
-Path                                    Endpoint                 Setup SS    Source (run E1)
-======================================  =======================  ==========  ======================
-Merge head to clock-gate enable         ``clockgate$_27/ENA``    -45.6 ps    Sign-off
-Selection loop                          ``lane_outstanding``     +16.3 ps    Layout timer, repaired
-======================================  =======================  ==========  ======================
+=====================  ====  ==================================================
+Register               Bits  Next state
+=====================  ====  ==================================================
+``head_copy``          4     Merge head after the edge, low bits
+``room``               1     Window after the edge below 14, for a grant or none
+``far[0]`` to ``[3]``  4     Lead of the lane's oldest record after the edge,
+                             8 or more, for a lane that keeps a record
+=====================  ====  ==================================================
 
-The worst path of E1 at sign-off is shown below, with times in ns.
+The merge head after the edge is computed late in the cycle, from the group
+heads. The tests therefore take the merge head of this cycle from
+``head_copy`` and add one when no group head equals it (the head step),
+which is exact because each group head moves by at most one a cycle and
+never passes a record that a lane holds. The window and the leads stay
+within 14 of the merge head, so four bits hold them. The copy keeps the
+released ``merge_head`` register at its own loads. The grant chooses
+between the two window bits (``room`` after a grant or without one), and a
+granted lane's far bit takes the window test of the granted record.
 
-.. code-block:: text
+The ECO synthesis against the released netlist gives 176 more gates and 9
+flops in ``pbs_dispatch`` and 47 more gates elsewhere in the framer, against
+the statement's estimate of about 100 gates and one flop. Four of the flops
+are the lanes' far bits, because each lane's test reads its own oldest
+record, four are the merge head copy, and one is the window bit. The patch
+of run E6 adds 198 cells.
 
-   0.2828 ^ u_framer.u_dispatch.merge_head[1]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_L)
-   0.3621 ^ .../QN                    0.4224 v _100281_/Y (INVx1, fanout 12)
-   0.5580 v _117360_/Y (AO32x1)       0.5747 ^ u_framer.eco_cell42/Y (INVx2)
-   0.6408 ^ eco_cell45/SN (FAx1)      0.6811 v eco_cell57/Y (OA21x2)
-   0.7906 ^ eco_cell137/Y (INVx2)     0.8486 v _141074_/Y (OR2x2)
-   0.9463 v _145216_/Y (AO21x2)       0.9481 v clockgate$_27/ENA (ICGx1_ASAP7_75t_L)
-   required 0.9026 (CLK 0.9445, uncertainty -0.022, CRPR +0.0206, setup -0.0406)
-   slack -0.0456 (VIOLATED)
+A first form of the change tested the lead combinationally in front of the
+lane choice, and missed setup at SS by 45.6 ps at sign-off (run E1). A
+second form registered the test against the merge head of the cycle before,
+so a lane was let in one cycle late (release 1.1, runs E2 to E5), and it
+missed setup by 15.9 ps on R33 (run E5). The patch rebuilds the lane choice
+into the dispatch clock-gate enables, and its cells come out two levels
+deeper than the released ones, which the repair cannot make up within the
+cell limit. The released layout therefore keeps a reserve on those paths.
+The layout flow times the clock pins of the 140 framer clock gates with
+60 ps more setup uncertainty (``PBS_ECO_RESERVE``), and the ECO stage and
+sign-off time them without it. The reserve on the lane choice into the
+framer clock-gate enables at SS is given in the table below, from the
+routed layouts, R33 with sign-off's parasitics and the others with the
+flow's.
 
-Each lane's flag is loaded with the test of the oldest record that the lane
-holds after the edge against the merge head before it, so the subtraction
-ends at a flop and the enables start at the flag. A lane is let in again
-one cycle later than with the combinational test, and never early
-(interface specification, section 7.2). Each of the 4 flops joins the
-existing clock leaf net of the nearest dispatch register, so the flops are
-clocked with the registers and the register skew of the tree is kept. Run
-E2 used the leaf of the dispatch clock gates, which arrives about 40 ps
-earlier, and widened the register skew to 52.3 ps. Run E3 used the
-register leaf with a repair that only swapped threshold flavors, and missed
-setup by 16.3 ps. With sizing and load splitting in the repair, every
-path meets on the register leaf, and the worst path from a far-test flop
-into a gate enable has 150 ps to spare in run E4. The flops are stitched
-into one existing scan chain at one link between two framer flops. The
-layout of this form is run E4 on R29 (run record "E1 and E2: dispatch ECO on
-the routed layout", section 6). On the release 1.1 layout R33 the same ECO
-(run E5) misses setup by 15.9 ps at sign-off, on the enables of framer clock
-gates that the far test and the outstanding-count adders feed, and the
-repair, held to framer cells and to 300 changed cells, reached no further
-(same record, section 7).
+======================================  ==============  ==============
+Layout                                  Worst enable    Selection loop
+======================================  ==============  ==============
+R33, release 1.1                        +42.1 ps        +24.9 ps
+C32, clock tree of release 1.2          +36.0 ps        +32.1 ps
+R34, with the reserve                   +76.2 ps        +31.0 ps
+======================================  ==============  ==============
+
+The ECO on C32 ended at -30.2 ps of setup at SS in the layout timer, on
+``u_framer.clockgate$_4/ENA``. On R34 it ends at +4.0 ps on the
+``clk_core`` paths and +0.9 ps on the bounded path of the core reset input,
+which the ECO leaves as released (run E6), so the reserve is held in the
+released flow.
+The new flops join the existing clock leaf nets of their nearest dispatch
+registers and one existing scan chain at one link between two framer
+flops. The layout of run E6 is recorded in the run record "R34 and E6:
+release 1.2".
 
 The ECO follows these rules:
 
@@ -1078,9 +1091,11 @@ The ECO follows these rules:
   under ``u_framer``. Every cell and net that the ECO adds is named so too.
 * The patch reads nets driven by framer cells, and a framer input only for
   a value from outside the framer. It rewires only framer pins.
-* Repair may swap framer gates to SLVT or one drive strength up, move the
-  slack-rich framer loads of a framer driver behind a buffer, and add hold
-  buffers on framer nets.
+* Repair may swap framer gates to their SLVT twin or one drive strength up
+  in SLVT, move the slack-rich gate loads of a framer driver behind a
+  buffer, and add hold buffers on framer data nets. Flops and clock gates
+  keep their cells, since they are sinks of the clock tree, and no cell is
+  added on a clock net.
 * The new flops join existing clock leaf nets and one existing scan chain
   at one link.
 * The ECO netlist is proved equal to the patched RTL and signed off under a

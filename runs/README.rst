@@ -81,11 +81,11 @@ E2   2026-12-24  ECO, sign-off       +10.0   0       +1.0     --        0    -- 
 E3   2026-12-24  ECO, GDS            -16.3   --      -2.7     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 5
 R30  2026-12-25  global route        -8.9    -8.9    +7.8     6         --   --         --       R30 and R31: bank pin side, M8 offset and the west band, section 5
 R31  2026-12-25  global route        -2.2    -2.2    +6.5     1         --   --         --       R30 and R31: bank pin side, M8 offset and the west band, section 5
-M3   2026-12-25  mutants             --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 2
-M4   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
-M5   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 3
-M6   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
-M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M7: the two mutation survivors, section 4
+M3   2026-12-25  mutants             --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 2
+M4   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 3
+M5   2026-12-25  mutant proofs       --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 3
+M6   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 4
+M7   2026-12-25  mutant model check  --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 4
 E4   2026-12-25  ECO, timing         +12.8   --      +5.9     --        0    --         --       E1 and E2: dispatch ECO on the routed layout, section 6
 E5   2026-12-25  ECO, sign-off       -15.9   -89.3   +10.8    1         0    --         --       E1 and E2: dispatch ECO on the routed layout, section 7
 C23  2026-12-25  GDS                 +12.0   --      +10.5    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
@@ -98,6 +98,16 @@ C29  2026-12-25  GDS                 +17.8   --      +9.3     2         0    -- 
 C30  2026-12-25  GDS                 +17.9   --      +11.1    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 4
 C31  2026-12-25  GDS                 +13.3   --      +11.5    4         --   --         --       C23 to C32: macro clock leads at the tree builder, section 4
 C32  2026-12-25  GDS                 +17.9   0       +11.1    2         0    --         --       C23 to C32: macro clock leads at the tree builder, section 5
+M8   2026-12-25  bank invariant      --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 5
+M9   2026-12-25  bank invariant      --      --      --       --        --   --         --       M3 to M9: the two mutation survivors, section 5
+S3   2026-12-25  synthesis           -2      --      --       --        --   --         31,846   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S4   2026-12-25  synthesis           -33     --      --       --        --   --         31,858   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S5   2026-12-25  synthesis           +1      --      --       --        --   --         31,860   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S6   2026-12-25  synthesis           +1      --      --       --        --   --         31,855   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S7   2026-12-25  synthesis           -33     --      --       --        --   --         31,858   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S8   2026-12-25  synthesis           -33     --      --       --        --   --         31,858   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S9   2026-12-25  synthesis           -33     --      --       --        --   --         31,858   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
+S10  2026-12-25  synthesis           -33     --      --       --        --   --         31,858   S3 to S10: synthesis estimate under narrowed crossing bounds, section 2
 ===  ==========  ==================  ======  ======  =======  ========  ===  =========  =======  ==============================================================
 
 The main figures of the last whole sign-off runs, R33 for the released
