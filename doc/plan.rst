@@ -717,14 +717,14 @@ the tables sit beside the tiles.
 
 The pins are placed by edge, as given in the table below.
 
-======  ==================  =====  ===============================
-Edge    Interface           Pins   Placement
-======  ==================  =====  ===============================
-West    Input stream        291    Along the band, 0.38 µm a pin
-East    Output link         642    Along the band, 0.17 µm a pin
-North   Register ring       36     East of the lane tiles
-South   Clock, reset, test  36     East of the lane tiles
-======  ==================  =====  ===============================
+======  ==============================  =====  ===============================
+Edge    Interface                       Pins   Placement
+======  ==============================  =====  ===============================
+West    Input stream                    291    Along the band, 0.38 µm a pin
+East    Output link                     642    Along the band, 0.17 µm a pin
+North   Register ring, ring scan chain  38     East of the lane tiles
+South   Clock, reset, test, core scan   34     East of the lane tiles
+======  ==============================  =====  ===============================
 
 The east pins, at 0.17 µm a pin, take one track in three or four of the
 48 nm horizontal pin layer, or a second pin layer.

@@ -428,7 +428,30 @@ started beside it, and was run again. It ended as follows::
     PASS  drc          3 of 3 items passed, 6781 s
     PASS  mutants      2 of 2 items passed, 6840 s
     SIGNOFF OPEN pbs_shredder_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
-    figures: bench_fields_per_lane_cycle=0.9406 bench_latency_cycles=12 bench_latency_shared_cycles=17 synth_cells=93341 die_area_um2=61350 core_area_um2= ...
+    figures: bench_fields_per_lane_cycle=0.9406 bench_latency_cycles=12 ...
+
+The figures of that run, read from its ``report.json``, are given in the
+table below. Sign-off's goal counts 189 + 69 + 3 = 261 changes, where the
+region check counts 258, because the 3 moved cells were also resized and
+the region check counts such a cell once.
+
+============================  ====================
+Figure                        E5, ``--record``
+============================  ====================
+Setup at SS, func             -15.9 ps, open
+Hold at FF, func              +10.8 ps
+Register skew at SS           27.3 ps
+Placed cells                  119,583
+Utilization                   61.03%
+Cell area                     19,178.8 um2
+Synthesized cells (ECO RTL)   93,341
+Coverage, lines / branches    99.92% / 99.49%
+Mutants, all / control        93.3% / 100%
+Static IR drop                2.43% (17.0 mV)
+Power, sustained workload     126.9 mW
+Cells added, resized, moved   189, 69, 3
+Router markers, DRC           0, 0
+============================  ====================
 
 The run under the release bars (4 jobs, 5,123 s, at most 23.8 GB) ran
 beside it and ended as follows::
