@@ -326,7 +326,7 @@ own-scripts-released: released-release
 	$(MAKE) -k -j 1 own-scripts views-released-built check-views-release
 
 own-scripts-eco: own-scripts-released eco-record
-	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-unit-selftest eco-selftest views-eco-built \
+	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-unit-selftest eco-unit-mutant eco-selftest views-eco-built \
 	  check-views-eco ECO_SRC_STEP=
 
 # Under the release bars alone, against the rows already recorded

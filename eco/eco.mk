@@ -22,7 +22,7 @@ ECO_EDITED := model/pbs_model.py model/gen_cases.py tb/pbs_shredder_tb.sv
 
 ECO_CASES = $(ECO_SRC)/tests/cases/dispatch_*
 
-.PHONY: eco-src eco-bench eco-selftest eco-unit eco-unit-selftest eco-edit eco-patches
+.PHONY: eco-src eco-bench eco-selftest eco-unit eco-unit-selftest eco-unit-mutant eco-edit eco-patches
 
 # ----------------------------------------------------------------------------
 # Source copy
@@ -155,3 +155,27 @@ eco-patches:
 	cd $(ECO_DIR)/cases && for file in dispatch_*; do \
 	  diff -N -U0 --label /dev/null --label b/tests/cases/$$file /dev/null $$file || test $$? = 1; \
 	done > $(CURDIR)/eco/dispatch_cases.patch
+
+# Survivor 91 of the ECO configuration's mutation check holds a granted
+# lane's far bit at 0, which the bench's dispatch cases do not reach. The
+# unit check must fail it, with seed 1.
+ECO_MUTANT := $(ECO_DIR)/mutant_91
+
+eco-unit-mutant: $(ECO_SRC_STEP)
+	rm -rf $(ECO_MUTANT)
+	mkdir -p $(ECO_MUTANT)/obj
+	cp $(ECO_SRC)/rtl/pbs_pkg.sv $(ECO_SRC)/rtl/pbs_dispatch.sv $(ECO_MUTANT)/
+	sed -i -f tests/cases/mutants/dispatch_granted_far_low.sed $(ECO_MUTANT)/pbs_dispatch.sv
+	! cmp -s $(ECO_SRC)/rtl/pbs_dispatch.sv $(ECO_MUTANT)/pbs_dispatch.sv
+	verilator --binary --timing -j $(ECO_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dispatch_unit_tb --Mdir $(ECO_MUTANT)/obj \
+	  $(ECO_MUTANT)/pbs_pkg.sv $(ECO_MUTANT)/pbs_dispatch.sv eco/dispatch_unit_tb.sv \
+	  > $(ECO_MUTANT)/build.log 2>&1 || { tail -20 $(ECO_MUTANT)/build.log; exit 1; }
+	$(ECO_MUTANT)/obj/Vdispatch_unit_tb +seed=1 > $(ECO_MUTANT)/seed1.log 2>&1 || true
+	grep -a '^UNIT' $(ECO_MUTANT)/seed1.log || true
+	if grep -a -q '^UNIT FAIL' $(ECO_MUTANT)/seed1.log && \
+	   grep -a -q '^cycle [0-9]*: lane [0-9] granted with its oldest record' $(ECO_MUTANT)/seed1.log; then \
+	  echo "mutant killed: survivor 91 fails the unit check"; \
+	else \
+	  echo "mutant not killed: survivor 91 passes the unit check"; exit 1; \
+	fi
