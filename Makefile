@@ -295,8 +295,8 @@ signoff-runs: signoff-released signoff-eco own-scripts-released own-scripts-eco
 
 # Released revision
 signoff-released: released-release
-	tail -n 1 $(SIGNOFF_DIR)/full.log | grep -qx 'SIGNOFF PASS'
-	tail -n 1 $(SIGNOFF_DIR)/full_release.log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_DIR)/full.log | grep -q '^SIGNOFF PASS '
+	tail -n 1 $(SIGNOFF_DIR)/full_release.log | grep -q '^SIGNOFF PASS '
 
 released-record:
 	mkdir -p $(SIGNOFF_DIR)
@@ -309,8 +309,8 @@ released-release: released-record
 
 # ECO revision
 signoff-eco: eco-release
-	tail -n 1 $(SIGNOFF_DIR)/eco_full.log | grep -qx 'SIGNOFF PASS'
-	tail -n 1 $(SIGNOFF_DIR)/eco_release.log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(SIGNOFF_DIR)/eco_full.log | grep -q '^SIGNOFF PASS '
+	tail -n 1 $(SIGNOFF_DIR)/eco_release.log | grep -q '^SIGNOFF PASS '
 
 eco-record:
 	mkdir -p $(SIGNOFF_DIR)
