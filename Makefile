@@ -16,7 +16,7 @@ SIGNOFF_JOBS       ?= 4
         synth place route \
         sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff signoff-runs signoff-released released-record released-release signoff-eco \
-        eco-record eco-release own-scripts-released own-scripts-eco release own-scripts views views-release views-eco views-released-built views-eco-built \
+        eco-record eco-release own-scripts-released own-scripts-eco own-scripts-status release own-scripts views views-release views-eco views-released-built views-eco-built \
         check-views check-views-release check-views-eco check-views-selftest picture clean
 
 help:
@@ -283,7 +283,8 @@ model:
 # each, because one whole run peaks at about 24 GB. The own scripts start
 # once the released revision's runs end, so that no more than two large
 # jobs share the memory, and they rebuild nothing that a run still reads.
-# Recipe lines that call $(MAKE) hold nothing else, so make -n starts no run.
+# Recipe lines that call $(MAKE) hold nothing else but a note of its exit
+# status, so make -n starts no run.
 ECO_SIGNOFF_JOBS ?= 4
 SIGNOFF_DIR      := build/signoff
 
@@ -291,7 +292,11 @@ signoff: route
 	$(MAKE) eco
 	$(MAKE) -k -j 4 signoff-runs
 
-signoff-runs: signoff-released signoff-eco own-scripts-released own-scripts-eco
+signoff-runs: signoff-released signoff-eco own-scripts-status
+
+own-scripts-status: own-scripts-eco
+	grep -qx 0 $(SIGNOFF_DIR)/own_released.status
+	grep -qx 0 $(SIGNOFF_DIR)/own_eco.status
 
 # Released revision
 signoff-released: released-release
@@ -321,13 +326,17 @@ eco-release: eco-record
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(ECO_SIGNOFF_JOBS) --release --out $(SIGNOFF_DIR)/eco_release \
 	  > $(SIGNOFF_DIR)/eco_release.log 2>&1; tail -n 3 $(SIGNOFF_DIR)/eco_release.log
 
-# Own scripts, each run even when another fails
+# Own scripts, each run even when another fails. Each group notes its exit
+# status, so that the ECO's group still runs after a failure of the
+# released one, and signoff-runs fails on either.
 own-scripts-released: released-release
-	$(MAKE) -k -j 1 own-scripts views-released-built check-views-release
+	$(MAKE) -k -j 1 own-scripts views-released-built check-views-release; \
+	  status=$$?; mkdir -p $(SIGNOFF_DIR); echo $$status > $(SIGNOFF_DIR)/own_released.status
 
 own-scripts-eco: own-scripts-released eco-record
-	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-unit-selftest eco-unit-mutant eco-selftest views-eco-built \
-	  check-views-eco ECO_SRC_STEP=
+	$(MAKE) -k -j 1 eco-own-scripts lane-trace-eco eco-unit eco-unit-selftest eco-unit-mutant eco-selftest \
+	  views-eco-built check-views-eco ECO_SRC_STEP=; \
+	  status=$$?; mkdir -p $(SIGNOFF_DIR); echo $$status > $(SIGNOFF_DIR)/own_eco.status
 
 # Under the release bars alone, against the rows already recorded
 release:
