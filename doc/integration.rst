@@ -214,12 +214,12 @@ block's M8 and M9 straps.
 
 The static IR drop inside the block is measured from its M9 pins at the
 typical corner, whose supply is the nominal 0.70 V, and must stay within 3%
-of the supply on each rail (21 mV). On run R33 sign-off gives 2.43%
-(17.0 mV), with both rails passing. This is the block's share of the drop.
+of the supply on each rail (21 mV). On run R34 sign-off gives 2.46%
+(17.2 mV), with both rails passing. This is the block's share of the drop.
 The drop of the chip grid up to the M9 pins adds to it and must be budgeted
 at the chip level. If the chip holds the same 3% from its supply to every
-cell, the chip grid above the block's pins is left 0.57% of the supply
-(4.0 mV) on each rail.
+cell, the chip grid above the block's pins is left 0.54% of the supply
+(3.8 mV) on each rail.
 
 10. Test mode and scan
 ======================
@@ -284,22 +284,23 @@ The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
 the dispatch rule inside the framer (interface specification, section 7.2).
 A lane whose oldest record is 8 or more sequence numbers ahead of the merge
 head takes no new record, and dispatch holds at 14 records in flight
-instead of 16. Its layout (run E5) is that of R33 with the changes that
-the region check counts, all on cells named under ``u_framer``: 189 cells
-added, 69 resized, 3 moved and 67 rewired. The four new flops sit on
-existing clock leaf nets of the dispatch registers and in one scan chain.
-The differences seen at the block's boundary are given in the table below.
+instead of 16. Its layout (run E6) is that of R34 with the changes that
+the region check counts, all on cells named under ``u_framer``: 199 cells
+added, 29 resized, 4 moved and 25 rewired. The nine new flops sit on
+existing clock leaf nets of the dispatch registers and in one scan chain,
+and no clock cell is added or changed. The differences seen at the block's
+boundary are given in the table below.
 
 =====================  ==================================  ==================================
-Item                   Released (R33)                      ECO (E5)
+Item                   Released (R34)                      ECO (E6)
 =====================  ==================================  ==================================
 Ports and pins         as in section 2                     identical names, places and layers
 Outline and LEF        312.12 x 196.56 um                  identical
 Port timing budgets    section 8                           identical constraints
-Worst setup at SS      +20.6 ps                            -15.9 ps, open
-Worst hold at FF       +10.8 ps                            +10.8 ps
+Worst setup at SS      +2.8 ps                             +2.8 ps
+Worst hold at FF       +10.1 ps                            +7.1 ps
 Records in flight      up to 16                            up to 14
-Scan chain 1           1,808 flops                         1,812 flops
+Scan chain 1           1,808 flops                         1,817 flops
 =====================  ==================================  ==================================
 
 Both revisions' timing figures are sign-off's on extracted parasitics and
