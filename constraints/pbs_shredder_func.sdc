@@ -102,19 +102,26 @@ set_output_delay {*}$core -min   0 $core_scan_out
 # ----------------------------------------------------------------------------
 
 # Both resets are asynchronous and reach only the first stage of their
-# synchronizer. Their delay counts from the clock source and not from the
-# tree, so that the bound below covers the path from the port alone.
+# synchronizer. Sign-off counts their delay from the clock source and not
+# from the tree, so that the bound below covers the path from the port alone.
+# The layout flow keeps their hold check for the shift mode, where the resets
+# come from the tester and bypass the synchronizers, and times them as that
+# mode does, against the mean register clock arrival. Against the ideal edge
+# its hold repair would pad them by the whole tree insertion delay.
 set resets [get_ports {core_rst_n ring_rst_n}]
-set_input_delay -clock clk_core 0 [get_ports core_rst_n]
-set_input_delay -clock clk_ring 0 [get_ports ring_rst_n]
+if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
+  set_input_delay -clock clk_core 0 [get_ports core_rst_n]
+  set_input_delay -clock clk_ring 0 [get_ports ring_rst_n]
+} else {
+  set_input_delay {*}$core 0 [get_ports core_rst_n]
+  set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+}
 
 # A reset edge may come at any time, so its path gets a bounded delay into the
 # synchronizer in place of a clocked check.
 set_max_delay 740.7 -ignore_clock_latency -from $resets
 
-# Hold has no meaning for an input with no clock relation. The layout flow
-# keeps it, because in shift mode the resets come from the tester on its
-# clock, bypassing the synchronizers.
+# Hold has no meaning for an input with no clock relation
 if {![info exists ::env(PBS_LAYOUT_FLOW)]} {
   set_false_path -hold -from $resets
 }
