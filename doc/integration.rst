@@ -67,7 +67,9 @@ Clock          Func       Shift      Ports timed to it
 
 The clocks are asynchronous to each other, and no phase or frequency relation
 between them is needed. The block crosses between them in one handshake
-inside its ring node. The port budgets are given in section 8.
+inside its ring node. Either clock may stop while neither reset is
+asserted, and a ring access made while ``clk_core`` is stopped waits for
+it. The port budgets are given in section 8.
 
 4. Reset
 ========
@@ -76,12 +78,12 @@ Both resets are asynchronous and active low, and each is synchronized inside
 the block. Both clocks must run while a reset is asserted, because every flop
 resets synchronously. The minimum lengths are given in the table below.
 
-===============  ========================
+===============  ==================================================
 Reset            Minimum low time
-===============  ========================
+===============  ==================================================
 ``core_rst_n``   16 ``clk_core`` cycles
-``ring_rst_n``   4 ``clk_ring`` cycles
-===============  ========================
+``ring_rst_n``   4 ``clk_ring`` cycles and 4 ``clk_core`` cycles
+===============  ==================================================
 
 A reset sequence runs as follows:
 
@@ -96,8 +98,12 @@ in reset. The interface specification, section 3.2, gives the cycles in
 which they close after ``core_rst_n`` falls and in which ``s_axis_tready``
 opens after it rises. A core reset loses every record in the block and
 clears the schema kinds and column tables, so the schema must be loaded
-again after each core reset. A ring reset alone loses the frame that the
-node holds, and does not disturb traffic.
+again after each core reset. A ring access that the core acknowledged
+before a core reset returns the answer that was acknowledged, and one that
+the core has not yet acknowledged is carried out after the reset. A ring
+reset alone loses the frame that the node holds, and does not disturb
+traffic. The core takes no ring access while the ring reset is asserted,
+and does not acknowledge an access that the ring reset discards.
 
 5. Register ring
 ================

@@ -89,7 +89,8 @@ Reset            Minimum low time                Made up of
 ===============  ==============================  ==========================================
 ``core_rst_n``   16 clk_core cycles              2 synchronizer, 1 distribution register,
                                                  1 clock gate latch, 1 reset cycle, margin
-``ring_rst_n``   4 clk_ring cycles               2 synchronizer, 1 reset cycle, margin
+``ring_rst_n``   4 clk_ring cycles and           2 synchronizer, 1 reset cycle, margin,
+                 4 clk_core cycles               in each clock
 ===============  ==============================  ==========================================
 
 Both resets may be asserted and released in any order and at any time
@@ -106,10 +107,11 @@ Behaviour while ``core_rst_n`` is asserted, and after it ends:
   The schema SRAM contents are kept, but they are not used for entries
   marked absent.
 * ``CTRL.LOAD`` is cleared.
-* A ring access that is waiting for the core is carried out after the reset
-  ends, so its frame returns normally. An access that had already completed
-  in the core before the reset may be carried out a second time. Every
-  register access is idempotent, so this is harmless.
+* A ring access that the core acknowledged before the reset returns the
+  answer that was acknowledged, because its read data is held until the
+  request falls, also across the reset. An access that the core has not yet
+  acknowledged is carried out after the reset ends, and its frame returns
+  normally.
 * ``s_axis_tready`` rises in the cycle given in the table below, and a beat
   offered in that cycle is accepted normally.
 
@@ -121,11 +123,11 @@ Behaviour while ``ring_rst_n`` is asserted, and after it ends:
 * ``ring_out_valid`` is driven from a register of the node, so the word it
   shows in the first cycle of the node's reset was launched before the
   reset. The port is 0 from the next cycle.
-* The core domain is not affected. A register access already handed to the
-  core is completed there, but its result is discarded.
+* Traffic in the core domain is not affected. The core takes no ring access
+  while the ring reset is asserted, and an access that the reset discards is
+  not acknowledged. A discarded write may already have taken effect.
 * The node accepts a new frame from the first ring cycle after its
-  synchronized reset ends. If the core is still finishing the discarded
-  access, the new frame waits for it (section 8.4).
+  synchronized reset ends.
 
 Cycle ``n`` of a reset is the clock cycle that begins with the ``n``-th
 rising edge (edge ``n``) of the domain's clock after the reset input falls,
@@ -612,8 +614,9 @@ Tuple and token of one record at a group   The token closes the record only afte
 Tuples of several lanes for one group      One enters the group's bank each cycle. The
                                            order between lanes is free, because the
                                            merger reorders by sequence number
-Ring write and a core reset                The access is carried out after the reset,
-                                           possibly twice (section 3.2)
+Ring access and a core reset               An access not yet acknowledged is carried
+                                           out after the reset, and an acknowledged one
+                                           returns its answer (section 3.2)
 Dispatch and the in-flight limit           A record that would be the 17th in flight (15th
                                            in the ECO revision) waits, and its beats are
                                            held at the input

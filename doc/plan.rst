@@ -379,22 +379,25 @@ must run while a reset is asserted.
 The minimum lengths are derived in the table below. They match the interface
 specification, section 3.2.
 
-===============  ==========  =====================================================
-Reset            Minimum     Derivation
-===============  ==========  =====================================================
-``core_rst_n``   16 cycles   Two synchronizer stages, one distribution register,
-                             one clock gate latch and one reset cycle take 5
-                             ``clk_core`` cycles, and the other 11 are margin
-``ring_rst_n``   4 cycles    Two synchronizer stages and one reset cycle take 3
-                             ``clk_ring`` cycles, and the fourth is margin
-===============  ==========  =====================================================
+===============  ====================  ===========================================
+Reset            Minimum               Derivation
+===============  ====================  ===========================================
+``core_rst_n``   16 ``clk_core``       Two synchronizer stages, one distribution
+                 cycles                register, one clock gate latch and one
+                                       reset cycle take 5 cycles, and the other
+                                       11 are margin
+``ring_rst_n``   4 ``clk_ring``        In each clock, two synchronizer stages and
+                 cycles and 4          one cycle to act take 3 cycles, and the
+                 ``clk_core`` cycles   fourth is margin
+===============  ====================  ===========================================
 
 The core margin covers an asynchronous edge that lands just after a clock
-edge, and a second distribution stage if the layout needs one. Neither length
-has to cover the other clock. A reset of one side leaves the handshake in a
-state that its four-phase rule completes, at the cost of an access that may
-be carried out twice. Register accesses are idempotent, so this is
-harmless.
+edge, and a second distribution stage if the layout needs one. The ring
+reset is counted in both clocks because the core must see the request fall
+before the node can raise the next one. With a shorter ring reset and a
+``clk_core`` slower than about three ``clk_ring`` cycles, the core would
+acknowledge the discarded access to the next frame's request, and that
+frame would get its answer.
 
 The effect of a reset of one domain alone is given in the table below.
 
@@ -408,13 +411,14 @@ The effect of a reset of one domain alone is given in the table below.
      - Every record in the block is lost and sequence numbering restarts at 0.
        The schema kind copies, the column tables and ``CTRL.LOAD`` are
        cleared, so the schema must be loaded again. The ring keeps forwarding
-       frames, and an access that waits for the core is carried out after
-       the reset ends.
+       frames. An access that the core acknowledged returns that answer,
+       because its read data is held until the request falls, and an access
+       not yet acknowledged is carried out after the reset ends.
    * - ``ring_rst_n``
-     - A frame being received or held is lost. An access already handed to
-       the core completes there and its result is discarded. The core keeps
-       running traffic, and the node accepts a new frame from the first ring
-       cycle after its reset ends.
+     - A frame being received or held is lost. The core takes no access
+       while the ring reset is asserted, and does not acknowledge the
+       discarded one. The core keeps running traffic, and the node accepts a
+       new frame from the first ring cycle after its reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``tuple_valid`` take the synchronized core reset, one
