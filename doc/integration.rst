@@ -21,9 +21,9 @@ connect, time, reset and load the block.
 
 The block is delivered in two revisions, each as the views of section 11
 (GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints).
-The released revision's views come from the routed layout of run R28, and
-the ECO revision's from the layout of run E2, which the ECO stage makes from
-R28. Section 12 gives what differs between them.
+The released revision's views come from the routed layout of run R35, and
+the ECO revision's from the layout of run E7, which the ECO stage makes from
+R35. Section 12 gives what differs between them.
 
 2. Pins
 =======
@@ -49,9 +49,11 @@ South   Clock, reset, test  34     ``clk_core``, ``core_rst_n``, ``test_mode``,
 
 The west and east pins lie along the center band of the block. The north
 and south pins lie in the 24 um of their edges just east of the lane tiles,
-from 184 to 208 um from the west edge of the die (on run R28 the north
-pins are placed from 184.1 to 207.8 um and the south pins from 190.3 to
-193.5 um). Every output is driven from a flop.
+from 184 to 208 um from the west edge of the die. These strips follow from
+the macro sizes and the lane count. The pin placer chooses each pin's place
+inside its strip, and keeps the south pins together as one ordered group.
+The positions are therefore those of the current layout, which the
+delivered LEF gives. Every output is driven from a flop.
 
 3. Clocks
 =========
@@ -220,12 +222,12 @@ block's M8 and M9 straps.
 
 The static IR drop inside the block is measured from its M9 pins at the
 typical corner, whose supply is the nominal 0.70 V, and must stay within 3%
-of the supply on each rail (21 mV). On run R34 sign-off gives 2.46%
-(17.2 mV), with both rails passing. This is the block's share of the drop.
-The drop of the chip grid up to the M9 pins adds to it and must be budgeted
-at the chip level. If the chip holds the same 3% from its supply to every
-cell, the chip grid above the block's pins is left 0.54% of the supply
-(3.8 mV) on each rail.
+of the supply on each rail (21 mV). On run R34, the released layout of
+release 1.2, sign-off gives 2.46% (17.2 mV), with both rails passing. This
+is the block's share of the drop. The drop of the chip grid up to the M9
+pins adds to it and must be budgeted at the chip level. If the chip holds
+the same 3% from its supply to every cell, the chip grid above the block's
+pins is left 0.54% of the supply (3.8 mV) on each rail.
 
 10. Test mode and scan
 ======================
@@ -290,31 +292,29 @@ The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
 the dispatch rule inside the framer (interface specification, section 7.2).
 A lane whose oldest record is 8 or more sequence numbers ahead of the merge
 head takes no new record, and dispatch holds at 14 records in flight
-instead of 16. Its layout (run E6) is that of R34 with the changes that
-the region check counts, all on cells named under ``u_framer``: 199 cells
-added, 29 resized, 4 moved and 25 rewired. The nine new flops sit on
-existing clock leaf nets of the dispatch registers and in one scan chain,
-and no clock cell is added or changed. The differences seen at the block's
-boundary are given in the table below.
+instead of 16. Its layout (run E7) is that of R35 with changes on cells
+named under ``u_framer`` alone, which the region check counts. The nine new
+flops sit on existing clock leaf nets of the dispatch registers and in one
+scan chain, and no clock cell is added or changed. The differences seen at
+the block's boundary are given in the table below.
 
 =====================  ==================================  ==================================
-Item                   Released (R34)                      ECO (E6)
+Item                   Released (R35)                      ECO (E7)
 =====================  ==================================  ==================================
 Ports and pins         as in section 2                     identical names, places and layers
 Outline and LEF        312.12 x 196.56 um                  identical
 Port timing budgets    section 8                           identical constraints
-Worst setup at SS      +2.8 ps                             +2.8 ps
-Worst hold at FF       +10.1 ps                            +7.1 ps
 Records in flight      up to 16                            up to 14
-Scan chain 1           1,808 flops                         1,817 flops
+Scan chains            as stitched                         9 more flops in one chain
 =====================  ==================================  ==================================
 
-Both revisions' timing figures are sign-off's on extracted parasitics and
-are estimates, because the macros have typical views only. The ECO
-revision's input stream can stall earlier under a long record, because it
-holds at 14 records in flight and keeps a lane out while that lane is far
-ahead of the merge head, but its sustained workload keeps 0.9406 fields per
-lane and cycle, as the released revision does. Test programs must use the
+Each revision's worst setup and hold at sign-off are given in the status
+section of the project overview "Alliston-PBS". They are sign-off's figures
+on extracted parasitics and are estimates, because the macros have typical
+views only. The ECO revision's input stream can stall earlier under a long
+record, because it holds at 14 records in flight and keeps a lane out while
+that lane is far ahead of the merge head, but its sustained workload keeps
+0.9406 fields per lane and cycle, as the released revision does. Test programs must use the
 ECO revision's chain lengths, which ``scan_chains.txt`` of the ECO build
 gives.
 

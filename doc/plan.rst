@@ -992,10 +992,10 @@ inferred from register enables bring 4 lanes to 93,579 synthesized cells.
 The two rows of the floorplan then hold two lane tiles each, packed from the
 west, and the outline follows from the placed cell area of run P1
 (section 6.1). The planned size is therefore 4 lanes and 28 macros, with
-about 94,000 synthesized and 117,000 placed cells. The recorded sign-off
-figures of the released layout, run R28, give 93,603 synthesized cells, and
-the layout holds 117,019 placed cells (run record "R22 to R28: R19's
-floorplan with both causes fixed", section 4).
+about 94,000 synthesized and 117,000 placed cells. The sign-off figures of
+run R28 give 93,603 synthesized cells, and that layout holds 117,019 placed
+cells (run record "R22 to R28: R19's floorplan with both causes fixed",
+section 4).
 
 10. ECO
 =======
