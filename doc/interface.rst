@@ -184,9 +184,9 @@ own, so that chain's ``scan_in`` and ``scan_out`` bits are timed to
 A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 Byte ``k`` of a beat is ``s_axis_tdata[8k+7:8k]``. Only the beat with
 ``s_axis_tlast`` set may be partial. Its valid bytes are the low ones, as
-``s_axis_tkeep`` gives them. ``s_axis_tkeep`` is ignored on other beats, which
-count as full. A transfer is the sequence of beats up to and including the
-``tlast`` beat.
+``s_axis_tkeep`` gives them, and it may hold none (``s_axis_tkeep`` at 0).
+``s_axis_tkeep`` is ignored on other beats, which count as full. A transfer
+is the sequence of beats up to and including the ``tlast`` beat.
 
 A transfer is a concatenation of records. Each record is a varint length
 ``L`` followed by ``L`` bytes of Protocol Buffers message encoding. A record
@@ -258,6 +258,10 @@ bytes length      The value's byte count, also when it is 0
 bytes chunk       Up to 8 value bytes, little-endian, with zero above the end
 ================  =============================================================
 
+Only values keep their low 64 bits. A tag or a length varint is taken at
+its whole value, so a ten-byte tag with bits set above bit 63 is an unknown
+field, and such a length runs past the end of its message (section 5.4).
+
 Every tuple carries the entry's column and definition level. Its repetition
 level is 0 for the first value of its column in the record and the entry's
 ``rep`` for every later value. A bytes value's length tuple and its chunks
@@ -273,7 +277,8 @@ holds four levels below the top message. A fifth level is an error.
 -------------------
 
 The lane stops decoding a record at the first error below and marks the
-record's token with the error. Tuples already sent stay in the output.
+record's token with the error. The field with the error gives no tuple, and
+tuples already sent stay in the output.
 
 * A varint longer than 10 bytes, or a tag with field number 0.
 * Wire type 3, 4, 6 or 7, or a wire type that does not match the entry.
@@ -323,7 +328,7 @@ in the record, then one null for each column of the group that the column
 table marks valid and that the record lacks, in ascending column order. A
 null carries ``rep = 0`` and the column table's definition level. The last
 slot of the record in the group has ``last`` set. A group with no valid
-column and no tuples for a record gives no slot for it.
+column and no tuples for a record without an error gives no slot for it.
 
 A value inside one element of a repeated message that lacks the column gets
 no null, because nulls are inserted only for columns that the whole record
@@ -353,7 +358,8 @@ record is in flight from its dispatch until every group has retired it, and
 at most 16 records are in flight. Each lane holds at most two records, one
 for each buffer half. A record is dispatched to the eligible lane with the
 fewest outstanding bytes, the lowest lane number on a tie. A lane's
-outstanding bytes are the lengths of the records in its halves. A lane is
+outstanding bytes are the lengths of the records in its halves. A record
+with a framing error takes a half and adds no outstanding bytes. A lane is
 eligible when it has a free half and no schema access holds dispatch
 (section 10).
 
@@ -492,9 +498,9 @@ sends the next frame only after the previous one has returned. A frame that
 arrives while the node holds a frame is dropped.
 
 An addressed frame with an opcode other than 1 or 2 is returned with ``done``
-and ``error`` set and changes nothing. A frame whose ``ring_in_valid`` falls
-before its fourth word is dropped without a reply, and the node waits for
-the next frame.
+and ``error`` set and its other words as received, and changes nothing. A
+frame whose ``ring_in_valid`` falls before its fourth word is dropped without
+a reply, and the node waits for the next frame.
 
 8.4 Crossing
 ------------
@@ -544,8 +550,8 @@ STATUS       12:8    merge head       Merge head (section 7.2)
 STATUS       16      LOAD             Copy of ``CTRL.LOAD``
 STATUS       17      quiescent        Dispatch is held for a load window or a table
                                       access, and no record is in flight or being
-                                      framed
-COUNTS       15:0    records          Records started
+                                      written into a lane
+COUNTS       15:0    records          Records started, framing errors included
 COUNTS       31:16   framing errors   Records with a framing error (section 4.2)
 LANE_STAT    4:0     oldest           Sequence number of the lane's oldest record
 LANE_STAT    9:8     held             Records held, 0 to 2
@@ -553,6 +559,8 @@ LANE_STAT    28:16   outstanding      Outstanding bytes of the held records
 COLUMN       3       valid            Column is valid and gets nulls (section 6.3)
 COLUMN       2:0     def              Definition level of an inserted null
 ===========  ======  ===============  ===================================================
+
+Records that wait at the input do not count against ``quiescent``.
 
 9.2 Lane status
 ---------------
@@ -577,13 +585,20 @@ Bits        Field        Meaning
 10:0        reserved     0
 ==========  ===========  ===========================================================
 
+A ``SCHEMA`` read returns the word held in the lane's SRAM. A core reset
+keeps that word, so the read returns it also for an entry that the reset
+has made absent (section 3.2).
+
 10. Schema loading
 ==================
 
-Every record is shredded under one complete schema. Writing ``CTRL.LOAD = 1``
-opens a load window. The framer finishes writing the record it has started
-and then starts no other. The write of ``CTRL`` returns only once no record
-is in flight, so every later access sees an idle block. While the window is
+Every record is shredded under one complete schema, the one in effect when
+the record is dispatched. A record taken at the input but not yet dispatched
+when a load window opens therefore gets the new schema. Writing
+``CTRL.LOAD = 1`` opens a load window. The framer finishes writing the
+record it has started and then starts no other. The write of ``CTRL``
+returns only once no record is in flight, so every later access sees an
+idle block. While the window is
 open, ``SCHEMA`` and ``COLUMN`` accesses are carried out at once. Writing
 ``CTRL.LOAD = 0`` closes the window. Dispatch resumes once every table write
 of the window has reached its table, so a record dispatched after the window
