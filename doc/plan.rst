@@ -161,8 +161,10 @@ at which it starts in its first row, and its bytes wrap modulo 2048 within its
 buffer half, so a beat that ends one record and starts the next is written
 into two lanes in the same cycle. The macros have no byte write mask, so the
 last row of a record that wraps is merged with the saved bytes of its first
-row before it is written. A record with a framing error is dispatched like any
-other, with its error flag set and nothing written.
+row before it is written. The framer gives a record's descriptor to its lane
+no earlier than the write of the record's last row. A record with a framing
+error is dispatched like any other, with its error flag set, length 0 and
+nothing written.
 
 Dispatch chooses the eligible lane with the fewest outstanding bytes, and the
 lowest lane number on a tie. It keeps each lane's occupancy, oldest sequence
@@ -183,10 +185,12 @@ column and the error flag, and then releases the half.
 Group ``g`` takes the columns whose low three bits equal ``g``. Fields
 usually arrive in ascending field number, so a lane visits the groups in
 rotation. The crossbar holds two tuples for each group and lane in flops, and a
-lane stalls only when its entry at the target group is still full. A group
-writes one held tuple per cycle into its bank, which is split into one queue
-per lane, or passes it straight to its output slot when it is the next tuple
-of the head record. Tokens travel on a separate bus from each lane register to
+lane stalls only when its entry at the target group is still full. A group's
+entry-full flag to a lane rises only after a tuple from that lane, and the
+lane sends a record's token with its last tuple only while that tuple's group
+shows room. A group writes one held tuple per cycle into its bank, which is
+split into one queue per lane, or passes it straight to its output slot when
+it is the next tuple of the head record. Tokens travel on a separate bus from each lane register to
 a token FIFO per lane in each group, so the single bank write port carries
 tuples only.
 
@@ -205,7 +209,8 @@ one-entry skid register, so the groups see a registered ready. The ring node
 decodes frames in ``clk_ring`` and hands each access to ``pbs_config``
 through a four-phase handshake. ``pbs_config`` holds ``CTRL`` and the status
 registers and drives a pipelined write and read-back bus to the schema tables
-and the column tables of the groups.
+and the column tables of the groups. A schema read puts the entry on the
+lane's read-back output from the third cycle after the read strobe.
 
 2.3 Sizes
 ---------
