@@ -89,7 +89,8 @@ Reset            Minimum low time                Made up of
 ===============  ==============================  ==========================================
 ``core_rst_n``   16 clk_core cycles              2 synchronizer, 1 distribution register,
                                                  1 clock gate latch, 1 reset cycle, margin
-``ring_rst_n``   4 clk_ring cycles               2 synchronizer, 1 reset cycle, margin
+``ring_rst_n``   4 clk_ring cycles and           2 synchronizer, 1 reset cycle, margin,
+                 4 clk_core cycles               in each clock
 ===============  ==============================  ==========================================
 
 Both resets may be asserted and released in any order and at any time
@@ -106,10 +107,11 @@ Behaviour while ``core_rst_n`` is asserted, and after it ends:
   The schema SRAM contents are kept, but they are not used for entries
   marked absent.
 * ``CTRL.LOAD`` is cleared.
-* A ring access that is waiting for the core is carried out after the reset
-  ends, so its frame returns normally. An access that had already completed
-  in the core before the reset may be carried out a second time. Every
-  register access is idempotent, so this is harmless.
+* A ring access that the core acknowledged before the reset returns the
+  answer that was acknowledged, because its read data is held until the
+  request falls, also across the reset. An access that the core has not yet
+  acknowledged is carried out after the reset ends, and its frame returns
+  normally.
 * ``s_axis_tready`` rises in the cycle given in the table below, and a beat
   offered in that cycle is accepted normally.
 
@@ -121,11 +123,11 @@ Behaviour while ``ring_rst_n`` is asserted, and after it ends:
 * ``ring_out_valid`` is driven from a register of the node, so the word it
   shows in the first cycle of the node's reset was launched before the
   reset. The port is 0 from the next cycle.
-* The core domain is not affected. A register access already handed to the
-  core is completed there, but its result is discarded.
+* Traffic in the core domain is not affected. The core takes no ring access
+  while the ring reset is asserted, and an access that the reset discards is
+  not acknowledged. A discarded write may already have taken effect.
 * The node accepts a new frame from the first ring cycle after its
-  synchronized reset ends. If the core is still finishing the discarded
-  access, the new frame waits for it (section 8.4).
+  synchronized reset ends.
 
 Cycle ``n`` of a reset is the clock cycle that begins with the ``n``-th
 rising edge (edge ``n``) of the domain's clock after the reset input falls,
@@ -182,9 +184,9 @@ own, so that chain's ``scan_in`` and ``scan_out`` bits are timed to
 A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 Byte ``k`` of a beat is ``s_axis_tdata[8k+7:8k]``. Only the beat with
 ``s_axis_tlast`` set may be partial. Its valid bytes are the low ones, as
-``s_axis_tkeep`` gives them. ``s_axis_tkeep`` is ignored on other beats, which
-count as full. A transfer is the sequence of beats up to and including the
-``tlast`` beat.
+``s_axis_tkeep`` gives them, and it may hold none (``s_axis_tkeep`` at 0).
+``s_axis_tkeep`` is ignored on other beats, which count as full. A transfer
+is the sequence of beats up to and including the ``tlast`` beat.
 
 A transfer is a concatenation of records. Each record is a varint length
 ``L`` followed by ``L`` bytes of Protocol Buffers message encoding. A record
@@ -256,6 +258,10 @@ bytes length      The value's byte count, also when it is 0
 bytes chunk       Up to 8 value bytes, little-endian, with zero above the end
 ================  =============================================================
 
+Only values keep their low 64 bits. A tag or a length varint is taken at
+its whole value, so a ten-byte tag with bits set above bit 63 is an unknown
+field, and such a length runs past the end of its message (section 5.4).
+
 Every tuple carries the entry's column and definition level. Its repetition
 level is 0 for the first value of its column in the record and the entry's
 ``rep`` for every later value. A bytes value's length tuple and its chunks
@@ -271,7 +277,8 @@ holds four levels below the top message. A fifth level is an error.
 -------------------
 
 The lane stops decoding a record at the first error below and marks the
-record's token with the error. Tuples already sent stay in the output.
+record's token with the error. The field with the error gives no tuple, and
+tuples already sent stay in the output.
 
 * A varint longer than 10 bytes, or a tag with field number 0.
 * Wire type 3, 4, 6 or 7, or a wire type that does not match the entry.
@@ -321,7 +328,7 @@ in the record, then one null for each column of the group that the column
 table marks valid and that the record lacks, in ascending column order. A
 null carries ``rep = 0`` and the column table's definition level. The last
 slot of the record in the group has ``last`` set. A group with no valid
-column and no tuples for a record gives no slot for it.
+column and no tuples for a record without an error gives no slot for it.
 
 A value inside one element of a repeated message that lacks the column gets
 no null, because nulls are inserted only for columns that the whole record
@@ -351,7 +358,8 @@ record is in flight from its dispatch until every group has retired it, and
 at most 16 records are in flight. Each lane holds at most two records, one
 for each buffer half. A record is dispatched to the eligible lane with the
 fewest outstanding bytes, the lowest lane number on a tie. A lane's
-outstanding bytes are the lengths of the records in its halves. A lane is
+outstanding bytes are the lengths of the records in its halves. A record
+with a framing error takes a half and adds no outstanding bytes. A lane is
 eligible when it has a free half and no schema access holds dispatch
 (section 10).
 
@@ -490,9 +498,9 @@ sends the next frame only after the previous one has returned. A frame that
 arrives while the node holds a frame is dropped.
 
 An addressed frame with an opcode other than 1 or 2 is returned with ``done``
-and ``error`` set and changes nothing. A frame whose ``ring_in_valid`` falls
-before its fourth word is dropped without a reply, and the node waits for
-the next frame.
+and ``error`` set and its other words as received, and changes nothing. A
+frame whose ``ring_in_valid`` falls before its fourth word is dropped without
+a reply, and the node waits for the next frame.
 
 8.4 Crossing
 ------------
@@ -542,8 +550,8 @@ STATUS       12:8    merge head       Merge head (section 7.2)
 STATUS       16      LOAD             Copy of ``CTRL.LOAD``
 STATUS       17      quiescent        Dispatch is held for a load window or a table
                                       access, and no record is in flight or being
-                                      framed
-COUNTS       15:0    records          Records started
+                                      written into a lane
+COUNTS       15:0    records          Records started, framing errors included
 COUNTS       31:16   framing errors   Records with a framing error (section 4.2)
 LANE_STAT    4:0     oldest           Sequence number of the lane's oldest record
 LANE_STAT    9:8     held             Records held, 0 to 2
@@ -551,6 +559,8 @@ LANE_STAT    28:16   outstanding      Outstanding bytes of the held records
 COLUMN       3       valid            Column is valid and gets nulls (section 6.3)
 COLUMN       2:0     def              Definition level of an inserted null
 ===========  ======  ===============  ===================================================
+
+Records that wait at the input do not count against ``quiescent``.
 
 9.2 Lane status
 ---------------
@@ -575,13 +585,20 @@ Bits        Field        Meaning
 10:0        reserved     0
 ==========  ===========  ===========================================================
 
+A ``SCHEMA`` read returns the word held in the lane's SRAM. A core reset
+keeps that word, so the read returns it also for an entry that the reset
+has made absent (section 3.2).
+
 10. Schema loading
 ==================
 
-Every record is shredded under one complete schema. Writing ``CTRL.LOAD = 1``
-opens a load window. The framer finishes writing the record it has started
-and then starts no other. The write of ``CTRL`` returns only once no record
-is in flight, so every later access sees an idle block. While the window is
+Every record is shredded under one complete schema, the one in effect when
+the record is dispatched. A record taken at the input but not yet dispatched
+when a load window opens therefore gets the new schema. Writing
+``CTRL.LOAD = 1`` opens a load window. The framer finishes writing the
+record it has started and then starts no other. The write of ``CTRL``
+returns only once no record is in flight, so every later access sees an
+idle block. While the window is
 open, ``SCHEMA`` and ``COLUMN`` accesses are carried out at once. Writing
 ``CTRL.LOAD = 0`` closes the window. Dispatch resumes once every table write
 of the window has reached its table, so a record dispatched after the window
@@ -612,8 +629,9 @@ Tuple and token of one record at a group   The token closes the record only afte
 Tuples of several lanes for one group      One enters the group's bank each cycle. The
                                            order between lanes is free, because the
                                            merger reorders by sequence number
-Ring write and a core reset                The access is carried out after the reset,
-                                           possibly twice (section 3.2)
+Ring access and a core reset               An access not yet acknowledged is carried
+                                           out after the reset, and an acknowledged one
+                                           returns its answer (section 3.2)
 Dispatch and the in-flight limit           A record that would be the 17th in flight (15th
                                            in the ECO revision) waits, and its beats are
                                            held at the input

@@ -161,8 +161,10 @@ at which it starts in its first row, and its bytes wrap modulo 2048 within its
 buffer half, so a beat that ends one record and starts the next is written
 into two lanes in the same cycle. The macros have no byte write mask, so the
 last row of a record that wraps is merged with the saved bytes of its first
-row before it is written. A record with a framing error is dispatched like any
-other, with its error flag set and nothing written.
+row before it is written. The framer gives a record's descriptor to its lane
+no earlier than the write of the record's last row. A record with a framing
+error is dispatched like any other, with its error flag set, length 0 and
+nothing written.
 
 Dispatch chooses the eligible lane with the fewest outstanding bytes, and the
 lowest lane number on a tie. It keeps each lane's occupancy, oldest sequence
@@ -183,10 +185,12 @@ column and the error flag, and then releases the half.
 Group ``g`` takes the columns whose low three bits equal ``g``. Fields
 usually arrive in ascending field number, so a lane visits the groups in
 rotation. The crossbar holds two tuples for each group and lane in flops, and a
-lane stalls only when its entry at the target group is still full. A group
-writes one held tuple per cycle into its bank, which is split into one queue
-per lane, or passes it straight to its output slot when it is the next tuple
-of the head record. Tokens travel on a separate bus from each lane register to
+lane stalls only when its entry at the target group is still full. A group's
+entry-full flag to a lane rises only after a tuple from that lane, and the
+lane sends a record's token with its last tuple only while that tuple's group
+shows room. A group writes one held tuple per cycle into its bank, which is
+split into one queue per lane, or passes it straight to its output slot when
+it is the next tuple of the head record. Tokens travel on a separate bus from each lane register to
 a token FIFO per lane in each group, so the single bank write port carries
 tuples only.
 
@@ -205,7 +209,8 @@ one-entry skid register, so the groups see a registered ready. The ring node
 decodes frames in ``clk_ring`` and hands each access to ``pbs_config``
 through a four-phase handshake. ``pbs_config`` holds ``CTRL`` and the status
 registers and drives a pipelined write and read-back bus to the schema tables
-and the column tables of the groups.
+and the column tables of the groups. A schema read puts the entry on the
+lane's read-back output from the third cycle after the read strobe.
 
 2.3 Sizes
 ---------
@@ -379,22 +384,25 @@ must run while a reset is asserted.
 The minimum lengths are derived in the table below. They match the interface
 specification, section 3.2.
 
-===============  ==========  =====================================================
-Reset            Minimum     Derivation
-===============  ==========  =====================================================
-``core_rst_n``   16 cycles   Two synchronizer stages, one distribution register,
-                             one clock gate latch and one reset cycle take 5
-                             ``clk_core`` cycles, and the other 11 are margin
-``ring_rst_n``   4 cycles    Two synchronizer stages and one reset cycle take 3
-                             ``clk_ring`` cycles, and the fourth is margin
-===============  ==========  =====================================================
+===============  ====================  ===========================================
+Reset            Minimum               Derivation
+===============  ====================  ===========================================
+``core_rst_n``   16 ``clk_core``       Two synchronizer stages, one distribution
+                 cycles                register, one clock gate latch and one
+                                       reset cycle take 5 cycles, and the other
+                                       11 are margin
+``ring_rst_n``   4 ``clk_ring``        In each clock, two synchronizer stages and
+                 cycles and 4          one cycle to act take 3 cycles, and the
+                 ``clk_core`` cycles   fourth is margin
+===============  ====================  ===========================================
 
 The core margin covers an asynchronous edge that lands just after a clock
-edge, and a second distribution stage if the layout needs one. Neither length
-has to cover the other clock. A reset of one side leaves the handshake in a
-state that its four-phase rule completes, at the cost of an access that may
-be carried out twice. Register accesses are idempotent, so this is
-harmless.
+edge, and a second distribution stage if the layout needs one. The ring
+reset is counted in both clocks because the core must see the request fall
+before the node can raise the next one. With a shorter ring reset and a
+``clk_core`` slower than about three ``clk_ring`` cycles, the core would
+acknowledge the discarded access to the next frame's request, and that
+frame would get its answer.
 
 The effect of a reset of one domain alone is given in the table below.
 
@@ -408,13 +416,14 @@ The effect of a reset of one domain alone is given in the table below.
      - Every record in the block is lost and sequence numbering restarts at 0.
        The schema kind copies, the column tables and ``CTRL.LOAD`` are
        cleared, so the schema must be loaded again. The ring keeps forwarding
-       frames, and an access that waits for the core is carried out after
-       the reset ends.
+       frames. An access that the core acknowledged returns that answer,
+       because its read data is held until the request falls, and an access
+       not yet acknowledged is carried out after the reset ends.
    * - ``ring_rst_n``
-     - A frame being received or held is lost. An access already handed to
-       the core completes there and its result is discarded. The core keeps
-       running traffic, and the node accepts a new frame from the first ring
-       cycle after its reset ends.
+     - A frame being received or held is lost. The core takes no access
+       while the ring reset is asserted, and does not acknowledge the
+       discarded one. The core keeps running traffic, and the node accepts a
+       new frame from the first ring cycle after its reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_tready`` and ``tuple_valid`` take the synchronized core reset, one
@@ -988,10 +997,10 @@ inferred from register enables bring 4 lanes to 93,579 synthesized cells.
 The two rows of the floorplan then hold two lane tiles each, packed from the
 west, and the outline follows from the placed cell area of run P1
 (section 6.1). The planned size is therefore 4 lanes and 28 macros, with
-about 94,000 synthesized and 117,000 placed cells. The recorded sign-off
-figures of the released layout, run R28, give 93,603 synthesized cells, and
-the layout holds 117,019 placed cells (run record "R22 to R28: R19's
-floorplan with both causes fixed", section 4).
+about 94,000 synthesized and 117,000 placed cells. The sign-off figures of
+run R28 give 93,603 synthesized cells, and that layout holds 117,019 placed
+cells (run record "R22 to R28: R19's floorplan with both causes fixed",
+section 4).
 
 10. ECO
 =======
