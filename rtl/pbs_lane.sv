@@ -157,7 +157,7 @@ module pbs_lane
   logic         release_q;
   logic         inflight_q;
 
-  assign lane_enable = rec_valid_q | cfg_wr_q | cfg_rd_q | cfg_rd_data_q
+  assign lane_enable = rec_valid_q | wr_en_q | cfg_wr_q | cfg_rd_q | cfg_rd_data_q
                      | (|desc_valid) | (mode_q != MODE_IDLE)
                      | (p1_item != ITEM_NONE) | (p2_item != ITEM_NONE)
                      | tuple_valid_q | token_valid_q | release_q | inflight_q;
@@ -293,6 +293,8 @@ module pbs_lane
   logic [1:0]   landed_q;
   logic [2:0]   inflight_slot_q;
   logic         inflight_half_q;
+  logic         early_q;
+  logic         early_half_q;
   logic [255:0] slot_row [3];
 
   logic         fetch_free;
@@ -302,6 +304,9 @@ module pbs_lane
   logic         fetch_bypass;
   logic         fetch_take;
   logic         bypass_take;
+  logic         early_take;
+  logic         early_hit;
+  logic         tile_take;
   logic [1:0]   count_gain;
   logic [1:0]   landed_gain;
 
@@ -317,10 +322,19 @@ module pbs_lane
   // The tile register holds the word that the macro holds at the last place
   // written, so a row found there is taken without a read, also in the cycle
   // of its write. Any other read waits while the tile writes the same half.
-  assign fetch_bypass = wr_kept_q & (wr_half_q == fetch_half) & (wr_row_q == fetch_row[5:0]);
+  assign fetch_bypass = (wr_kept_q & (wr_half_q == fetch_half) & (wr_row_q == fetch_row[5:0])) | early_hit;
   assign fetch_take   = fetch_want & (fetch_bypass | ~(wr_en_q & (wr_half_q == fetch_half)));
   assign fetch_read   = fetch_take & ~fetch_bypass;
   assign bypass_take  = fetch_take & fetch_bypass;
+
+  // Row 0 is copied from the tile into the tail slot as it is written, while
+  // the stream is empty and no record waits, because the macro is still busy
+  // with the last row when the descriptor arrives. Only that descriptor can
+  // start the stream next, so early_hit needs no start term.
+  assign early_take = wr_en_q & (wr_row_q == 6'd0) & (mode_q == MODE_IDLE) & ~pend_valid
+                    & ~fetch_pend_valid & fetch_free & (count_q == 2'd0);
+  assign early_hit  = early_q & (early_half_q == rec_q.half);
+  assign tile_take  = (bypass_take & ~early_hit) | early_take;
 
   // Slot counts before the row advance, which comes late and only selects
   assign count_gain  = count_q + {1'b0, fetch_take};
@@ -638,13 +652,16 @@ module pbs_lane
   logic [7:0]   row_following_index;
   logic         need_current;
   logic         need_following;
+  logic         window_in_row;
   logic         ready;
 
   assign row_index           = position_q[11:5];
   assign row_following_index = {1'b0, row_index} + 8'd1;
   assign need_current        = (row_index < record_rows_q);
   assign need_following      = (row_following_index < {1'b0, record_rows_q});
-  assign ready               = (~need_current | (landed_q != 2'd0)) & (~need_following | landed_q[1]);
+  assign window_in_row       = (position_q[4:0] <= 5'd20);
+  assign ready               = (~need_current | (landed_q != 2'd0))
+                             & (~need_following | landed_q[1] | window_in_row);
 
   // ==========================================================================
   // Stage handshake
@@ -952,6 +969,8 @@ module pbs_lane
       inflight_q      <= 1'b0;
       inflight_slot_q <= 3'b001;
       inflight_half_q <= 1'b0;
+      early_q         <= 1'b0;
+      early_half_q    <= 1'b0;
     end else if (flush_switch_now | flush_skip_now) begin
       if (flush_switch_now) begin
         fetch_active_q <= decode_start_now;
@@ -969,6 +988,7 @@ module pbs_lane
       count_q    <= '0;
       landed_q   <= '0;
       inflight_q <= 1'b0;
+      early_q    <= 1'b0;
     end else begin
       if (fetch_start) begin
         fetch_active_q <= 1'b1;
@@ -983,6 +1003,9 @@ module pbs_lane
       inflight_q      <= fetch_read;
       inflight_slot_q <= tail_q;
       inflight_half_q <= fetch_half;
+      early_q         <= early_take | (early_q & ~fetch_start);
+      if (early_take)
+        early_half_q <= wr_half_q;
     end
   end
 
@@ -992,7 +1015,7 @@ module pbs_lane
     for (int s = 0; s < 3; s++) begin
       if (inflight_q & inflight_slot_q[s])
         slot_row[s] <= half_rdata[inflight_half_q];
-      else if (bypass_take & tail_q[s])
+      else if (tile_take & tail_q[s])
         slot_row[s] <= wr_data_q;
     end
   end
