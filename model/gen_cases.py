@@ -401,6 +401,24 @@ def case_latency():
             measured = record(field_varint(1 + group, value), prefix)
             transfers.append(Transfer(ahead + measured, gap=4 if loads else 300, mark=True,
                                       shared=offset != 0))
+
+    # Single bytes fields at byte 0 of a beat, whose length tuple comes
+    # first. Fields 9 to 14 go to columns 9g+8 in groups 0 to 5. From 30
+    # value bytes on, the record's last byte lies in its second beat or a
+    # later one. The gap after a record lets its chunks drain before the
+    # next one is marked.
+    for field in range(9, 15):
+        group = field - 9
+        column = (9 * group + 8) % 64
+        schema.entries[field] = pm.bytes_entry(column)
+    sizes = (29, 30, 31, 61, 62, 93, 94, 126, 200, 600)
+    for index, size in enumerate(sizes):
+        lane = index % 4
+        if lane:
+            transfers.append(Transfer(record(field_bytes(15, b"")) * lane, gap=300 + size))
+        value = bytes((3 * index + k) & 0xFF for k in range(size))
+        transfers.append(Transfer(record(field_bytes(9 + index % 6, value)),
+                                  gap=4 if lane else 300 + size, mark=True))
     return write_case("latency", transfers, schema, seed=2)
 
 
