@@ -1708,6 +1708,7 @@ module pbs_shredder_tb;
     check_idle_status();
     run_test_mode();
     $display("%0d beats taken in core resets before the input closed", reset_beats);
+    sweep_schema_read();
   endtask
 
   // Reset from the falling edge to the end, with the block's state dropped
@@ -2006,6 +2007,134 @@ module pbs_shredder_tb;
   endtask
 
   // ==========================================================================
+  // Ring access across a core reset
+  // ==========================================================================
+
+  localparam logic [31:0] SWEEP_WORD  = 32'h04DAE800;
+  localparam int          SWEEP_ENTRY = 5;
+  localparam real         SWEEP_STEP  = 0.25;
+  localparam int          SWEEP_WAIT  = 200;
+
+  // Returns 1 ns after the ring edge that drives the fourth word of the
+  // next frame
+  task automatic wait_last_word();
+    @(posedge ring_in_valid);
+    repeat (3) @(posedge clk_ring);
+    #1.0;
+  endtask
+
+  real core_edge_time;
+  real core_edge_gap;
+
+  initial begin
+    core_edge_time = 0.0;
+    core_edge_gap = 0.0;
+  end
+
+  always @(posedge clk_core) begin
+    core_edge_gap = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  // A reset edge in the same time step as a clk_core edge is a race
+  // between the bench's monitors and the synchronizer, so it is moved 50 ps
+  // clear of the edge.
+  task automatic clear_of_core_edge();
+    if ($realtime - core_edge_time < 0.02 || core_edge_time + core_edge_gap - $realtime < 0.02)
+      #0.05;
+  endtask
+
+  // Minimum core reset from the given time after the last word, placed
+  // freely against clk_core
+  task automatic core_reset_after(real delay);
+    wait_last_word();
+    #(delay);
+    clear_of_core_edge();
+    core_rst_n = 1'b0;
+    #(CORE_RESET * period_ns);
+    clear_of_core_edge();
+    core_rst_n = 1'b1;
+  endtask
+
+  // The same SCHEMA word is read while the reset start moves in steps of
+  // 250 ps from the last word of the read to the end of its answer. Every
+  // frame must return with the word, whichever part of the access the
+  // reset cuts. The schema SRAM keeps the word across the resets.
+  task automatic sweep_schema_read();
+    logic [15:0] address;
+    logic [63:0] expected;
+    logic [63:0] answer;
+    bit          got;
+    real         sent;
+    real         span;
+    real         first_wrong;
+    real         last_wrong;
+    int          reads;
+    int          wrong;
+    case_name = "none";
+    address = schema_address(0, SWEEP_ENTRY);
+    expected = {OP_READ, 4'h0, 1'b1, 1'b0, 6'b0, address, SWEEP_WORD};
+    ring_write(schema_address(15, SWEEP_ENTRY), SWEEP_WORD);
+
+    // Undisturbed read, from its last word to the end of its answer
+    fork
+      begin
+        ring_busy = 1'b1;
+        ring_exchange(make_frame(OP_READ, 4'h0, 1'b0, address, 32'h0), answer, got, SWEEP_WAIT);
+        ring_busy = 1'b0;
+      end
+      begin
+        wait_last_word();
+        sent = $realtime;
+      end
+    join
+    span = $realtime - sent;
+    if (!got || answer !== expected)
+      fail($sformatf("SCHEMA read of %h returns %h (got %0d) with no reset", address, answer, got));
+
+    reads = 0;
+    wrong = 0;
+    for (int step = 0; step * SWEEP_STEP < span; step++) begin
+      fork
+        begin
+          ring_busy = 1'b1;
+          ring_exchange(make_frame(OP_READ, 4'h0, 1'b0, address, 32'h0), answer, got, SWEEP_WAIT);
+          ring_busy = 1'b0;
+        end
+        core_reset_after(step * SWEEP_STEP);
+      join
+      if (!got)
+        fail($sformatf("no frame returns for a SCHEMA read with a core reset %0.2f ns after its last word",
+                       step * SWEEP_STEP));
+      reads++;
+      if (answer !== expected) begin
+        if (wrong < 5)
+          $display("  core reset %0.2f ns after the last word: frame returns %h, expected %h",
+                   step * SWEEP_STEP, answer, expected);
+        if (wrong == 0)
+          first_wrong = step * SWEEP_STEP;
+        last_wrong = step * SWEEP_STEP;
+        wrong++;
+      end
+      wait_cycles(8);
+    end
+    forget_schema();
+    records_base = 0;
+    errors_base = 0;
+
+    $display("ring_reset: %0d SCHEMA reads with a core reset from 0 to %0.2f ns after the last word, %0d wrong",
+             reads, span, wrong);
+    if (wrong != 0)
+      fail($sformatf("%0d of %0d SCHEMA reads across a core reset return another word, with the reset from %0.2f to %0.2f ns",
+                     wrong, reads, first_wrong, last_wrong));
+  endtask
+
+  task automatic run_ring_reset();
+    read_id();
+    sweep_schema_read();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2023,6 +2152,7 @@ module pbs_shredder_tb;
       "reset":     run_reset();
       "reset_min": run_reset_min();
       "reset_ports": run_reset_ports();
+      "ring_reset": run_ring_reset();
       "records":   run_records();
       "repeated":  run_repeated();
       "hotspot":   run_hotspot();
