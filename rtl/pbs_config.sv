@@ -10,6 +10,7 @@ module pbs_config
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      ring_rst_core,
 
   // Access from the ring node
   input  logic                      cfg_req,
@@ -54,7 +55,6 @@ module pbs_config
   localparam logic [2:0] CFG_ISSUE  = 3'd4;
   localparam logic [2:0] CFG_DRAIN  = 3'd5;
   localparam logic [2:0] CFG_REPLY  = 3'd6;
-  localparam logic [2:0] CFG_ACK    = 3'd7;
 
   localparam int LANE_BITS = (N_LANES > 1) ? $clog2(N_LANES) : 1;
 
@@ -137,6 +137,9 @@ module pbs_config
 
   // A request that falls before the access is done (ring reset) is finished
   // here but not acknowledged, so a later request never gets its result.
+  // Only a request without an acknowledge starts an access. After a core
+  // reset an access that was waiting is carried out, and one that was
+  // already acknowledged is left to finish its handshake.
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,14 +151,13 @@ module pbs_config
       load         <= 1'b0;
       pending      <= 1'b0;
       drain_count  <= '0;
-      cfg_ack      <= 1'b0;
     end else begin
-      if (!cfg_req && state != CFG_IDLE && state != CFG_ACK)
+      if (!cfg_req && state != CFG_IDLE)
         cancel <= 1'b1;
 
       case (state)
         CFG_IDLE: begin
-          if (cfg_req) begin
+          if (cfg_req && !cfg_ack) begin
             access_write <= cfg_write;
             access_addr  <= cfg_addr;
             access_wdata <= cfg_wdata[27:0];
@@ -201,21 +203,7 @@ module pbs_config
           end
         end
 
-        CFG_REPLY: begin
-          if (cancel || !cfg_req) begin
-            state <= CFG_IDLE;
-          end else begin
-            cfg_ack <= 1'b1;
-            state   <= CFG_ACK;
-          end
-        end
-
-        CFG_ACK: begin
-          if (!cfg_req) begin
-            cfg_ack <= 1'b0;
-            state   <= CFG_IDLE;
-          end
-        end
+        CFG_REPLY: state <= CFG_IDLE;
 
         default: state <= CFG_IDLE;
       endcase
@@ -224,16 +212,29 @@ module pbs_config
 
   assign cfg_hold = load || pending;
 
+  // Acknowledge
+  // Reset by the ring reset alone, so it stays high through a core reset
+  // until the request falls.
+  always_ff @(posedge clk) begin
+    if (ring_rst_core || !cfg_req)
+      cfg_ack <= 1'b0;
+    else if (state == CFG_REPLY && !cancel)
+      cfg_ack <= 1'b1;
+  end
+
   // ==========================================================================
   // Response
   // ==========================================================================
 
-  // Kept through a core reset, because the ring side may still be sampling
-  // a response that was acknowledged just before it.
+  // Each access loads its final answer once, at least one cycle before the
+  // acknowledge rises, and a table read skips the decode value. The ring side
+  // samples the response until its request falls, so it has no reset and
+  // keeps its value through a core reset.
   always_ff @(posedge clk) begin
     if (state == CFG_DECODE) begin
       response_error <= access_error;
-      response_data  <= access_error ? 32'd0 : register_value;
+      if (access_error || !(is_schema || is_column))
+        response_data <= access_error ? 32'd0 : register_value;
     end else if (state == CFG_DRAIN && drain_count == TABLE_LATENCY && !access_write) begin
       if (is_schema)
         response_data <= {4'd0, schema_rdata[lane_field[LANE_BITS-1:0]]};

@@ -9,7 +9,7 @@ module pbs_ring_node
   input  logic        clk_ring,
   input  logic        ring_rst,
   input  logic        clk_core,
-  input  logic        core_rst,
+  input  logic        ring_rst_core,
 
   // Ring
   input  logic [15:0] ring_in_data,
@@ -200,9 +200,11 @@ module pbs_ring_node
 
   // Address, data and direction come straight from the held frame. They are
   // stable from before the request rises until after the acknowledge is seen.
+  // The synchronizer keeps the request through a core reset, so the core can
+  // tell a waiting access from an acknowledged one when it leaves reset.
   pbs_sync_bit u_req_sync (
     .clk (clk_core),
-    .rst (core_rst),
+    .rst (ring_rst_core),
     .d   (request),
     .q   (cfg_req)
   );

@@ -40,6 +40,7 @@ module pbs_shredder
 
   logic core_rst;
   logic ring_rst;
+  logic ring_rst_core;
 
   pbs_reset_sync u_core_rst (
     .clk       (clk_core),
@@ -55,6 +56,16 @@ module pbs_shredder
     .rst       (ring_rst)
   );
 
+  // The core half of the ring handshake is reset with the ring and not with
+  // the core. A core reset then keeps an acknowledged read, and a core that
+  // leaves reset first takes no request before the ring node has cleared it.
+  pbs_reset_sync u_ring_rst_core (
+    .clk       (clk_core),
+    .rst_n_in  (ring_rst_n),
+    .test_mode (test_mode),
+    .rst       (ring_rst_core)
+  );
+
   // Core reset distribution
   // One register per unit, placed with the unit, carries the synchronized
   // reset across the block. It is the distribution cycle of the reset
@@ -65,7 +76,6 @@ module pbs_shredder
   logic                rst_crossbar;
   logic [N_GROUPS-1:0] rst_group;
   logic                rst_output;
-  logic                rst_ring_core;
   logic                rst_config;
 
   always_ff @(posedge clk_core) begin
@@ -75,7 +85,6 @@ module pbs_shredder
     rst_crossbar  <= core_rst;
     rst_group     <= {N_GROUPS{core_rst}};
     rst_output    <= core_rst;
-    rst_ring_core <= core_rst;
     rst_config    <= core_rst;
   end
 
@@ -316,7 +325,7 @@ module pbs_shredder
     .clk_ring       (clk_ring),
     .ring_rst       (ring_rst),
     .clk_core       (clk_core),
-    .core_rst       (rst_ring_core),
+    .ring_rst_core  (ring_rst_core),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_data  (ring_out_data),
@@ -335,6 +344,7 @@ module pbs_shredder
   ) u_config (
     .clk              (clk_core),
     .rst              (rst_config),
+    .ring_rst_core    (ring_rst_core),
     .cfg_req          (cfg_req),
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),

@@ -65,7 +65,7 @@ reason = "four-phase request and acknowledge of the ring node, each through a tw
 scheme = "qualified"
 from   = ["u_ring.cfg_write", "u_ring.cfg_addr", "u_ring.cfg_wdata",
           "u_config.cfg_rdata", "u_config.cfg_err"]
-reason = "access words held from before the request until the acknowledge falls, and read data held from before the acknowledge until the request falls"
+reason = "access words held from before the request until the acknowledge falls, and read data loaded before the acknowledge rises and held until the request falls, through a core reset too"
 
 # Asynchronous resets, each into its own two-flop synchronizer. Test mode
 # bypasses the synchronizers, so the scheme holds in func mode only.
