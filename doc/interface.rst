@@ -77,7 +77,9 @@ handshake inside the ring node (section 8.4).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is
 synchronized into its own clock by two flops, and every flop of the domain is
-reset synchronously from the synchronized reset. While a domain's
+reset synchronously from the synchronized reset. ``ring_rst_n`` is also
+synchronized into clk_core, and resets the core half of the ring handshake
+(section 8.4) in place of ``core_rst_n``. While a domain's
 synchronized reset is asserted, every clock gate of that domain is forced
 open so that gated flops see the reset. SRAM contents are not reset.
 
@@ -508,7 +510,9 @@ a reply, and the node waits for the next frame.
 The access crosses into clk_core through a four-phase request and
 acknowledge handshake whose address and data are held stable while the
 request is raised. The node raises a request only when the acknowledge, as
-synchronized into clk_ring, is low.
+synchronized into clk_ring, is low. The core holds a read's answer from
+before it raises the acknowledge until the request falls, and lowers the
+acknowledge only when the request falls or the ring reset is asserted.
 
 9. Registers
 ============

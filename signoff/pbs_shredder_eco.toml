@@ -75,7 +75,7 @@ reason = "access words held from before the request until the acknowledge falls,
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset ports, each synchronized into its own clock by pbs_reset_sync"
+reason = "asynchronous reset ports, each synchronized by pbs_reset_sync into every clock that it resets: core_rst_n into clk_core, ring_rst_n into clk_ring and, for the core half of the ring handshake, into clk_core"
 
 # test_mode selects the reset bypass and the clock gates' test enable. It is
 # held by case analysis in every mode and changes only with the clocks stopped.
