@@ -220,6 +220,22 @@ module reset_xcheck_tb;
     if (ring_checks)
       check_ring();
 
+  // The configuration unit must see no request before the first frame after
+  // a ring reset. In the RTL an unknown request takes the else branch of the
+  // unit's state machine and hides the access that a gate netlist or the
+  // silicon may carry out, so the RTL run (RTL_PROBES) checks the request
+  // itself. A gate netlist keeps no such name.
+  bit frame_sent;
+
+  always @(negedge ring_rst_n)
+    frame_sent = 1'b0;
+
+`ifdef RTL_PROBES
+  always @(negedge clk_core)
+    if (core_checks && core_rst_n && !frame_sent && dut.cfg_req !== 1'b0)
+      complain($sformatf("the configuration unit sees request %b with no frame sent", dut.cfg_req));
+`endif
+
   // ==========================================================================
   // Ring master
   // ==========================================================================
@@ -236,6 +252,7 @@ module reset_xcheck_tb;
     frame = {opcode, 4'h0, 1'b0, 1'b0, 6'b0, address, data};
     frames.delete();
     frame_due = 1'b1;
+    frame_sent = 1'b1;
     for (int w = 0; w < 4; w++) begin
       @(posedge clk_ring);
       #1.0;
