@@ -55,7 +55,7 @@ reset-files:
 # ----------------------------------------------------------------------------
 
 reset-xcheck: reset-files
-	@$(RESET_POPPY) -f $(RESET_DIR)/rtl.f > $(RESET_DIR)/rtl.log 2>&1; status=$$?; \
+	@$(RESET_POPPY) -D RTL_PROBES -f $(RESET_DIR)/rtl.f > $(RESET_DIR)/rtl.log 2>&1; status=$$?; \
 	$(call RESET_SHOW,$(RESET_DIR)/rtl.log); \
 	if [ $$status -ne 0 ] || [ "$$($(call RESET_LAST,$(RESET_DIR)/rtl.log))" != "BENCH PASS" ]; then \
 	  echo "reset-xcheck failed: exit $$status, see $(RESET_DIR)/rtl.log"; exit 1; \
@@ -64,7 +64,7 @@ reset-xcheck: reset-files
 # Without the resets the control outputs stay unknown, and the bench must
 # say so.
 reset-xcheck-selftest: reset-files
-	@$(RESET_POPPY) -f $(RESET_DIR)/rtl.f +skip_reset > $(RESET_DIR)/rtl_skip_reset.log 2>&1; status=$$?; \
+	@$(RESET_POPPY) -D RTL_PROBES -f $(RESET_DIR)/rtl.f +skip_reset > $(RESET_DIR)/rtl_skip_reset.log 2>&1; status=$$?; \
 	$(call RESET_SHOW,$(RESET_DIR)/rtl_skip_reset.log); \
 	last=$$($(call RESET_LAST,$(RESET_DIR)/rtl_skip_reset.log)); \
 	if [ $$status -ne 0 ] && [ "$$last" = "BENCH FAIL" ]; then \
