@@ -604,6 +604,14 @@ Cycle  Stage                                   Unit
 13     Output register                         ``pbs_output``
 =====  ======================================  ======================
 
+A record of several rows is written row by row, and its descriptor comes
+with the write of the last row, which holds the single-port buffer in that
+cycle. Row 0 is therefore copied into the lane's read slots as it is
+written while the lane is idle, and the lane takes it from there with the
+descriptor. A 12-byte window that starts at byte 20 of its row or lower is
+decoded without waiting for the next row. Every single-field record then
+takes the 13 cycles of the table.
+
 This leaves one cycle of margin. The count assumes that the lane sends the
 token in the same cycle as the record's only tuple, because the merger holds
 a tuple back until it knows whether the tuple is the last. A token one cycle
@@ -613,7 +621,9 @@ is written.
 
 The ``latency`` run measures the count on a single-field record at byte 0 of
 a beat on each of the four lanes, into each of the eight groups, with
-one-byte and two-byte length prefixes. The two-byte prefixes are non-minimal
+one-byte and two-byte length prefixes, and on single bytes fields of 29, 30,
+31, 61, 62, 93, 94, 126, 200 and 600 value bytes from byte 0 of a beat, whose
+last byte lies in the first to the nineteenth beat. The two-byte prefixes are non-minimal
 encodings of short lengths, because a single scalar field never reaches 128
 bytes. Dispatch sends a record to lane ``k`` only while lanes 0 to ``k-1``
 hold records, so each such record follows ``k`` short records of unknown
@@ -1138,8 +1148,10 @@ The runs are selected by name and are given in the table below.
        ``FIGURE fields_per_lane_cycle``, with a limit of at least 0.85, and
        gives the activity for the power analysis.
    * - ``latency``
-     - Single-field record without contention. Prints
-       ``FIGURE latency_cycles``, with a limit of at most 14.
+     - Single-field records without contention, inside one beat and
+       spanning up to 19 beats (section 5.4). Prints
+       ``FIGURE latency_cycles``, the worst record, with a limit of at
+       most 14.
    * - ``errors``
      - Records of 2048 and 2049 bytes, a 2048-byte record at each start
        offset, malformed prefixes and varints, a fifth nesting level,
@@ -1154,7 +1166,9 @@ The runs are selected by name and are given in the table below.
    * - ``reset``
      - Each reset alone in mid-traffic and in mid-access, then an access in
        the first cycle after the reset ends. A core reset released in shift
-       mode, with no traffic.
+       mode, with no traffic. A minimum core reset swept across a ``SCHEMA``
+       read in 250 ps steps, from the read's last word to 109 ns after it,
+       with every returned word checked.
    * - ``reset_min``
      - Resets at their minimum length, alone and together, from a random
        start state, and at each cycle of a ring crossing.
@@ -1187,8 +1201,8 @@ record's last byte to the handshake of the beat with its first tuple.
 --------------------------
 
 The lane has not been restructured for closure. ``pbs_lane`` and
-``pbs_lane_ref`` differ only in their module name. Both were written in the
-same two commits, before the RTL freeze, and neither has changed since. A lane
+``pbs_lane_ref`` differ only in their module name, and every change to the
+lane's function is made to both. A lane
 restructured later keeps ``pbs_lane_ref`` as its reference and must pass the
 comparison below unchanged, with identical tuples on identical cycles.
 
