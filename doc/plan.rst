@@ -1411,7 +1411,10 @@ table below.
 Script                              Check
 ==================================  =============================================
 Scan shift simulation               A pattern shifted through each chain
-Four-state reset simulation         No control output unknown after reset
+Four-state reset simulation         No control output unknown from the first
+                                    cycle after minimum resets, released core
+                                    first and ring first, with ring accesses
+                                    and input beats after each
 Floorplan and scan check            Utilization, halos, pin sides, macro
                                     orientation and grid, chains, routing layers
 Clock tree figures                  Skew and insertion at SS
