@@ -107,9 +107,10 @@ gds   = "$eco/6_final.gds"
 # nine new dispatch flops (far, room and the merge head copy), new sinks of
 # existing leaf nets of clk_core, listed by name, so that every other clock
 # tree change fails. The list serves every kept item, so the register whose
-# scan input now comes from the new flops (short_end[34]) is named too, and
-# the own region check covers its clock pin. Repair added no hold buffer on
-# E6, so no name for one is listed.
+# scan input now comes from the new flops (short_end[59]) and the six framer
+# clock gates whose enable the patch now drives (their released drivers are
+# repair buffers outside the framer's names) are named too, and the own
+# region check covers their clock pins.
 
 [frozen]
 start  = "$eco/eco_0_start.def"
@@ -120,6 +121,7 @@ except = [
   "u_framer.u_*._*",
   "u_framer.eco_cell*",
   "u_framer.eco_split*",
+  "u_framer.eco_hold*",
   "u_framer.u_dispatch.far[0]$_DFF_P_",
   "u_framer.u_dispatch.far[1]$_DFF_P_",
   "u_framer.u_dispatch.far[2]$_DFF_P_",
@@ -129,7 +131,13 @@ except = [
   "u_framer.u_dispatch.head_copy[2]$_DFF_P_",
   "u_framer.u_dispatch.head_copy[3]$_DFF_P_",
   "u_framer.u_dispatch.room$_DFF_P_",
-  "u_framer.short_end[34]$_DFFE_PP_",
+  "u_framer.short_end[59]$_DFFE_PP_",
+  "u_framer.clockgate$_1",
+  "u_framer.clockgate$_2",
+  "u_framer.clockgate$_137",
+  "u_framer.clockgate$_138",
+  "u_framer.clockgate$_139",
+  "u_framer.clockgate$_140",
 ]
 reason = "the ECO changes only the dispatch rule inside u_framer: the patch and repair change framer gates and add gates and buffers named under u_framer, and the nine new dispatch flops are new sinks of existing clk_core leaf nets, stitched into one scan chain"
 
