@@ -77,6 +77,16 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each synchronized by pbs_reset_sync into every clock that it resets: core_rst_n into clk_core, ring_rst_n into clk_ring and, for the core half of the ring handshake, into clk_core"
 
+# In shift mode the ring reset bypasses its synchronizers and also resets the
+# core half of the ring handshake. Both clocks then come from the tester in
+# phase, and the shift constraints time this path as a synchronous one.
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_core.stage1", "u_ring.u_req_sync.stage1", "u_ring.u_req_sync.q", "u_config.cfg_ack"]
+modes  = ["shift"]
+reason = "tester input in shift mode, in phase with clk_core, reaching the core half of the ring handshake through the test bypass of its reset synchronizer, and timed there as a synchronous path"
+
 # test_mode selects the reset bypass and the clock gates' test enable. It is
 # held by case analysis in every mode and changes only with the clocks stopped.
 [[crossing]]
