@@ -21,9 +21,9 @@ connect, time, reset and load the block.
 
 The block is delivered in two revisions, each as the views of section 11
 (GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints).
-The released revision's views come from the routed layout of run R35, and
-the ECO revision's from the layout of run E7, which the ECO stage makes from
-R35. Section 12 gives what differs between them.
+The released revision's views come from the routed layout of run R37, and
+the ECO revision's from the layout of run E8, which the ECO stage makes from
+R37. Section 12 gives what differs between them.
 
 2. Pins
 =======
@@ -292,14 +292,14 @@ The ECO revision (sign-off configuration ``pbs_shredder_eco``) changes only
 the dispatch rule inside the framer (interface specification, section 7.2).
 A lane whose oldest record is 8 or more sequence numbers ahead of the merge
 head takes no new record, and dispatch holds at 14 records in flight
-instead of 16. Its layout (run E7) is that of R35 with changes on cells
+instead of 16. Its layout (run E8) is that of R37 with changes on cells
 named under ``u_framer`` alone, which the region check counts. The nine new
 flops sit on existing clock leaf nets of the dispatch registers and in one
 scan chain, and no clock cell is added or changed. The differences seen at
 the block's boundary are given in the table below.
 
 =====================  ==================================  ==================================
-Item                   Released (R35)                      ECO (E7)
+Item                   Released (R37)                      ECO (E8)
 =====================  ==================================  ==================================
 Ports and pins         as in section 2                     identical names, places and layers
 Outline and LEF        312.12 x 196.56 um                  identical

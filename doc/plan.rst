@@ -374,7 +374,12 @@ Any other path between the clocks is timed as synchronous and fails.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
 synchronized by two plain flops of ``pbs_reset_sync`` into its clock, and
-every flop of the domain resets synchronously from the result. ASAP7 has no
+every flop of the domain resets synchronously from the result. The core
+half of the ring handshake (the request synchronizer and ``cfg_ack``) is
+reset by ``ring_rst_n`` through a third ``pbs_reset_sync`` in ``clk_core``
+(``u_ring_rst_core``) and not by ``core_rst_n``, so that an acknowledged
+read survives a core reset and a core that leaves reset first takes no
+request before the ring node is cleared. ASAP7 has no
 scan flop with an asynchronous reset, so synchronous resets are used
 throughout and the synchronizer flops stay scannable. While a synchronized
 reset is asserted, ``pbs_clock_gate`` forces the clock gates of its domain
