@@ -481,3 +481,60 @@ stand in signoff/pending.
      - Recipe lines that call make hold nothing else, and the comments
        became labels.
      - ``make -n signoff-runs`` on a clone, which started no run
+   * - N1
+     - A ``SCHEMA`` read that a minimum core reset follows just after its
+       acknowledge returned data 0 with no error, because the core ran the
+       access again and changed the response while the ring side sampled
+       it.
+     - Serious
+     - The request synchronizer and ``cfg_ack`` are reset by the ring reset
+       in ``clk_core``, not by the core reset. An access starts only without
+       an acknowledge, and the response is loaded once, before the
+       acknowledge rises, and held until the request falls.
+     - Run ``reset`` (a minimum core reset swept across a ``SCHEMA`` read,
+       437 reads), sign-off check ``crossings``
+   * - N2
+     - A core that left reset before the ring reset had acted took the ring
+       node's power-up request as an access, and control outputs became
+       unknown.
+     - Serious
+     - The same synchronizer of the ring reset in ``clk_core`` keeps the
+       core's request low until the ring node is cleared.
+     - Four-state reset simulation with ring accesses and input beats
+       after the minimum resets in both orders, on the RTL and the final
+       netlists of both revisions
+   * - N3
+     - The first tuple of a single-field record whose last byte lies in a
+       second or later beat left after 15 or 16 cycles, against 14.
+     - Blocking
+     - The lane copies row 0 into its read slots as it is written and
+       decodes a window inside its row without the next row, in
+       ``pbs_lane`` and ``pbs_lane_ref`` alike.
+     - Run ``latency`` with bytes fields of 29 to 600 bytes, lane trace
+       comparison
+   * - N4
+     - The layout flow asked for hold on the reset inputs against the ideal
+       clock edge, and 27 hold buffers made the core reset input's bounded
+       path the worst setup path at sign-off (+2.8 ps).
+     - Minor
+     - The layout flow times the reset inputs against the mean register
+       clock arrival, as the shift mode does.
+     - Runs R35 and R37 (4 hold buffers), sign-off check ``slack``
+   * - N5
+     - The four-state reset simulation held every input idle after the
+       resets, so it passed while the configuration unit's state was
+       unknown.
+     - Serious
+     - It loads a schema over the ring, reads it back and sends input beats
+       after the resets, and the RTL run also checks the configuration
+       unit's request.
+     - ``reset-xcheck``, ``reset-xcheck-netlist`` on both revisions and the
+       self-test
+   * - N6
+     - The ring reset's minimum length was too short for a slow
+       ``clk_core``, documents named older runs as the current layouts,
+       and several rules were left for the reader to guess.
+     - Minor
+     - The ring reset lasts 4 ``clk_ring`` and 4 ``clk_core`` cycles, the
+       documents name R37 and E8, and each rule is stated where it applies.
+     - None (documents)

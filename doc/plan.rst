@@ -1068,7 +1068,7 @@ flops in ``pbs_dispatch`` and 47 more gates elsewhere in the framer, against
 the statement's estimate of about 100 gates and one flop. Four of the flops
 are the lanes' far bits, because each lane's test reads its own oldest
 record, four are the merge head copy, and one is the window bit. The patch
-of run E6 adds 198 cells.
+of run E8 adds 228 cells.
 
 A first form of the change tested the lead combinationally in front of the
 lane choice, and missed setup at SS by 45.6 ps at sign-off (run E1). A
@@ -1094,14 +1094,12 @@ R34, with the reserve                   +76.2 ps        +31.0 ps
 ======================================  ==============  ==============
 
 The ECO on C32 ended at -30.2 ps of setup at SS in the layout timer, on
-``u_framer.clockgate$_4/ENA``. On R34 it ends at +4.0 ps on the
-``clk_core`` paths and +0.9 ps on the bounded path of the core reset input,
-which the ECO leaves as released (run E6), so the reserve is held in the
-released flow.
+``u_framer.clockgate$_4/ENA``. On R34 it ends at +4.0 ps (run E6) and on
+R37 at +3.0 ps (run E8), so the reserve is held in the released flow.
 The new flops join the existing clock leaf nets of their nearest dispatch
 registers and one existing scan chain at one link between two framer
-flops. The layout of run E6 is recorded in the run record "R34 and E6:
-release 1.2".
+flops. The layout of run E8 is recorded in the run record "R35 to R37, E7
+and E8: release 1.3".
 
 The ECO follows these rules:
 
