@@ -260,8 +260,14 @@ proc place_cells {movable reach_um} {
       incr restored
     }
   }
+  # Gaps left beside moved cells. A gap breaks the n-well of its row, and a
+  # well piece cut off from every tap fails the well check.
+  set filled [llength [$::block getInsts]]
+  filler_placement $::env(FILL_CELLS)
+  set filled [expr {[llength [$::block getInsts]] - $filled}]
+
   global_connect
   check_placement
   utl::info ECO 1 "Placement: [llength $movable] cells legalized, [llength $fillers] fillers\
-    taken out and $restored of them put back."
+    taken out, $restored of them put back and $filled gaps filled."
 }
