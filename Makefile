@@ -279,13 +279,14 @@ model:
 
 # Every result is built first. Each revision is signed off with its figures
 # recorded in runs/signoff.csv, then again under the release bars, which
-# compare against those rows. The two revisions run side by side at 4 jobs
-# each, because one whole run peaks at about 24 GB. The own scripts start
-# once the released revision's runs end, so that no more than two large
-# jobs share the memory, and they rebuild nothing that a run still reads.
-# Recipe lines that call $(MAKE) hold nothing else but a note of its exit
-# status, so make -n starts no run.
-ECO_SIGNOFF_JOBS ?= 4
+# compare against those rows. The two revisions run side by side, the ECO
+# revision at 3 jobs, because two record runs at 4 jobs each outgrew the
+# machine's 47 GB and one was ended by the out-of-memory killer. The own
+# scripts start once the released revision's runs end, so that no more than
+# two large jobs share the memory, and they rebuild nothing that a run still
+# reads. Recipe lines that call $(MAKE) hold nothing else but a note of its
+# exit status, so make -n starts no run.
+ECO_SIGNOFF_JOBS ?= 3
 SIGNOFF_DIR      := build/signoff
 
 signoff: route
