@@ -1308,13 +1308,20 @@ and its documentation says what it leaves out.
 11.4 Mutation survivors
 -----------------------
 
-Two mutants of the sign-off mutation check survive every run. In survivor 10
-the write enable of the low register file in the reorder bank of group 1
-(pin ``wen_in`` of ``gen_group[1].u_group.u_bank.u_ram_lo``) is held at 1.
-In survivor 23 ``length_skip`` of lane 0 is held at 0 as the condition of the
-skip branch in the logic of ``length_next`` alone, so that a skip step takes
-the value of the branch below it. Neither changes an output for any input
-sequence from reset or from the all-zero start, as argued below. The check's
+Four mutants of the sign-off mutation check survive in the released
+configuration. In survivor 10 the write enable of the low register file in
+the reorder bank of group 1 (pin ``wen_in`` of
+``gen_group[1].u_group.u_bank.u_ram_lo``) is held at 1. In survivor 24
+``length_skip`` of lane 0 is held at 0 as the condition of the skip branch in
+the logic of ``length_next`` alone, so that a skip step takes the value of
+the branch below it. Neither changes an output for any input sequence from
+reset or from the all-zero start, as argued below. In survivor 23 the clock
+enable of lane 1 (``lane_enable``) is held at 1, so that the lane's clock
+gate stays open. An open gate only adds clock edges, and the lane's
+registers hold at those edges in every bench run, but this is not proved.
+In survivor 25 ``!hold_more[l]`` is inverted in the token pop of group 3
+(``rtl/pbs_group.sv``, line 327). Neither of these two has a test that kills
+it. The check's
 own proof does not finish in its time, so it reports both as survivors
 within its bars, and it will go on doing so, because it reads neither this
 argument nor the proofs at the end of this section.
@@ -1376,7 +1383,7 @@ Survivor                 Unit                                             Macros
 =======================  ===============================================  ==========================
 10 (bank write enable)   ``pbs_group`` with ``N_LANES = 4``,              Register files built from
                          ``GROUP_INDEX = 1``                              their behavioral model
-23 (skip length)         ``pbs_lane`` with ``LANE_INDEX = 0``             Compared at their pins
+24 (skip length)         ``pbs_lane`` with ``LANE_INDEX = 0``             Compared at their pins
 =======================  ===============================================  ==========================
 
 The mutant on a register file pin cannot be judged with the register file as
@@ -1393,10 +1400,12 @@ survivor. Both proofs end with exit 2, undecided, because the checker finds
 no relation for registers that equal their partners only under a condition
 on the control state, so the target fails. ``make mutant-pdr`` runs a model
 check in their place, a miter of the two units from the all-zero start with
-every input free, solved by PDR. It proves survivor 23 equivalent. On
-survivor 10 it also ends undecided, at its limit of 1,800 s, so that
-survivor rests on the argument above alone. Both self-tests pass, and each
-check ends with a counterexample on each changed-output edit.
+every input free, solved by PDR. It proves the skip-length survivor (24)
+equivalent. On survivor 10 it also ends undecided, at its limit of 1,800 s,
+so that survivor rests on the argument above alone. Both self-tests pass,
+and each check ends with a counterexample on each changed-output edit. The
+lane has changed since for the latency of section 5.4, and neither check
+has been run on the lane of release 1.3.
 
 11.5 Sign-off
 -------------
