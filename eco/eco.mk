@@ -156,10 +156,11 @@ eco-patches:
 	  diff -N -U0 --label /dev/null --label b/tests/cases/$$file /dev/null $$file || test $$? = 1; \
 	done > $(CURDIR)/eco/dispatch_cases.patch
 
-# Survivor 91 of the ECO configuration's mutation check holds a granted
+# One survivor of the ECO configuration's mutation check holds a granted
 # lane's far bit at 0, which the bench's dispatch cases do not reach. The
-# unit check must fail it, with seed 1.
-ECO_MUTANT := $(ECO_DIR)/mutant_91
+# unit check must fail it, with seed 1. The check numbers its mutants anew
+# whenever the RTL changes, so the survivor is named by its edit.
+ECO_MUTANT := $(ECO_DIR)/mutant_far_low
 
 eco-unit-mutant: $(ECO_SRC_STEP)
 	rm -rf $(ECO_MUTANT)
@@ -175,7 +176,7 @@ eco-unit-mutant: $(ECO_SRC_STEP)
 	grep -a '^UNIT' $(ECO_MUTANT)/seed1.log || true
 	if grep -a -q '^UNIT FAIL' $(ECO_MUTANT)/seed1.log && \
 	   grep -a -q '^cycle [0-9]*: lane [0-9] granted with its oldest record' $(ECO_MUTANT)/seed1.log; then \
-	  echo "mutant killed: survivor 91 fails the unit check"; \
+	  echo "mutant killed: the far-bit survivor fails the unit check"; \
 	else \
-	  echo "mutant not killed: survivor 91 passes the unit check"; exit 1; \
+	  echo "mutant not killed: the far-bit survivor passes the unit check"; exit 1; \
 	fi
