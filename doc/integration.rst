@@ -222,12 +222,12 @@ block's M8 and M9 straps.
 
 The static IR drop inside the block is measured from its M9 pins at the
 typical corner, whose supply is the nominal 0.70 V, and must stay within 3%
-of the supply on each rail (21 mV). On run R34, the released layout of
-release 1.2, sign-off gives 2.46% (17.2 mV), with both rails passing. This
-is the block's share of the drop. The drop of the chip grid up to the M9
-pins adds to it and must be budgeted at the chip level. If the chip holds
-the same 3% from its supply to every cell, the chip grid above the block's
-pins is left 0.54% of the supply (3.8 mV) on each rail.
+of the supply on each rail (21 mV). On run R37, the released layout,
+sign-off gives 2.44% (17.1 mV), with both rails passing. This is the
+block's share of the drop. The drop of the chip grid up to the M9 pins adds
+to it and must be budgeted at the chip level. If the chip holds the same 3%
+from its supply to every cell, the chip grid above the block's pins is left
+0.56% of the supply (3.9 mV) on each rail.
 
 10. Test mode and scan
 ======================
@@ -314,7 +314,7 @@ on extracted parasitics and are estimates, because the macros have typical
 views only. The ECO revision's input stream can stall earlier under a long
 record, because it holds at 14 records in flight and keeps a lane out while
 that lane is far ahead of the merge head, but its sustained workload keeps
-0.9406 fields per lane and cycle, as the released revision does. Test programs must use the
+0.9427 fields per lane and cycle, as the released revision does. Test programs must use the
 ECO revision's chain lengths, which ``scan_chains.txt`` of the ECO build
 gives.
 
