@@ -147,8 +147,9 @@ master and instance name.
      - Reset synchronizers with test bypass, bit synchronizers, clock gate
        wrapper
 
-The first lane RTL is kept unchanged as ``pbs_lane_ref``. It is the reference
-for any restructuring of the lane (section 11.2).
+``pbs_lane_ref`` keeps the lane as written before any restructuring for
+closure, and every change to the lane's function is made to both. It is the
+reference for any restructuring of the lane (section 11.2).
 
 2.2 Data flow
 -------------
@@ -1203,11 +1204,11 @@ record's last byte to the handshake of the beat with its first tuple.
 11.2 Lane trace comparison
 --------------------------
 
-The lane has not been restructured for closure. ``pbs_lane`` and
-``pbs_lane_ref`` differ only in their module name, and every change to the
-lane's function is made to both. A lane
-restructured later keeps ``pbs_lane_ref`` as its reference and must pass the
-comparison below unchanged, with identical tuples on identical cycles.
+The lane has not been restructured for closure, so ``pbs_lane`` and
+``pbs_lane_ref`` differ only in their module name; section 2.1 gives the rule
+that keeps them so. A lane restructured later keeps ``pbs_lane_ref`` as its
+reference and must pass the comparison below unchanged, with identical tuples
+on identical cycles.
 
 The comparison runs the final netlist of the layout flow under the top-level
 testbench with the sustained workload (``+test=workload``). The netlist is
