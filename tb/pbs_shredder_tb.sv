@@ -1395,6 +1395,9 @@ module pbs_shredder_tb;
     start_stim();
     wait_beats(30);
     ring_write(ADDR_CTRL, 32'h1);
+    ring_read(ADDR_CTRL, data);
+    if (data !== 32'h1)
+      fail($sformatf("CTRL reads %h in an open load window", data));
     ring_read(ADDR_STATUS, data);
     if (data[4:0] !== 5'd0 || data[16] !== 1'b1 || data[17] !== 1'b1)
       fail($sformatf("STATUS reads %h in an open load window", data));
@@ -1616,6 +1619,9 @@ module pbs_shredder_tb;
     if (data !== 32'h0)
       fail($sformatf("CTRL reads %h", data));
     ring_write(ADDR_CTRL, 32'h1);
+    ring_read(ADDR_CTRL, data);
+    if (data !== 32'h1)
+      fail($sformatf("CTRL reads %h in an idle load window", data));
     ring_read(ADDR_STATUS, data);
     if (data !== {14'h0, 1'b1, 1'b1, 3'h0, 5'(records_base), 3'h0, 5'h0})
       fail($sformatf("STATUS reads %h in an idle load window", data));
