@@ -13,6 +13,7 @@ ECO_SIGNOFF_CONFIG := signoff/pbs_shredder_eco.toml
 SIGNOFF_JOBS       ?= 4
 
 .PHONY: help ci check-route-ci cases cases-check bench coverage reset-ports reset-ports-selftest \
+        ref-lane-bench mutant-kill mutant-kill-lane-ref-skip-rows mutant-kill-config-ctrl-read edited-benches \
         synth place route \
         sequence-flops sequence-flops-selftest \
         early check-floorplan model signoff signoff-runs signoff-released released-record released-release signoff-eco \
@@ -30,6 +31,8 @@ help:
 	@echo "bank-invariant  bench runs with the reorder bank's write invariant, released and survivor 10"
 	@echo "bank-invariant-selftest  the same invariant on a low register file that is never written"
 	@echo "lane-trace    routed lanes against the reference lane, cycle by cycle"
+	@echo "ref-lane-bench  every bench run with the reference lane in place of the lane"
+	@echo "mutant-kill   edits of tests/cases/mutants that named bench runs must fail"
 	@echo "lane-trace-eco  the same on the ECO netlist (LANE_TRACE_ECO_NETLIST)"
 	@echo "reset-ports   transfers at the edge where each port's logic enters reset"
 	@echo "reset-ports-selftest  the reset bound on a copy with a late tready reset"
@@ -96,6 +99,8 @@ coverage:
 # A failure passes as open only while tb/pending lists reset_ports.
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESET_DIR := build/reset_ports
+# The bench runs of the design description, spaces inside a run as commas
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 # Built at -O1 in split files, as sign-off builds the bench
 VERILATE_BENCH = verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint \
   -Wno-style --x-initial unique --x-assign unique --top-module pbs_shredder_tb \
@@ -137,6 +142,79 @@ reset-ports-selftest:
 	  fi
 
 # ----------------------------------------------------------------------------
+# Reference lane bench and edits with a killing run
+# ----------------------------------------------------------------------------
+
+# make ref-lane-bench builds the bench with a copy of rtl/pbs_lane_ref.sv,
+# renamed to pbs_lane, in place of rtl/pbs_lane.sv, so that the reference
+# lane takes every lane position, and every bench run must pass. make
+# mutant-kill applies each edit listed in it to a copy of the RTL and runs
+# the bench runs named with the edit, each of which must end in BENCH FAIL
+# with the message given. The reference lane's edit is built as under
+# ref-lane-bench, so that edit is also the bad input of ref-lane-bench.
+EDIT_DIR := build/edited_bench
+
+# $(1) folder, $(2) edit or empty, $(3) RTL file it edits, $(4) non-empty to
+# put the reference lane in place of the lane
+define edited_bench_build
+	rm -rf $(EDIT_DIR)/$(1)
+	mkdir -p $(EDIT_DIR)/$(1)/rtl
+	cp rtl/*.sv $(EDIT_DIR)/$(1)/rtl/
+	$(if $(2),sed -i -f $(BANK_MUTANTS)/$(2).sed $(EDIT_DIR)/$(1)/rtl/$(3))
+	$(if $(2),! cmp -s rtl/$(3) $(EDIT_DIR)/$(1)/rtl/$(3))
+	$(if $(4),sed 's/^module pbs_lane_ref$$/module pbs_lane/' $(EDIT_DIR)/$(1)/rtl/pbs_lane_ref.sv \
+	  > $(EDIT_DIR)/$(1)/rtl/pbs_lane.sv)
+	$(if $(4),grep -q '^module pbs_lane$$' $(EDIT_DIR)/$(1)/rtl/pbs_lane.sv)
+	$(VERILATE_BENCH) --Mdir $(EDIT_DIR)/$(1)/obj tb/models/*.sv \
+	  $(subst rtl/,$(EDIT_DIR)/$(1)/rtl/,$(BENCH_RTL)) tb/pbs_shredder_tb.sv \
+	  > $(EDIT_DIR)/$(1).build.log 2>&1 || { tail -n 20 $(EDIT_DIR)/$(1).build.log; exit 1; }
+endef
+
+# $(1) folder, $(2) run with commas, $(3) message after BENCH FAIL
+define edited_bench_fails
+	log=$(EDIT_DIR)/$(1)/$(subst $(comma),_,$(subst =,_,$(subst +,,$(2)))).log; \
+	timeout 600 $(EDIT_DIR)/$(1)/obj/Vpbs_shredder_tb $(subst $(comma), ,$(2)) +period_ns=0.7407 \
+	  > $$log 2>&1; status=$$?; \
+	echo "$(1) $(subst $(comma), ,$(2)): exit $$status, $$(grep -a -m 1 '^BENCH' $$log)"; \
+	if [ $$status -ne 124 ] && grep -a -q '^BENCH FAIL .*$(3)' $$log; then \
+	  echo "killed: $(1) fails $(subst $(comma), ,$(2))"; \
+	else \
+	  echo "mutant-kill failed: $(1) does not fail $(subst $(comma), ,$(2)) with '$(3)'"; exit 1; \
+	fi
+endef
+
+comma := ,
+
+ref-lane-bench:
+	$(call edited_bench_build,ref_lane,,,ref)
+	set -e; for run in $(BENCH_RUNS); do \
+	  log=$(EDIT_DIR)/ref_lane/$${run//[+=,]/_}.log; \
+	  timeout 600 $(EDIT_DIR)/ref_lane/obj/Vpbs_shredder_tb $${run//,/ } +period_ns=0.7407 > $$log 2>&1 \
+	    && status=0 || status=$$?; \
+	  echo "ref_lane $${run//,/ }: exit $$status, $$(grep -a -m 1 '^BENCH' $$log)"; \
+	  [ $$status -eq 0 ] && grep -a -q '^BENCH PASS$$' $$log && ! grep -a -q '%Error' $$log || \
+	    { echo "ref-lane-bench failed: $${run//,/ }"; exit 1; }; \
+	done
+	@echo "ref-lane-bench passed: every bench run with pbs_lane_ref in each lane position"
+
+mutant-kill: mutant-kill-lane-ref-skip-rows mutant-kill-config-ctrl-read
+	@echo "mutant-kill passed: every listed edit fails its named runs"
+
+mutant-kill-lane-ref-skip-rows:
+	$(call edited_bench_build,lane_ref_skip_rows,lane_ref_skip_rows,pbs_lane_ref.sv,ref)
+	@$(call edited_bench_fails,lane_ref_skip_rows,+test=records,group [0-9]* record [0-9]* slot [0-9]* differs from the model)
+	@$(call edited_bench_fails,lane_ref_skip_rows,+test=errors,group [0-9]* record [0-9]* slot [0-9]* differs from the model)
+
+mutant-kill-config-ctrl-read:
+	$(call edited_bench_build,config_ctrl_read,config_ctrl_read,pbs_config.sv,)
+	@$(call edited_bench_fails,config_ctrl_read,+test=status,CTRL reads 00000000 in an idle load window)
+	@$(call edited_bench_fails,config_ctrl_read,+test=schema,CTRL reads 00000000 in an open load window)
+
+# Both at once, three bench builds side by side, for CI
+edited-benches:
+	@$(MAKE) --no-print-directory -j 3 -Otarget ref-lane-bench mutant-kill
+
+# ----------------------------------------------------------------------------
 # Reorder bank invariant
 # ----------------------------------------------------------------------------
 
@@ -150,7 +228,7 @@ reset-ports-selftest:
 # ahead, must each break its own check.
 BANK_DIR     := build/bank_invariant
 BANK_MUTANTS := tests/cases/mutants
-BANK_RUNS    := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BANK_RUNS    := $(BENCH_RUNS)
 
 .PHONY: bank-invariant bank-invariant-selftest
 
@@ -369,7 +447,8 @@ sequence-flops-selftest:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check bench coverage reset-ports reset-ports-selftest reset-xcheck early check-floorplan \
+ci: cases-check bench coverage edited-benches reset-ports reset-ports-selftest reset-xcheck \
+  early check-floorplan \
   check-floorplan-selftest route check-route-ci check-route-selftest sdc-read sdc-read-selftest equiv sequence-flops \
   sequence-flops-selftest lane-trace lane-trace-selftest views-release check-views-release \
   check-views-selftest
