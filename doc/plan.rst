@@ -1165,7 +1165,8 @@ The runs are selected by name and are given in the table below.
      - Random ``tuple_ready``, and a receiver that raises ``tuple_ready``
        only after it sees ``tuple_valid``, also after idle gaps.
    * - ``schema``
-     - Schema load over the ring in a ``CTRL.LOAD`` window during traffic, a
+     - Schema load over the ring in a ``CTRL.LOAD`` window during traffic,
+       with ``CTRL`` read back as 1 in the window and as 0 after it, a
        single table write outside a window, forwarding and error responses.
    * - ``reset``
      - Each reset alone in mid-traffic and in mid-access, then an access in
@@ -1187,7 +1188,8 @@ The runs are selected by name and are given in the table below.
        cycles. Checks order and that no token overtakes a tuple.
    * - ``status``
      - ``LANE_STAT``, ``STATUS`` and ``COUNTS`` read over the ring during and
-       after traffic.
+       after traffic, and ``CTRL`` read back as 0 and, in an idle load
+       window, as 1.
 
 The dense workload has every schema column present, fields in ascending
 field number from 1 to 15 in each message, and one nesting level, sent back
@@ -1279,6 +1281,15 @@ Lane    Cycles compared  Tuples  Tokens  Releases  Mismatches
 On the ECO netlist of run E2 the comparison (``lane-trace-eco``) ends with
 no mismatch (run record "E1 and E2: dispatch ECO on the routed layout",
 section 5).
+
+The workload reaches only part of the lane: the skip-row edit of section
+11.4, made in ``pbs_lane_ref``, changes no tuple or token of the workload,
+and the top-level testbench runs ``pbs_lane`` alone. ``make ref-lane-bench``
+therefore builds the top-level testbench with a copy of ``pbs_lane_ref``,
+renamed to ``pbs_lane``, in place of the lane, so that the reference lane
+takes every lane position, and runs every run of section 11.1 on it at RTL.
+Each run must end in BENCH PASS. CI runs it. Its bad input is the skip-row
+edit, which ``make mutant-kill`` builds the same way (section 11.4).
 
 The formal part is the equivalence proof of the final netlist against the RTL
 (``make equiv``). It compares the block at its ports and at the pins of its 28
@@ -1407,6 +1418,30 @@ so that survivor rests on the argument above alone. Both self-tests pass,
 and each check ends with a counterexample on each changed-output edit. The
 lane has changed since for the latency of section 5.4, and neither check
 has been run on the lane of release 1.3.
+
+Two more one-line edits are written in ``tests/cases/mutants`` with the
+bench runs that kill them, as given in the table below. ``make mutant-kill``
+applies each edit to a copy of the RTL, builds the top-level testbench on
+it, the skip-row edit with the reference lane in every lane position as
+``make ref-lane-bench`` builds it, and passes only when every named run ends
+in BENCH FAIL with the message given. CI runs it.
+
+=======================  ==========================================  ==================================
+Edit                     Change                                      Runs and message that kill it
+=======================  ==========================================  ==================================
+``lane_ref_skip_rows``   ``skip_rows`` of ``pbs_lane_ref`` taken     ``records`` and ``errors``: a slot
+                         from ``skip_position[11:4]`` in place of    differs from the model
+                         ``[11:5]``
+``config_ctrl_read``     ``CTRL.LOAD`` put into bit 0 of every       ``status``: ``CTRL`` reads 0 in an
+                         register read but ``CTRL``                  idle load window; ``schema``:
+                                                                     ``CTRL`` reads 0 in an open load
+                                                                     window
+=======================  ==========================================  ==================================
+
+In ``config_ctrl_read`` every other register that the ring can read sets its
+own bit 0 after that line, or is answered from a table or with an error, so
+the edit changes only the data of the answer to an access of ``CTRL`` made
+while ``CTRL.LOAD`` is 1.
 
 11.5 Sign-off
 -------------
